@@ -1,0 +1,107 @@
+Arborg-DBF design review
+========================
+
+The plan was reviewed against the requirements alone before design work, by
+working concrete cases through it in three classes: ordinary operation;
+limits, errors and mode changes; and the budgets. A second set of cases was
+read against the plan later. Each finding below was fixed in the plan
+(Arborg-DBF design plan) before the RTL was written. The last column names
+the testbench run (``+test=NAME``) or the layout run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Each stage loaded from the live shadow when the flagged group reached
+       it. A four-beam update takes 6 to 14 us and straddles a strobe, so a
+       write landing between the u-section load and the recursion load gave
+       old a = 0 with new a4 = 508/512, a gain of 128 and a saturated tile
+       for a whole symbol.
+     - high
+     - Commit bit. Shadows and commit are locked from the commit until the
+       swap has passed the combiner. The first strobe after a commit swaps,
+       and a swap counter counts.
+     - ``swaps`` (strobe at every core cycle of a four-beam update),
+       ``registers`` (locked writes)
+   * - DR-2
+     - Beam 0 reads at edge 2k + 5 and beam 1 at 2k + 6. A strobe at 2g + 5
+       switched beam 1 at group g and beam 0 at group g + 1.
+     - medium
+     - Each delay line maps the strobe to one group index, the first that
+       beam 0 reads after it arrives, and every beam flags that group.
+     - ``swaps`` (strobes on both halves of the write frame)
+   * - DR-3
+     - The swap point inside the tile's products was undefined, so the RTL
+       and the model could differ for 2 to 4 samples at every swap.
+     - medium
+     - The swap is defined per output sample. Each product stage switches
+       by the sample that it computes for.
+     - ``swaps`` (a from +0.3 to -0.3 at both frame phases)
+   * - DR-4
+     - With a = 0 a one-cycle valid drop gave output (0, x) marked valid, and
+       at odd delays a window pair straddles two stored pairs.
+     - medium
+     - Window valid is the AND of the stored pairs that it draws from. Tile
+       valid is the AND of input pairs p, p - 1 and p - 2. The recursive
+       tail is not flagged.
+     - ``valid``
+   * - DR-5
+     - A core reset 1.5 ns before the APB capture cleared the read-hold
+       register, and the APB side returned OKAY with torn data.
+     - medium
+     - The read-hold register has no reset and loads only on an accepted
+       request. PSLVERR wins when the core reset and the acknowledge are
+       seen together.
+     - ``resets`` (core reset at each step of a read handshake)
+   * - DR-6
+     - At delay 252 the beam that reads in a write cycle reads the address
+       being written. Shift codes 5 to 7 were undefined.
+     - medium
+     - Writes of a delay above 240 or a shift above 4 end with PSLVERR and
+       change nothing. An assertion checks that read and write addresses
+       differ in every write cycle.
+     - ``registers``, and the assertion in every run
+   * - DR-7
+     - With a4 = -1.0 the recursion is lossless and grows to saturation, and
+       a = -1.0 has no representable a2 and a4.
+     - medium
+     - Code 0x200 in any field and a negative a2 or a4 end with PSLVERR.
+     - ``registers``, ``saturation`` (a = +/-511/512)
+   * - DR-8
+     - Settings behind clock gates kept old or unknown values through a core
+       reset, because the gate stayed closed.
+     - medium
+     - The core reset is ORed into every gate's enable.
+     - ``resets`` (reset values after a core reset alone), four-state run
+   * - DR-9
+     - 38 by 95 um at 68% holds 2,455 um2 of cells against 4,500 to 4,900
+       needed.
+     - medium
+     - First outline of about 44 by 110 um, confirmed by the first full-size
+       tile synthesis.
+     - first tile synthesis and the floorplan check
+   * - DR-10
+     - A resolved, rounded product takes about 729 ps against 714.
+     - medium
+     - Every product is registered in carry-save form with the rounding
+       constant folded in, and resolved in the sum cycle.
+     - synthesis of the recursion alone and placed tile timing
+   * - DR-11
+     - The swap flags were missing from the tile's pin and gather budgets.
+     - low
+     - The flags are in the pin plan, about 280 tile pins.
+     - the tile's pin count in the floorplan check
+   * - R2-1
+     - The a4 multiplier was said to switch at the w product stage. In that
+       cycle it forms a4 y[n-6], which feeds y[n0-2], so outputs before n0
+       would have used the new a4.
+     - medium
+     - The a4 multiplier first uses the new value in the w sum cycle of the
+       flagged pair, one cycle before its recursion sum.
+     - ``swaps`` (old a4 = 0, large new a4, on live data)

@@ -1,0 +1,289 @@
+Arborg-DBF interface
+====================
+
+These notes give what is seen at the ports and registers of ``dbf_top`` and of
+its hardened tile ``dbf_tile``. Times are counted in ``clk`` edges as in the
+design plan (Arborg-DBF design plan, Numbering), where edge R is the first
+edge at which the core reset synchronizer samples ``rst_n`` high.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 714 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``ingress_data``
+     - in
+     - 288
+     - ``clk``
+     - west
+     - subarray i in bits 24i+23..24i, older sample in the low 12 bits
+   * - ``ingress_valid``
+     - in
+     - 12
+     - ``clk``
+     - west
+     - one per subarray, for its pair
+   * - ``egress_data``
+     - out
+     - 32 x ``NUM_BEAMS``
+     - ``clk``
+     - east
+     - beam b in bits 32b+31..32b, older sample in the low 16 bits
+   * - ``egress_valid``
+     - out
+     - ``NUM_BEAMS``
+     - ``clk``
+     - east
+     - one per beam, for its pair
+   * - ``sym_strobe``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - symbol-boundary strobe
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - south
+     - APB clock, 10 ns
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``,
+       ``pprot``
+     - in
+     - 12, 1, 1, 1, 32, 4, 3
+     - ``pclk``
+     - south
+     - APB4 requester signals
+   * - ``prdata``, ``pready``, ``pslverr``
+     - out
+     - 32, 1, 1
+     - ``pclk``
+     - south
+     - APB4 completer signals
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - scan shift enable, low in function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``clk``
+     - south
+     - scan chains. Chain 15 carries the ``pclk`` domain
+
+Ingress samples are accepted on every edge from R + 4 on. There is no
+back-pressure. A sample whose valid is low is taken as zero. ``sym_strobe``
+is a level sampled on every edge, and is ignored while the core is in reset.
+Egress data and valid change only on ``clk`` edges, and data is zero while
+its valid is low.
+
+Tile ports
+----------
+
+The tile's reset is synchronous to ``clk``. Beam b's bits sit at the same
+offsets as at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``in_data``
+     - in
+     - 24 x ``NUM_BEAMS``
+     - beam b's window pair in bits 24b+23..24b, older sample low
+   * - ``in_valid``
+     - in
+     - ``NUM_BEAMS``
+     - pair valid per beam
+   * - ``in_swap``
+     - in
+     - ``NUM_BEAMS``
+     - swap flag per beam, high with the older pair of the first group that
+       uses the new settings
+   * - ``cfg_valid``
+     - in
+     - 1
+     - configuration access in this cycle
+   * - ``cfg_write``
+     - in
+     - 1
+     - write when high, read when low
+   * - ``cfg_addr``
+     - in
+     - 4
+     - beam in bits 3:2, coefficient in bits 1:0 (0 a, 1 a2, 2 a4)
+   * - ``cfg_wdata``
+     - in
+     - 10
+     - coefficient code
+   * - ``cfg_rdata``
+     - out
+     - 10
+     - shadow code of the last read, from the edge after it
+   * - ``out_data``
+     - out
+     - 32 x ``NUM_BEAMS``
+     - beam b's output pair in bits 32b+31..32b, older sample low
+   * - ``out_valid``
+     - out
+     - ``NUM_BEAMS``
+     - output pair valid per beam
+   * - ``out_swap``
+     - out
+     - ``NUM_BEAMS``
+     - swap flag, eight edges after it entered
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan enable and four chains
+
+A tile output pair leaves eight edges after its input pair was captured. A
+configuration write to coefficient code 3, or to a beam at or above
+``NUM_BEAMS``, changes nothing. The tile checks no code: the register file
+refuses illegal ones before they reach it.
+
+Registers
+---------
+
+The register file is an APB4 completer with a 12-bit byte address. Registers
+are 32 bits wide and word aligned. ID and STATUS live on the APB side and
+answer with no wait state. Every other register lives on the core side and is
+reached through the bridge, so its access has wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - side
+     - access
+     - fields
+     - reset
+   * - 0x000
+     - ID
+     - APB
+     - RO
+     - 31:8 0x0DBF01, 7:0 ``NUM_BEAMS``
+     - 0x0DBF0104
+   * - 0x004
+     - STATUS
+     - APB
+     - RO
+     - 0 CORE_RESET, high while the APB side sees the core in reset
+     - 0x00000000
+   * - 0x008
+     - CTRL
+     - core
+     - RW
+     - 0 COMMIT (write 1 to commit, reads 1 while pending), 1 LOCKED (RO)
+     - 0x00000000
+   * - 0x00C
+     - SWAP_COUNT
+     - core
+     - RO
+     - 15:0 swaps since the core reset, wrapping
+     - 0x00000000
+   * - 0x010
+     - SHIFT
+     - core
+     - RW
+     - 8b+2..8b shift of beam b, 0 to 4
+     - 0x00000000
+   * - 0x100 + 4i
+     - DELAY_i
+     - core
+     - RW
+     - 8b+7..8b coarse delay of subarray i (0 to 11) and beam b, 0 to 240
+     - 0x00000000
+   * - 0x200 + 64i + 16b + 4k
+     - COEF_i_b_k
+     - core
+     - RW
+     - 9:0 code of subarray i, beam b, coefficient k (0 a, 1 a2, 2 a4)
+     - 0x00000000
+
+Reads return the shadow copies. Bits that no field names read as zero, and so
+do the fields of beams at or above ``NUM_BEAMS``, whose writes are ignored.
+Writes honour ``pstrb`` byte by byte. The legality checks below apply to the
+value that the register would hold after the write. ``pprot`` is ignored.
+
+Errors
+~~~~~~
+
+An access ends with PSLVERR, changes nothing and reads as zero in these
+cases:
+
+- the address is not in the table, including COEF with k = 3 or b at or
+  above ``NUM_BEAMS``
+- a write to ID, STATUS or SWAP_COUNT
+- any access to a core-side register while the APB side sees the core in
+  reset, which ends without wait states
+- a write to SHIFT, DELAY_i, COEF or CTRL while LOCKED is set, including
+  one with no byte enabled
+- a write that would leave a delay above 240, a shift above 4, code 0x200
+  in any coefficient, or a negative a2 or a4
+
+A core reset that arrives while a core-side access is in flight ends it with
+PSLVERR, or, for a read whose data the core side had already returned, with
+OKAY and that data from before the reset.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+- A write to a shadow in the cycle that the strobe swaps can't happen,
+  because the shadows are locked from the commit until edge S + 25. Such a
+  write ends with PSLVERR.
+- Two strobes close together: the first one sampled while a commit is
+  pending swaps. Every later one does nothing until software commits again,
+  and software can commit again only after the lock is released.
+- A strobe during an APB-to-core transfer: the transfer completes normally.
+  A commit write and a strobe that fall within a few cycles of each other
+  leave the order free. The strobe then swaps now, or the commit stays
+  pending for the next strobe, and SWAP_COUNT and CTRL.COMMIT tell which.
+- A read of a register that the core is updating (SWAP_COUNT, CTRL) returns
+  its value before or after the update. The order is free.
+- An APB reset alone does not change any core-side register. A transfer in
+  flight across it is abandoned by the APB side. The core side completes it,
+  so an abandoned write may still land.
+- SRAM slots: each macro writes on the edges R + 7 + 2k and reads on every
+  edge, for beams 0 and 2 on R + 8 + 2g and for beams 1 and 3 on R + 9 + 2g.
+  The read and write addresses differ in every write cycle at every legal
+  delay.

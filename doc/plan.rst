@@ -1,0 +1,325 @@
+Arborg-DBF design plan
+======================
+
+Arborg-DBF is the receive true-time-delay beamformer for one polarization of
+the radio unit. It takes twelve real 12-bit IF streams at 2.8 GS/s, two
+samples a cycle on the 1.40 GHz core clock ``clk``, delays each stream by a
+coarse and a fractional amount per beam, and sums the twelve delayed streams
+into ``NUM_BEAMS`` beams (planned 4, accepted 2 to 4). It is built on ASAP7 and
+closed at the slow corner (SS, 0.63 V, 100 C).
+
+This note is the specification. Ports and registers are in the interface
+notes (Arborg-DBF interface), and the findings of the plan review in the
+review table (Arborg-DBF design review).
+
+Data flow
+---------
+
+Samples enter on the west edge, are written into the delay-line SRAMs along a
+horizontal spine across the middle of the die, are read out per beam into the
+tiles above and below the spine, come back into the spine for the combiner and
+leave on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - ingress
+     - top
+     - registers each subarray's pair at the west edge, zeroes samples whose
+       valid is low, carries pairs along the spine
+   * - delay line (x12)
+     - top
+     - writes two pairs as one word into the subarray's macros every other
+       cycle, reads one word per beam every other cycle, selects a
+       four-sample window per beam
+   * - tile ``dbf_tile`` (x12)
+     - tile
+     - one first-order Thiran all-pass per beam in two-phase polyphase form
+   * - combiner
+     - top
+     - per beam and phase, the sum of the twelve tiles, a right shift of 0 to
+       4, round half-up and saturation to 16 bits
+   * - control
+     - top
+     - APB4 register file on ``pclk``, request and acknowledge bridge to
+       ``clk``, configuration bus to the tiles, strobe capture, reset
+       synchronizers
+
+Throughput is two samples per beam every cycle. There is no back-pressure
+anywhere, and every unit advances on every core cycle.
+
+Numbering
+~~~~~~~~~
+
+We count time in rising edges of ``clk``. Edge R is the first edge at which
+the core reset synchronizer samples ``rst_n`` high. The ingress accepts its
+first pair at edge R + 4. The pair sampled at edge R + 4 + j is pair j of the
+subarray, holding samples 2j (low half) and 2j + 1 (high half). Word k holds
+pairs 2k and 2k + 1, that is samples 4k to 4k + 3. Output group g of a beam
+is its samples 4g to 4g + 3, and output pair p its samples 2p and 2p + 1.
+
+Arithmetic
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - format
+   * - input sample x
+     - 12-bit two's complement integer
+   * - state value X = 4x
+     - 18-bit signed, two fraction bits
+   * - coefficients a, a2 (a^2), a4 (a^4)
+     - signed 10-bit Q1.9, code c means c/512
+   * - u, v, w, y
+     - 18-bit signed, two fraction bits
+   * - tile output
+     - y saturated to 16 bits, two fraction bits
+   * - combiner sum
+     - 20-bit signed, exact
+   * - egress sample
+     - 16-bit signed
+
+Two operators are used throughout. R(p) = floor((p + 256) / 512) rounds a
+full-precision product of a coefficient code and a state value half-up to two
+fraction bits. sat_N(z) clamps z to the N-bit signed range.
+
+The filter is H(z) = (a + z^-1) / (1 + a z^-1). The tile computes it in the
+look-ahead form, for every sample n:
+
+- u[n] = sat_18(X[n-1] + R(a X[n]))
+- v[n] = sat_18(u[n] + R(-a u[n-1]))
+- w[n] = sat_18(v[n] + R(a2 v[n-2]))
+- y[n] = sat_18(w[n] + R(a4 y[n-4]))
+- tile output t[n] = sat_16(y[n])
+
+Note that the v product uses the negated code -a, so that every section has
+the same form and rounds the same way. Legal codes are a in -511 to +511 and
+a2, a4 in 0 to 511. Software is expected to load a2 = round(a^2) and a4 =
+round(a^4), but any legal set gives the bit-exact result of these equations.
+Code -512 in any field, and a negative a2 or a4, is refused by the register
+file, because a4 = -1.0 makes the recursion lossless and a2 = a4 = +1.0 can't
+be written.
+
+The combiner forms, per beam and sample, S = t_0 + ... + t_11 (exact in 20
+bits) and the egress sample sat_16(floor((S + h) / 2^s)), where s is the
+beam's shift (0 to 4) and h is 2^(s-1), or 0 when s = 0.
+
+Delay line
+----------
+
+Each subarray's delay line is duplicated into two 1R1W 64 x 64 macros (one at
+two beams). Macro 0 serves beams 0 and 1, and macro 1 beams 2 and 3. Both
+macros are written with the same word every other cycle. A word is 50 bits:
+four samples (48 bits, the oldest in bits 11:0) and the valid bits of its two
+pairs (bit 48 for pair 2k, bit 49 for pair 2k + 1). Bits 63:50 are written as
+zero.
+
+Word k is written at address k mod 64 on edge R + 7 + 2k. Each read port
+alternates between its two beams. Beams 0 and 2 capture their read address on
+edge R + 8 + 2g for group g, and beams 1 and 3 one edge later, on
+R + 9 + 2g, which is also the write edge of word g + 1.
+
+For a delay of d samples (0 to 240), with q = floor(d / 4) and r = d mod 4, a
+beam reads word g - q for group g. The window is the eight samples of the
+word just read (upper four) and the word that this beam read before it (lower
+four), and the group is the four samples that start r places below the upper
+word:
+
+    out[4g + i] = window[4 + i - r], i = 0 to 3
+
+At a constant delay this is out[n] = x[n - d]. The read trails the write by
+at least one word and leads the next overwrite of its address by three, so a
+read and a write never meet on one address at delays up to 240. A write of a
+delay above 240 is refused by the register file, and an assertion in the
+delay line checks in every write cycle that the two addresses differ.
+
+After reset the words are unknown. Groups 0 to 62, whose reads come before
+word 63 is written, read as zeros with valid low, on every beam. The lower
+half of the window at group 63 therefore comes from that forced read.
+
+Valid
+~~~~~
+
+A sample whose ingress valid is low enters as zero, and its pair is stored as
+not valid. An output pair of the window is valid when every stored pair that
+its two samples come from is valid: one pair at even delays and two at odd
+ones. A tile output pair p is valid when the tile's input pairs p, p - 1 and
+p - 2 were valid, which covers every x, u and v that its feed-forward terms
+read. The recursive tail of a zeroed sample decays as a4 per two cycles and
+is not flagged. Egress valid for a beam and pair is the AND of the twelve
+tiles' valid bits, and egress data is zero while its valid is low.
+
+Settings and the swap
+---------------------
+
+Every core-side setting has a shadow and an active copy: the coarse delay per
+subarray and beam, the tile coefficients a, a2 and a4 per subarray and beam,
+and the combiner shift per beam. Software writes the shadows, then writes the
+commit bit. From the commit until the swap has passed the combiner, the
+shadows and the commit bit are locked. A write to one of them ends with
+PSLVERR and changes nothing, so every stage loads the same set.
+
+``sym_strobe`` is sampled at the south edge. A strobe sampled high on edge S
+while a commit is pending swaps: the commit bit clears and the swap counter
+counts on edge S + 1, and the lock is released on edge S + 25. A strobe with
+no commit pending, including one that comes while an earlier swap is still
+locked, does nothing.
+
+The swap takes effect at one output group, g0, the same for every subarray
+and beam. It is the first group whose beam 0 read address is captured on or
+after edge S + 4:
+
+    g0 = ceil((S - R - 4) / 2)
+
+For group g0 and later, every setting is the new one. In detail:
+
+- The delay line reads group g0 at the new word offset and selects the new
+  window. The lower half of that window is the word read before under the old
+  offset.
+- In the tile, every product that feeds y[n] for n >= 4 g0 uses the new
+  coefficients, including R(-a u[n0-1]), R(a2 v[n0-2]) and R(a4 y[n0-4]),
+  where n0 = 4 g0. Every product that feeds an earlier output uses the old
+  ones. Each product stage therefore switches by the sample that it computes
+  for, not by the operand that it holds. The recursion's a4 multiplier first
+  uses the new value in the w sum cycle of the flagged pair, which is one
+  cycle before that pair's recursion sum. In that cycle it forms
+  a4 y[n0-4] and a4 y[n0-3].
+- The combiner uses the new shift from group g0.
+
+The delay line marks the older pair of group g0 with a swap flag that travels
+beside valid into the tile and on to the combiner. Beams 1 and 3 carry it one
+cycle after beams 0 and 2, as they carry all their data.
+
+Pipeline and latency
+--------------------
+
+The table counts the edges that capture a pair, from the ingress register to
+the egress register, for the older pair of a word at zero coarse delay. The
+newer pair enters one edge later and leaves one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edges
+     - register
+   * - ingress
+     - 1
+     - west-edge register, zeroes invalid samples
+   * - spine transport
+     - 1
+     - column register next to the delay line
+   * - word assembly
+     - 1
+     - older pair held (the newer pair is written from the spine register)
+   * - SRAM write
+     - 1
+     - macro write
+   * - SRAM read
+     - 1
+     - macro read address (beams 1 and 3 one edge later)
+   * - window
+     - 1
+     - four samples selected from the current and previous word
+   * - pair
+     - 1
+     - older pair, then newer pair
+   * - tile input
+     - 1
+     - ``dbf_tile`` input register
+   * - sections u, v, w
+     - 6
+     - product in carry-save form, then sum, for each section
+   * - recursion sum
+     - 1
+     - y, closing the two-register loop
+   * - tile output
+     - 1
+     - saturation to 16 bits
+   * - combiner
+     - 5
+     - capture, two adder levels, two adder levels, shift and saturation,
+       egress register
+   * - total
+     - 21
+     - 22 for beams 1 and 3
+
+Measured as edges from the port to the port, a pair sampled at edge E leaves
+on edge E + 20 (beams 0 and 2) or E + 21 (beams 1 and 3). The limit is 25.
+Group g of beam 0 leaves egress with its older pair on edge R + 24 + 2g, and
+its newer pair on the edge after.
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+Each phase's recursion closes over exactly two registers: the product of a4
+and y[n-4] in carry-save form with the rounding constant folded in, and the
+sum that adds w, resolves the carry and saturates. Every feed-forward section
+takes two cycles the same way. Its product is registered in carry-save form
+with the rounding constant folded in, and the sum cycle resolves it with a
+3:2 stage, one adder and saturation. A resolved and rounded product does not
+fit one cycle at the slow corner (about 730 ps), so no section registers one.
+
+Counting edges from the tile input register (edge 0) for pair p: u product 1,
+u sum 2, v product 3, v sum 4, w product 5, w sum 6, recursion sum 7 and
+output register 8. The recursion product for pair p is registered on edge 6
+from y of pair p - 2, which was registered on edge 5.
+
+Each product stage keeps its own active coefficient, loaded from the shadow on
+the edge that brings the flagged pair's operands into the registers that feed
+its multiplier: the u stage on edge 0, the v stage on edge 2, the w stage on
+edge 4 and the recursion stage on edge 5.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` (714 ps) and ``pclk`` (10 ns) are asynchronous. Every crossing is in
+the control unit. A read or write from APB to a core-side register uses a
+four-phase request and acknowledge, each with a two-flop synchronizer. Address
+and data sit in a holding register with no reset, and the core side's read
+data in a hold register with no reset that loads only on an accepted request.
+When the APB side sees the core reset and the acknowledge together, PSLVERR
+wins. After its own reset the core side waits to see the request low before
+it accepts one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n`` alone
+     - the datapath, the fill counters and frame, every core-side setting,
+       commit, lock and swap counter, the bridge's core side
+     - 20 ns (two ``pclk`` periods)
+   * - ``presetn`` alone
+     - the APB side of the register file and bridge
+     - 30 ns (three ``pclk`` periods)
+
+Both resets assert asynchronously and release through their own two-flop
+synchronizers. The core reset is then retimed twice on its way to the units,
+so units leave reset on edge R + 3. During a core reset alone the APB side
+ends every access to a core-side register with PSLVERR at once. During an
+APB reset alone the datapath keeps running on its active settings. ``pready``
+is low while the APB side is in reset, so an access that starts in the first
+cycles after ``presetn`` rises waits and then completes normally.
+
+Core registers use synchronous reset, since the ASAP7 scan flop has no
+asynchronous reset. Clock gates sit on the configuration registers in the
+tile and the control unit, each with its test enable on ``scan_en``. The core
+reset is ORed into every gate's enable, so that the synchronous reset can
+clear what the gate holds.
+
+Scan
+----
+
+The tile has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), declared in
+its RTL. The top has sixteen. Chains 0 to 14 carry the core domain, each with
+its share of tile chains and top registers, balanced within 10%. Chain 15
+carries the ``pclk`` domain alone. No chain ends on a synchronizer's first
+stage. ASAP7's scan flop has only QN, so every chain inverts at each stage.

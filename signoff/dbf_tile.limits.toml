@@ -1,0 +1,22 @@
+kind = "block"
+kit = "asap7"
+cells = 48000                      # twice the planned 24,000 placed cells
+
+[limits]
+ir_drop_pct = 1.0                  # the tile's share of the 3% static drop
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.714
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
