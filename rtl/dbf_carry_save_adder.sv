@@ -1,0 +1,22 @@
+// Row of full adders that reduces three vectors to a sum and a carry.
+module dbf_carry_save_adder #(
+  parameter int WIDTH = 29
+) (
+  input  logic [WIDTH-1:0] in_a,
+  input  logic [WIDTH-1:0] in_b,
+  input  logic [WIDTH-1:0] in_c,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  logic [WIDTH-2:0] majority;
+
+  assign sum = in_a ^ in_b ^ in_c;
+  assign majority = (in_a[WIDTH-2:0] & in_b[WIDTH-2:0])
+                  | (in_a[WIDTH-2:0] & in_c[WIDTH-2:0])
+                  | (in_b[WIDTH-2:0] & in_c[WIDTH-2:0]);
+
+  // Carry out of the top bit is dropped, since the vectors are taken modulo 2^WIDTH.
+  assign carry = {majority, 1'b0};
+
+endmodule
