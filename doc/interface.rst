@@ -262,8 +262,9 @@ cases:
   in any coefficient, or a negative a2 or a4
 
 A core reset that arrives while a core-side access is in flight ends it with
-PSLVERR, or, for a read whose data the core side had already returned, with
-OKAY and that data from before the reset.
+PSLVERR, or with OKAY if the core side had already acknowledged it. Such a read
+returns its data from before the reset, and such a write landed before the
+reset cleared it.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
