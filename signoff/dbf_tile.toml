@@ -23,3 +23,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# PORT BUDGETS
+# Both ends of every tile port are registered in the spine, so each side gets 40% of the
+# period (Arborg-DBF floorplan of the tile, Port budgets).
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.2856]
+output_ns = [-0.01, 0.2856]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+output_ns = [-0.01, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0

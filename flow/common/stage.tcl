@@ -1,0 +1,29 @@
+# SESSION
+set results $::env(RESULTS_DIR)
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $results $reports
+set_thread_count $::env(FLOW_THREADS)
+
+# STAGES
+proc stage_load {name} {
+    read_db $::results/$name.odb
+}
+
+proc stage_save {name} {
+    write_db $::results/$name.odb
+    write_def $::results/$name.def
+}
+
+# REPORTS
+proc report_stage {name} {
+    set file $::reports/$name.timing.txt
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $file
+    report_tns -digits 1 >> $file
+    report_wns -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_design_area >> $file
+    set channel [open $file a]
+    puts $channel [kit_vt_report]
+    close $channel
+    report_cell_usage > $::reports/$name.cells.txt
+}

@@ -1,0 +1,38 @@
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+
+# One view a session: VIEW_KIND is lef, slow or fast. A timing model loads its own corner
+# alone, since with several corners loaded every model gets the slow clock-to-output.
+set kind $::env(VIEW_KIND)
+set stage $::env(VIEW_STAGE)
+set vts $::env(VIEW_VTS)
+set views $results/views
+file mkdir $views
+
+if {$kind ne "lef"} {
+    foreach file [kit_liberty [dict get {slow SS fast FF} $kind] $vts] { read_liberty $file }
+}
+stage_load $stage
+set design [[ord::get_db_block] getName]
+
+if {$kind eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    exit
+}
+
+# The model is written from the SDC less its driving cells, because a driving cell on the
+# clock port would be counted into every arc of the model.
+set source [open $::env(VIEW_SDC)]
+set filtered $views/$design.views.sdc
+set sink [open $filtered w]
+foreach line [split [read $source] \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} { puts $sink $line }
+}
+close $source
+close $sink
+
+if {[string match *cts* $stage] || [string match *route* $stage]} { set ::clock_tree_built 1 }
+read_sdc $filtered
+kit_wire_rc
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$kind $views/${design}_$kind.lib

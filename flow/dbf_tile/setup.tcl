@@ -1,0 +1,39 @@
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+
+set design dbf_tile
+set vts $::env(TILE_VTS)
+set sdc $::env(TILE_SDC)
+set signal_layers M2-M5
+
+# Opens the tile from the netlist (no stage) or from a saved stage, with Liberty of the
+# corners given as {name kit_corner ...}.
+proc tile_open {stage corners} {
+    set names [dict keys $corners]
+    if {[llength $names] == 1} {
+        foreach file [kit_liberty [dict get $corners $names] $::vts] { read_liberty $file }
+    } else {
+        define_corners {*}$names
+        dict for {name corner} $corners {
+            foreach file [kit_liberty $corner $::vts] { read_liberty -corner $name $file }
+        }
+    }
+    if {$stage eq ""} {
+        kit_read_lef $::vts
+        read_verilog $::results/synth.v
+        link_design $::design
+    } else {
+        stage_load $stage
+        set_routing_layers -signal $::signal_layers
+    }
+    tile_constraints
+    kit_wire_rc
+    set_dont_use $::env(TILE_DONT_USE)
+}
+
+# The layout leaves scan_en free, so that repair builds a buffer tree for it and the shift
+# paths get hold repair. The sign-off modes hold it by case analysis.
+proc tile_constraints {} {
+    read_sdc $::sdc
+    unset_case_analysis [get_ports scan_en]
+}

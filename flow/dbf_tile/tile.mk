@@ -1,0 +1,118 @@
+ifndef SYNTH
+include tools/tools.mk
+endif
+
+TILE_BUILD    := build/dbf_tile
+TILE_FLOW     := flow/dbf_tile
+TILE_STAMPS   := $(TILE_BUILD)/stamps
+TILE_LOGS     := $(TILE_BUILD)/logs
+TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+TILE_RTL := $(addprefix rtl/,dbf_pkg.sv dbf_tile.sv dbf_config.sv dbf_allpass.sv \
+	dbf_stage_coefficient.sv dbf_section.sv dbf_section_sum.sv dbf_recursion.sv \
+	dbf_booth_multiplier.sv dbf_carry_save_adder.sv dbf_clock_gate.sv)
+TILE_SDC       := constraints/dbf_tile.func.sdc
+
+# Threshold flavours that synthesis and repair may mix. The clock gates that the RTL
+# instantiates are RVT cells.
+TILE_VTS := L R SL
+TILE_SS_LIBERTY := $(foreach vt,$(TILE_VTS),$(addprefix $(TILE_PLATFORM)/lib/NLDM/asap7sc7p5t_,\
+	AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib))
+
+# Cells kept out of the tile: the kit's small cells that crowd the router, flops without a
+# scan twin, latches, and negative-edge and asynchronous flops. Synthesis also leaves out the
+# scan flops, which replace the plain ones after the floorplan, and layout the plain flops.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# STAMPS
+# A stage is redone when the content of its inputs changes: each stamp is named by a hash of
+# its settings, its files and the stamp of the stage before it.
+tile_key = $(firstword $(shell { echo '$(1)'; cat $(2); } | sha256sum))
+
+TILE_COMMON := $(addprefix flow/common/,kit.tcl stage.tcl) $(TILE_FLOW)/setup.tcl
+TILE_KEY_SYNTH     := $(call tile_key,$(SYNTH_RUN) $(TILE_VTS) $(TILE_DONT_USE),$(TILE_RTL) $(TILE_SDC) tools/synth.tcl)
+TILE_KEY_FLOORPLAN := $(call tile_key,$(TILE_KEY_SYNTH) $(PNR_RUN) $(TILE_DONT_USE),$(TILE_COMMON) flow/common/scan.tcl $(TILE_FLOW)/floorplan.tcl)
+TILE_KEY_PLACE     := $(call tile_key,$(TILE_KEY_FLOORPLAN),$(TILE_COMMON) flow/common/scan.tcl flow/common/slice.tcl \
+	$(TILE_FLOW)/slice_plan.tcl $(TILE_FLOW)/place.tcl)
+TILE_KEY_CLOCK     := $(call tile_key,$(TILE_KEY_PLACE) $(PNR_CTS_ARGS),$(TILE_COMMON) $(TILE_FLOW)/clock.tcl)
+TILE_VIEW_STAGE    := $(strip $(if $(wildcard $(TILE_STAMPS)/clock.$(TILE_KEY_CLOCK)),4_cts,\
+	$(if $(wildcard $(TILE_STAMPS)/place.$(TILE_KEY_PLACE)),3_place,2_floorplan)))
+TILE_KEY_ABSTRACT  := $(call tile_key,$(TILE_VIEW_STAGE) $(TILE_KEY_CLOCK),$(TILE_COMMON) flow/common/views.tcl $(TILE_SDC))
+
+TILE_SYNTH_STAMP     := $(TILE_STAMPS)/synth.$(TILE_KEY_SYNTH)
+TILE_FLOORPLAN_STAMP := $(TILE_STAMPS)/floorplan.$(TILE_KEY_FLOORPLAN)
+TILE_PLACE_STAMP     := $(TILE_STAMPS)/place.$(TILE_KEY_PLACE)
+TILE_CLOCK_STAMP     := $(TILE_STAMPS)/clock.$(TILE_KEY_CLOCK)
+TILE_ABSTRACT_STAMP  := $(TILE_STAMPS)/abstract.$(TILE_KEY_ABSTRACT)
+
+# ENVIRONMENT OF THE LAYOUT SCRIPTS
+TILE_PNR_ENV := RESULTS_DIR=$(TILE_BUILD) PLATFORM_DIR=$(TILE_PLATFORM) FLOW_THREADS=$(TOOL_THREADS) \
+	FLOW_CTS_ARGS="$(PNR_CTS_ARGS)" TILE_VTS="$(TILE_VTS)" \
+	TILE_DONT_USE="$(TILE_DONT_USE) DFFHQN*" TILE_SDC=$(TILE_SDC)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-abstract tile-early tile-image tile-eco
+
+tile-synth: $(TILE_SYNTH_STAMP)
+tile-floorplan: $(TILE_FLOORPLAN_STAMP)
+tile-place: $(TILE_PLACE_STAMP)
+tile-clock: $(TILE_CLOCK_STAMP)
+tile-abstract: $(TILE_ABSTRACT_STAMP)
+
+# SYNTHESIS
+$(TILE_SYNTH_STAMP):
+	@mkdir -p $(TILE_STAMPS) $(TILE_LOGS)
+	SYNTH_TOP=dbf_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIRS=/opt/signoff \
+	SYNTH_LIBERTY="$(TILE_SS_LIBERTY)" SYNTH_DONT_USE="$(TILE_DONT_USE) SDF*" SYNTH_RESETS=rst_n \
+	SYNTH_NETLIST=$(TILE_BUILD)/synth.v SYNTH_REPORTS=$(TILE_BUILD)/reports \
+	SYNTH_STAGES=$(TILE_BUILD)/synth_stages SYNTH_THREADS=$(TOOL_THREADS) \
+	$(SYNTH_RUN) > $(TILE_LOGS)/synth.log 2>&1
+	rm -f $(TILE_STAMPS)/synth.* && touch $@
+
+# LAYOUT
+$(TILE_FLOORPLAN_STAMP): $(TILE_SYNTH_STAMP)
+	$(TILE_PNR_ENV) $(PNR_RUN) $(TILE_FLOW)/floorplan.tcl > $(TILE_LOGS)/floorplan.log 2>&1
+	rm -f $(TILE_STAMPS)/floorplan.* && touch $@
+
+$(TILE_PLACE_STAMP): $(TILE_FLOORPLAN_STAMP)
+	$(TILE_PNR_ENV) $(PNR_RUN) $(TILE_FLOW)/place.tcl > $(TILE_LOGS)/place.log 2>&1
+	rm -f $(TILE_STAMPS)/place.* && touch $@
+
+$(TILE_CLOCK_STAMP): $(TILE_PLACE_STAMP)
+	$(TILE_PNR_ENV) $(PNR_RUN) $(TILE_FLOW)/clock.tcl > $(TILE_LOGS)/clock.log 2>&1
+	rm -f $(TILE_STAMPS)/clock.* && touch $@
+
+# ECO ROUND
+# make tile-eco ECO_FROM=4_cts ECO_TO=5_eco [ECO_SPEF_SLOW=... ECO_SPEF_FAST=...]
+ECO_FROM ?= 4_cts
+ECO_TO   ?= 5_eco
+
+tile-eco: $(TILE_CLOCK_STAMP)
+	$(TILE_PNR_ENV) ECO_FROM=$(ECO_FROM) ECO_TO=$(ECO_TO) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+		$(PNR_RUN) $(TILE_FLOW)/eco.tcl > $(TILE_LOGS)/eco_$(ECO_TO).log 2>&1
+
+# VIEWS FOR THE TOP
+# The views come from the latest stage built: the tile with its clock tree, else the placed
+# tile, else the floorplan. They are made again when a later stage appears. Each corner's
+# timing model is written in a session of its own.
+
+$(TILE_ABSTRACT_STAMP): $(TILE_FLOORPLAN_STAMP)
+	@mkdir -p $(TILE_BUILD)/views
+	$(TILE_PNR_ENV) VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_VTS="$(TILE_VTS)" VIEW_SDC=$(TILE_SDC) VIEW_KIND=lef \
+		$(PNR_RUN) flow/common/views.tcl > $(TILE_LOGS)/abstract_lef.log 2>&1
+	$(TILE_PNR_ENV) VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_VTS="$(TILE_VTS)" VIEW_SDC=$(TILE_SDC) VIEW_KIND=slow \
+		$(PNR_RUN) flow/common/views.tcl > $(TILE_LOGS)/abstract_slow.log 2>&1
+	$(TILE_PNR_ENV) VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_VTS="$(TILE_VTS)" VIEW_SDC=$(TILE_SDC) VIEW_KIND=fast \
+		$(PNR_RUN) flow/common/views.tcl > $(TILE_LOGS)/abstract_fast.log 2>&1
+	rm -f $(TILE_STAMPS)/abstract.* && touch $@
+
+# EARLY SIGN-OFF
+TILE_EARLY_OUT ?= build/signoff/dbf_tile.early
+
+tile-early: $(TILE_PLACE_STAMP)
+	signoff run signoff/dbf_tile.toml --early $(TILE_BUILD)/3_place.def --out $(TILE_EARLY_OUT)
+
+# PICTURE
+tile-image: $(TILE_PLACE_STAMP)
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(TILE_BUILD) PLATFORM_DIR=$(TILE_PLATFORM) IMAGE_STAGE=3_place IMAGE_VTS="$(TILE_VTS)" \
+		openroad -exit flow/common/image.tcl > $(TILE_LOGS)/image.log 2>&1
