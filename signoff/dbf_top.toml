@@ -1,4 +1,4 @@
-include = "signoff/dbf_top.limits.toml"
+include = ["signoff/dbf_top.limits.toml", "flow/dbf_top/bumps.toml"]
 design = "designs/dbf_top.json"
 patience = 4
 
@@ -36,3 +36,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["pprot"]
+reason = "APB4 protection attributes are accepted and ignored, as the register file has no secure or privileged space"
+
+# GENERATED FILES
+
+[[rebuilt]]
+committed = "flow/dbf_top/bumps.toml"
+built = "build/dbf_top/bumps.toml"

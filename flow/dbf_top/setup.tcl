@@ -1,0 +1,71 @@
+source flow/common/kit.tcl
+source flow/common/stage.tcl
+
+set design dbf_top
+set build $::env(RESULTS_DIR)
+set func_sdc constraints/dbf_top.func.sdc
+
+# VIEWS
+# The clock gate wrapper names an RVT cell, so RVT is read beside LVT and SLVT.
+set vts {L R SL}
+set sram_master fakeregfile_64x64
+set sram_slot_pattern {gen_delay_line\[(\d+)\].*gen_port\[(\d+)\]}   ;# subarray, then macro
+set sram_lef $platform/lef/$sram_master.lef
+set sram_lib $platform/lib/NLDM/$sram_master.lib
+set tile_master dbf_tile
+set tile_lef $::env(TILE_LEF)
+set tile_lib $::env(TILE_LIB)
+
+proc read_views {} {
+    kit_read_lef $::vts
+    read_lef $::sram_lef
+    read_lef $::tile_lef
+    foreach file [kit_liberty SS $::vts] { read_liberty $file }
+    read_liberty $::sram_lib
+    if {[file exists $::tile_lib]} { read_liberty $::tile_lib }
+}
+
+proc set_wires {} {
+    kit_wire_rc
+    # The kit gives the supply layers no resistance, which the grid analysis needs.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# FLOORPLAN
+set aspect 1.25                     ;# die width over height
+set edge_margin 2.16                ;# die edge to the tile rows
+set channel_target 8.0              ;# between tiles, at most 10
+set keepout_size 70.0               ;# monitor square at the north-east corner
+set keepout_clearance 4.32          ;# tile rows to the keep-out
+set spine_least 72.0                ;# two macro rows and their logic bands
+set macro_gap 4.32                  ;# between the north and south macro rows
+set macro_inset 2.16                ;# column edge to the outer macro
+set tile_halo 0.54                  ;# rows kept off the tile's pin edge
+set macro_halo {1.08 0.54}          ;# rows kept off the macros, x and y
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_L
+set pin_spacing 0.5                 ;# least distance between pins of one layer
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# POWER
+set rail_width 0.018
+set m5_strap {0.12 2.16}            ;# width and pitch of a VDD and VSS pair
+set m6_strap {0.544 10.8}
+set m7_strap {0.544 10.8}
+set m8_strap {1.6 10.8}
+set m9_strap {1.6 5.0}              ;# width and spacing of the straps under one pad
+set bump_pitch 50.0                 ;# per rail
+set bump_pad 16.0
+
+# PLACEMENT
+set place_density 0.60
+set scan_en_fanout 24
+set scan_en_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set scan_swap_twins {{^DFFHQNx(\d)_ASAP7_75t_(.*)$} {SDFHx\1_ASAP7_75t_\2}}
+set scan_core_chains 15
+set scan_end_flops 8                ;# least top flops in a core chain
+set scan_tile_chains 4
+set tile_chain_length $::env(TILE_CHAIN_LENGTH)   ;# flops in each of the tile's chains
+set sync_first_stage {*first_stage*}

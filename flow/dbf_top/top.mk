@@ -1,0 +1,134 @@
+ifndef SYNTH
+include tools/tools.mk
+endif
+
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP_BUILD    := build/dbf_top
+TOP_FLOW     := flow/dbf_top
+TOP_STAMPS   := $(TOP_BUILD)/stamps
+TOP_LOGS     := $(TOP_BUILD)/logs
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# The tile is a black box of the top, timed by its slow view once that exists.
+TOP_RTL       := $(addprefix rtl/,dbf_pkg.sv dbf_clock_gate.sv dbf_sync2.sv dbf_reset_sync.sv \
+	dbf_sram_64x64.sv dbf_window_select.sv dbf_delay_line.sv dbf_ingress.sv dbf_combiner.sv \
+	dbf_apb_regs.sv dbf_bridge_core.sv dbf_core_regs.sv dbf_config_bus.sv dbf_control.sv \
+	dbf_tile.sv dbf_top.sv)
+TOP_SDC       := constraints/dbf_top.func.sdc
+TOP_SHIFT_SDC := constraints/dbf_top.shift.sdc
+TOP_TILE_LEF  := build/dbf_tile/views/dbf_tile.lef
+TOP_TILE_LIB  := build/dbf_tile/views/dbf_tile_slow.lib
+TOP_SRAM_LIB  := $(TOP_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+
+TOP_VTS := L R SL
+TOP_SS_LIBERTY := $(foreach vt,$(TOP_VTS),$(addprefix $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_,\
+	AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib))
+TOP_LIBERTY = $(TOP_SS_LIBERTY) $(wildcard $(TOP_TILE_LIB)) $(TOP_SRAM_LIB)
+
+# The reset synchronizers keep their asynchronous flops; every other register must have a
+# scan twin, so negative-edge flops, latches and DFFHQx4 stay out.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*
+
+# Flops in each of the tile's four chains, counted from its netlist when a recipe runs.
+TOP_TILE_CHAIN = $$(( $$(grep -cE '^\s*(DFFHQN|SDFH)x' build/dbf_tile/synth.v) / 4 ))
+
+# The layout jobs keep to their own cores on the shared machine.
+TOP_CPUS ?= 6-11
+TOP_PIN  := taskset -c $(TOP_CPUS)
+
+# STAMPS
+# A stage is redone when the content of its inputs changes: each stamp is named by a hash of
+# its settings, its files and the key of the stage before it.
+top_key = $(firstword $(shell { echo '$(1)'; cat $(2) 2>/dev/null; } | sha256sum))
+
+# The tile's views enter by the tile's own key where its make fragment is loaded, else by
+# their content.
+TOP_COMMON := $(addprefix flow/common/,kit.tcl stage.tcl) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/geometry.tcl
+TOP_KEY_TILE      := $(or $(TILE_KEY_ABSTRACT),$(call top_key,,$(TOP_TILE_LEF) $(TOP_TILE_LIB)))
+TOP_KEY_SYNTH     := $(call top_key,$(TOP_VTS) $(TOP_DONT_USE) $(TOP_KEY_TILE),$(TOP_RTL) $(TOP_SDC) \
+	tools/synth.tcl tools/tools.mk)
+TOP_KEY_FLOORPLAN := $(call top_key,$(TOP_KEY_SYNTH),$(TOP_COMMON) flow/common/scan.tcl $(TOP_FLOW)/floorplan.tcl)
+TOP_KEY_PLACE     := $(call top_key,$(TOP_KEY_FLOORPLAN),$(TOP_COMMON) flow/common/scan.tcl \
+	$(TOP_FLOW)/scan.tcl $(TOP_FLOW)/place.tcl)
+TOP_KEY_CLOCK     := $(call top_key,$(TOP_KEY_PLACE),$(TOP_COMMON) $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/clock.tcl)
+
+TOP_SYNTH_STAMP     := $(TOP_STAMPS)/synth.$(TOP_KEY_SYNTH)
+TOP_FLOORPLAN_STAMP := $(TOP_STAMPS)/floorplan.$(TOP_KEY_FLOORPLAN)
+TOP_PLACE_STAMP     := $(TOP_STAMPS)/place.$(TOP_KEY_PLACE)
+TOP_CLOCK_STAMP     := $(TOP_STAMPS)/clock.$(TOP_KEY_CLOCK)
+
+# ENVIRONMENT OF THE LAYOUT SCRIPTS
+TOP_PNR_ENV := RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) FLOW_THREADS=$(TOOL_THREADS) \
+	FLOW_CTS_ARGS="$(PNR_CTS_ARGS)" \
+	TOP_NETLIST=$(TOP_BUILD)/synth.v TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
+	TILE_CHAIN_LENGTH=$(TOP_TILE_CHAIN)
+
+.PHONY: top-synth top-floorplan top-place top-clock top-early top-image \
+	floorplan-check-top floorplan-check-tile floorplan-check-case
+
+top-synth: $(TOP_SYNTH_STAMP)
+top-floorplan: $(TOP_FLOORPLAN_STAMP)
+top-place: $(TOP_PLACE_STAMP)
+top-clock: $(TOP_CLOCK_STAMP)
+
+# SYNTHESIS
+$(TOP_SYNTH_STAMP): $(TILE_ABSTRACT_STAMP)
+	@mkdir -p $(TOP_STAMPS) $(TOP_LOGS)
+	SYNTH_TOP=dbf_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIRS=/opt/signoff \
+	SYNTH_LIBERTY="$(TOP_LIBERTY)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_BLACKBOXES=dbf_tile \
+	SYNTH_RESETS="rst_n presetn" SYNTH_NETLIST=$(TOP_BUILD)/synth.v SYNTH_REPORTS=$(TOP_BUILD)/reports \
+	SYNTH_STAGES=$(TOP_BUILD)/synth_stages SYNTH_THREADS=$(TOOL_THREADS) \
+	$(TOP_PIN) $(SYNTH_RUN) > $(TOP_LOGS)/synth.log 2>&1
+	rm -f $(TOP_STAMPS)/synth.* && touch $@
+
+# LAYOUT
+$(TOP_FLOORPLAN_STAMP): $(TOP_SYNTH_STAMP)
+	$(TOP_PNR_ENV) $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/floorplan.tcl > $(TOP_LOGS)/floorplan.log 2>&1
+	rm -f $(TOP_STAMPS)/floorplan.* && touch $@
+
+$(TOP_PLACE_STAMP): $(TOP_FLOORPLAN_STAMP)
+	$(TOP_PNR_ENV) $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/place.tcl > $(TOP_LOGS)/place.log 2>&1
+	rm -f $(TOP_STAMPS)/place.* && touch $@
+
+$(TOP_CLOCK_STAMP): $(TOP_PLACE_STAMP)
+	$(TOP_PNR_ENV) $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/clock.tcl > $(TOP_LOGS)/clock.log 2>&1
+	rm -f $(TOP_STAMPS)/clock.* && touch $@
+
+# CHECKS
+TOP_EARLY_OUT ?= build/signoff/dbf_top.early
+
+top-early: $(TOP_PLACE_STAMP)
+	signoff run signoff/dbf_top.toml --early $(TOP_BUILD)/3_place.def --out $(TOP_EARLY_OUT)
+
+# FLOORPLAN CHECKS
+# The placed design of each level against its floorplan and scan plan. The case under
+# tests/cases must fail.
+TOP_CHECK := PLATFORM_DIR=$(TOP_PLATFORM) openroad -exit -no_init scripts/check_floorplan.tcl
+
+floorplan-check-top: $(TOP_PLACE_STAMP)
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_BUILD)/3_place.def CHECK_LEFS=$(TOP_TILE_LEF) \
+		CHECK_TILE_CHAIN=$(TOP_TILE_CHAIN) $(TOP_CHECK) > $(TOP_LOGS)/check_floorplan.log 2>&1 \
+		|| { grep -E '^(PASS|FAIL)' $(TOP_LOGS)/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(TOP_LOGS)/check_floorplan.log
+
+floorplan-check-tile:
+	@mkdir -p $(TOP_LOGS)
+	CHECK_LEVEL=tile CHECK_DEF=build/dbf_tile/3_place.def $(TOP_CHECK) > $(TOP_LOGS)/check_floorplan_tile.log 2>&1 \
+		|| { grep -E '^(PASS|FAIL)' $(TOP_LOGS)/check_floorplan_tile.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(TOP_LOGS)/check_floorplan_tile.log
+
+floorplan-check-case:
+	@mkdir -p $(TOP_LOGS)
+	! CHECK_LEVEL=top CHECK_DEF=tests/cases/check_floorplan_unflipped.def CHECK_LEFS=$(TOP_TILE_LEF) \
+		CHECK_TILE_CHAIN=$(TOP_TILE_CHAIN) $(TOP_CHECK) > $(TOP_LOGS)/check_floorplan_case.log 2>&1
+	@grep -E '^FAIL' $(TOP_LOGS)/check_floorplan_case.log
+
+# PICTURE
+# Cells only show at about 0.2 um a pixel, so the picture is drawn large and then reduced.
+top-image: $(TOP_PLACE_STAMP)
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) IMAGE_STAGE=3_place \
+		IMAGE_LEFS="$(TOP_TILE_LEF)" IMAGE_FILE=$(TOP_BUILD)/3_place.png \
+		openroad -exit $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/image.log 2>&1
+	convert $(TOP_BUILD)/3_place.png -resize 900x -colors 64 runs/dbf_top_placed.png
