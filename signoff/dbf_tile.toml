@@ -6,6 +6,13 @@ synth = "build/dbf_tile/synth.v"
 def = "build/dbf_tile/final.def"
 gds = "build/dbf_tile/final.gds"
 
+# MACROS
+# The top's testbench tests the tile where it stands, so the SRAM model is needed here too.
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 # MODES
 
 [[mode]]
