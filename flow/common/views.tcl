@@ -31,8 +31,14 @@ foreach line [split [read $source] \n] {
 close $source
 close $sink
 
-if {[string match *cts* $stage] || [string match *route* $stage]} { set ::clock_tree_built 1 }
+if {![regexp {floorplan|place} $stage]} { set ::clock_tree_built 1 }
 read_sdc $filtered
 kit_wire_rc
-estimate_parasitics -placement
+
+# A routed stage is timed on its extracted parasitics (VIEW_SPEF), earlier ones on estimates.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$kind $views/${design}_$kind.lib

@@ -1,0 +1,18 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+# Bit 5 of beam 2's recursion state, a register in the middle of the slice columns.
+TARGET = r"gen_beam\[2\].allpass.recursion_even.y\[5\]$_SDFF_PP0_"
+SHIFT_UM = 3.0
+
+source, target = sys.argv[1:3]
+with open(source) as stream:
+    text = stream.read()
+units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+pattern = re.compile(r"(-\s+" + re.escape(TARGET) + r"\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)")
+text, count = pattern.subn(lambda match: match.group(1) + str(int(match.group(2)) + round(SHIFT_UM * units)), text, count=1)
+if count != 1:
+    sys.exit(f"slice_move_register: no {TARGET} in {source}")
+with open(target, "w") as stream:
+    stream.write(text)
