@@ -30,7 +30,10 @@ early: tile-early top-early
 floorplan-check: floorplan-check-tile floorplan-check-top floorplan-check-case
 
 # EQUIVALENCE OF THE LAST NETLISTS
-equiv: tile-equiv top-equiv
+# The bad case runs on the netlist that the tile's proof read last, so it comes after it.
+equiv:
+	$(MAKE) tile-equiv top-equiv
+	$(MAKE) equiv-case
 
 # CONTINUOUS INTEGRATION
 # Each step stops the run on its first failure.
@@ -39,4 +42,5 @@ ci:
 	$(MAKE) tile-abstract top-place
 	$(MAKE) early
 	$(MAKE) floorplan-check
+	$(MAKE) tile-slices-test
 	$(MAKE) equiv
