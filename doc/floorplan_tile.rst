@@ -15,11 +15,15 @@ register becomes a scan flop after the floorplan. An SDFHx1 is 0.3645 um2 agains
 the DFFHQNx1 that it replaces, so the cells to place come to 3,494.7 um2.
 
 - At 68% utilization the core needs 3,494.7 / 0.68 = 5,139 um2.
-- At 1:2.5 that is 45.34 by 113.35 um. We round the width up to four sites and the height to an
-  even number of rows: 45.36 by 113.4 um (420 rows of 0.27 um), 67.9% utilization.
-- A margin of 1.08 um (4 rows, 20 sites) on every side gives a die of 47.52 by 115.56 um.
+- A 1:2.5 core of that area is 45.34 um wide. We round the width up to four sites, 45.36 um.
+- A margin of 1.08 um (4 rows, 20 sites) on every side gives a die 47.52 um wide. The die keeps
+  1:2.5 exactly, so it is 118.8 um high.
+- The rows fill the core's height in pairs: 430 rows of 0.27 um, 116.1 um. The core is then
+  45.36 by 116.1 um at 66.4% utilization, and the spare half row pair lies at the north edge.
 
-Taps, port buffers and repair bring the placed tile to 71%. The script computes the core from
+A core 0.648 um narrower comes to 68.0%, but it left one M2 edge over its adjusted capacity at
+global route, beside the saturation logic of beam 3 at the east edge, so we keep the wider
+one. Taps, port buffers and repair bring the placed tile to 68.4% of the rows. The script computes the core from
 the netlist each time, so a change of the RTL moves the outline with it.
 
 Pins

@@ -27,7 +27,7 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "dbf_tile"
 lef = "build/dbf_tile/views/dbf_tile.lef"
 gds = "build/dbf_tile/final.gds"
-lib = { slow = "build/dbf_tile/views/dbf_tile_slow.lib", fast = "build/dbf_tile/views/dbf_tile_fast.lib" }
+lib = { slow = "build/dbf_tile/views/dbf_tile_slow.lib", typical = "build/dbf_tile/views/dbf_tile_typical.lib", fast = "build/dbf_tile/views/dbf_tile_fast.lib" }
 
 # SCAN
 

@@ -1,7 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 
-# One view a session: VIEW_KIND is lef, slow or fast. A timing model loads its own corner
+# One view a session: VIEW_KIND is lef, slow, typical or fast. A timing model loads its own corner
 # alone, since with several corners loaded every model gets the slow clock-to-output.
 set kind $::env(VIEW_KIND)
 set stage $::env(VIEW_STAGE)
@@ -10,7 +10,7 @@ set views $results/views
 file mkdir $views
 
 if {$kind ne "lef"} {
-    foreach file [kit_liberty [dict get {slow SS fast FF} $kind] $vts] { read_liberty $file }
+    foreach file [kit_liberty [dict get {slow SS typical TT fast FF} $kind] $vts] { read_liberty $file }
 }
 stage_load $stage
 set design [[ord::get_db_block] getName]

@@ -7,8 +7,11 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # CORE
-# The core is 1:2.5 at 68% utilization of the synthesized cells, each flop counted at the
-# area of the scan flop that replaces it.
+# The tile's outline is 1:2.5 at 68% utilization of the synthesized cells, each flop counted
+# at the area of the scan flop that replaces it. The core width is that of a 1:2.5 core at
+# 68%, rounded up to four sites. The die then keeps the ratio exactly, and the rows fill its
+# height, which leaves the core near 66%. The narrower core that came nearest 68% left an
+# edge of M2 over capacity beside the saturation logic of beam 3 at the east edge.
 set twins {{^DFFHQNx(\d)_(ASAP7_75t_\w+)$} {SDFHx\1_\2}}
 set area 0.0
 foreach inst [$block getInsts] {
@@ -22,11 +25,11 @@ set utilization 0.68
 set aspect 2.5
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {4 * $site_width * ceil(sqrt($area / $utilization / $aspect) / (4 * $site_width))}]
-set core_height [expr {2 * $row_height * ceil($aspect * $core_width / (2 * $row_height))}]
 set margin 1.08
+set core_width [expr {4 * $site_width * ceil(sqrt($area / $utilization / $aspect) / (4 * $site_width))}]
+set core_height [expr {2 * $row_height * floor(($aspect * ($core_width + 2 * $margin) - 2 * $margin) / (2 * $row_height))}]
 set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_height [expr {$aspect * $die_width}]
 puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
     $area $core_width $core_height [expr {100 * $area / ($core_width * $core_height)}]]
 

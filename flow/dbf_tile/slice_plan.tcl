@@ -56,11 +56,12 @@ foreach {gap words} $stages {
     set weight [expr {$weight + $gap}]
 }
 set unit [expr {double($row_count - $word_rows) / $weight}]
-set row [expr {round($bottom_gap * $unit)}]
+# Gaps round down, so that the stages never run past the top row.
+set row [expr {int(floor($bottom_gap * $unit))}]
 set stage_rows {}
 foreach {gap words} $stages {
     lappend stage_rows $row
-    set row [expr {$row + $stagger * [llength $words] / 3 + round($gap * $unit)}]
+    set row [expr {$row + $stagger * [llength $words] / 3 + int(floor($gap * $unit))}]
 }
 
 # OCCUPIED SITES

@@ -129,6 +129,7 @@ $(TILE_ABSTRACT_STAMP): $(TILE_FINAL_STAMP)
 	$(TILE_VIEW_ENV) VIEW_KIND=lef $(TILE_PIN) $(PNR_RUN) flow/common/views.tcl > $(TILE_LOGS)/abstract_lef.log 2>&1
 	$(TILE_VIEW_ENV) VIEW_KIND=slow $(TILE_PIN) $(PNR_RUN) flow/common/views.tcl > $(TILE_LOGS)/abstract_slow.log 2>&1
 	$(TILE_VIEW_ENV) VIEW_KIND=fast $(TILE_PIN) $(PNR_RUN) flow/common/views.tcl > $(TILE_LOGS)/abstract_fast.log 2>&1
+	$(TILE_VIEW_ENV) VIEW_KIND=typical $(TILE_PIN) $(PNR_RUN) flow/common/views.tcl > $(TILE_LOGS)/abstract_typical.log 2>&1
 	rm -f $(TILE_STAMPS)/abstract.* && touch $@
 
 # SLICE CHECK
