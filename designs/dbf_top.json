@@ -68,9 +68,10 @@
       "+test=swap_update +seed=5",
       "+test=swap_phase +seed=6",
       "+test=swap_a4 +seed=7",
+      "+test=coefficients +seed=12",
       "+test=registers +seed=8",
       "+test=resets +seed=9",
-      "+test=reset_read +seed=10",
+      "+test=reset_access +seed=10",
       "+test=reset_lengths +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },

@@ -27,22 +27,25 @@ the testbench run (``+test=NAME``) or the layout run that covers it.
      - Commit bit. Shadows and commit are locked from the commit until the
        swap has passed the combiner. The first strobe after a commit swaps,
        and a swap counter counts.
-     - ``swaps`` (strobe at every core cycle of a four-beam update),
-       ``registers`` (locked writes)
+     - ``swap_update`` (strobe held high through a four-beam update, so that
+       it is sampled in every core cycle of it), ``registers`` (locked
+       writes)
    * - DR-2
      - Beam 0 reads at edge 2k + 5 and beam 1 at 2k + 6. A strobe at 2g + 5
        switched beam 1 at group g and beam 0 at group g + 1.
      - medium
      - Each delay line maps the strobe to one group index, the first that
        beam 0 reads after it arrives, and every beam flags that group.
-     - ``swaps`` (strobes on both halves of the write frame)
+     - ``swap_phase`` and ``coefficients`` (strobes on both halves of the
+       write frame, every beam of every subarray)
    * - DR-3
      - The swap point inside the tile's products was undefined, so the RTL
        and the model could differ for 2 to 4 samples at every swap.
      - medium
      - The swap is defined per output sample. Each product stage switches
        by the sample that it computes for.
-     - ``swaps`` (a from +0.3 to -0.3 at both frame phases)
+     - ``swap_phase`` (a from +154/512 to -154/512 at both frame phases),
+       ``coefficients``
    * - DR-4
      - With a = 0 a one-cycle valid drop gave output (0, x) marked valid, and
        at odd delays a window pair straddles two stored pairs.
@@ -58,7 +61,8 @@ the testbench run (``+test=NAME``) or the layout run that covers it.
      - The read-hold register has no reset and loads only on an accepted
        request. PSLVERR wins when the core reset and the acknowledge are
        seen together.
-     - ``resets`` (core reset at each step of a read handshake)
+     - ``reset_access`` (minimum-length core reset at each of 24 steps of
+       a read, a legal write and a refused write)
    * - DR-6
      - At delay 252 the beam that reads in a write cycle reads the address
        being written. Shift codes 5 to 7 were undefined.
@@ -72,13 +76,14 @@ the testbench run (``+test=NAME``) or the layout run that covers it.
        a = -1.0 has no representable a2 and a4.
      - medium
      - Code 0x200 in any field and a negative a2 or a4 end with PSLVERR.
-     - ``registers``, ``saturation`` (a = +/-511/512)
+     - ``registers``, ``saturation`` (a = +/-511/512), ``coefficients``
    * - DR-8
      - Settings behind clock gates kept old or unknown values through a core
        reset, because the gate stayed closed.
      - medium
      - The core reset is ORed into every gate's enable.
-     - ``resets`` (reset values after a core reset alone), four-state run
+     - ``resets`` (reset values after a core reset alone). The four-state
+       run after reset is not written yet
    * - DR-9
      - 38 by 95 um at 68% holds 2,455 um2 of cells against 4,500 to 4,900
        needed.
@@ -104,4 +109,5 @@ the testbench run (``+test=NAME``) or the layout run that covers it.
      - medium
      - The a4 multiplier first uses the new value in the w sum cycle of the
        flagged pair, one cycle before its recursion sum.
-     - ``swaps`` (old a4 = 0, large new a4, on live data)
+     - ``swap_a4`` (a4 from 0 to 500 and back on live data, at both frame
+       phases)

@@ -262,9 +262,10 @@ cases:
   in any coefficient, or a negative a2 or a4
 
 A core reset that arrives while a core-side access is in flight ends it with
-PSLVERR, or with OKAY if the core side had already acknowledged it. Such a read
-returns its data from before the reset, and such a write landed before the
-reset cleared it.
+PSLVERR, or with the core side's own response if the core side had already
+acknowledged it. An acknowledged read that ends OKAY returns its data from
+before the reset, and an acknowledged write that ends OKAY landed before the
+reset cleared it. A refused write ends with PSLVERR either way.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

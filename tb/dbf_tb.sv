@@ -18,14 +18,14 @@ module dbf_tb;
 
   // PORTS
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic [287:0] ingress_data = '0;
   logic [11:0] ingress_valid = '0;
   logic sym_strobe = 1'b0;
   wire [127:0] egress_data;
   wire [3:0] egress_valid;
   logic pclk = 1'b0;
-  logic presetn = 1'b0;
+  logic presetn = 1'b1;
   logic [11:0] paddr = '0;
   logic psel = 1'b0;
   logic penable = 1'b0;
@@ -97,6 +97,14 @@ module dbf_tb;
       $display("ERROR further errors not printed");
     printed++;
   endfunction
+
+  // POWER-ON RESET
+  // Both resets fall at time zero, so that the asynchronous clears act on any start state
+  // before the first clock edge.
+  initial begin
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
 
   // CLOCKS
   initial begin
@@ -872,6 +880,16 @@ module dbf_tb;
     end
     wait_edges(180);
 
+    // one dropped pair on every subarray, both pair phases
+    base = edge_count - release_edge;
+    for (int i = 0; i < NUM_SUBARRAYS; i++) begin
+      drop_subarray.push_back(i);
+      drop_pair.push_back(base + 20 + 12 * i + (i % 2));
+      drop_subarray.push_back(NUM_SUBARRAYS - 1 - i);
+      drop_pair.push_back(base + 26 + 12 * i + ((i + 1) % 2));
+    end
+    wait_edges(190);
+
     // whole subarrays low
     valid_enable[2] = 1'b0;
     valid_enable[9] = 1'b0;
@@ -969,6 +987,46 @@ module dbf_tb;
     end
     commit_and_strobe(1'b1);
     wait_edges(100);
+    drain();
+  endtask
+
+  // Alternating bits put every bit pair of a coefficient through its patterns. Round 0 uses
+  // a = -341 and -342, and round 1 a = 418 and -418, whose a2 is 341. The last round is random.
+  function automatic int round_code(int round, int subarray, int beam);
+    case (round)
+      0: return ((subarray + beam) % 2) ? -342 : -341;
+      1: return ((subarray + beam) % 2) ? -418 : 418;
+      default: return random_range(-511, 511);
+    endcase
+  endfunction
+
+  task automatic test_coefficients();
+    int code[NUM_SUBARRAYS][NUM_BEAMS];
+    data_mode = 0;
+    power_up();
+
+    // new a, a2, a4 and delays on every subarray and beam at each swap
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < NUM_SUBARRAYS; i++) begin
+        for (int b = 0; b < NUM_BEAMS; b++) begin
+          code[i][b] = round_code(round, i, b);
+          write_coefficients(i, b, code[i][b]);
+        end
+        write_delays(i, random_range(0, MAX_DELAY), random_range(0, MAX_DELAY), random_range(0, MAX_DELAY),
+                     random_range(0, MAX_DELAY));
+      end
+
+      // read back all 144 COEF registers
+      if (round == 0)
+        for (int i = 0; i < NUM_SUBARRAYS; i++)
+          for (int b = 0; b < NUM_BEAMS; b++) begin
+            read_expect(coef_address(i, b, 0), 32'(code[i][b]) & 32'h3FF);
+            read_expect(coef_address(i, b, 1), 32'(power_code(code[i][b], 2)));
+            read_expect(coef_address(i, b, 2), 32'(power_code(code[i][b], 4)));
+          end
+      commit_and_strobe(round % 2);
+    end
+    wait_edges(300);
     drain();
   endtask
 
@@ -1177,27 +1235,55 @@ module dbf_tb;
     drain();
   endtask
 
-  // DR-5: a core reset at each step of a read handshake
-  task automatic test_reset_read();
+  // Core reset at one step of a transfer, then wait until both sides see the core running
+  task automatic reset_across(logic [11:0] address, bit write, logic [31:0] wdata, bit refused, real offset_ns);
+    fork
+      if (refused)
+        write_expect(address, wdata, 4'hF, 1'b1);
+      else if (write)
+        write_register(address, wdata);
+      else
+        check_register(address);
+      begin
+        @(posedge pclk);
+        #(offset_ns);
+        rst_n = 1'b0;
+        #(CORE_RESET_MIN_NS);
+        rst_n = 1'b1;
+      end
+    join
+    wait_core_running();
+    #(STATUS_SETTLE_NS + 10.0);
+  endtask
+
+  // DR-5: a core reset at each step of a read, a write and a refused write
+  task automatic test_reset_access();
     real offset_ns;
+    logic [11:0] address;
     data_mode = 0;
     power_up();
     for (int step = 0; step < 24; step++) begin
       write_register(ADDR_SHIFT, 32'h0403_0201);
       write_register(delay_address(4), 32'(step + 1));
       offset_ns = 1.0 + 3.3 * step;
-      fork
-        check_register(step % 2 ? ADDR_SHIFT : delay_address(4));
-        begin
-          @(posedge pclk);
-          #(offset_ns);
-          rst_n = 1'b0;
-          #(CORE_RESET_MIN_NS);
-          rst_n = 1'b1;
-        end
-      join
-      wait_core_running();
-      #(STATUS_SETTLE_NS + 10.0);
+      reset_across(step % 2 ? ADDR_SHIFT : delay_address(4), 1'b0, 32'd0, 1'b0, offset_ns);
+    end
+    check_reset_values();
+
+    // A write left pending by the reset must not land once the core runs again.
+    for (int step = 0; step < 24; step++) begin
+      address = step % 2 ? coef_address(6, 1, 2) : delay_address(4);
+      offset_ns = 1.0 + 3.3 * step;
+      reset_across(address, 1'b1, step % 2 ? 32'd300 : 32'h7856_3412, 1'b0, offset_ns);
+      read_expect(address, 32'h0);
+    end
+
+    // A refused write ends with PSLVERR whatever the reset does to the response.
+    for (int step = 0; step < 24; step++) begin
+      address = step % 2 ? coef_address(6, 1, 0) : delay_address(4);
+      offset_ns = 1.0 + 3.3 * step;
+      reset_across(address, 1'b1, step % 2 ? 32'h200 : 32'h0000_F100, 1'b1, offset_ns);
+      read_expect(address, 32'h0);
     end
     check_reset_values();
     drain();
@@ -1258,9 +1344,10 @@ module dbf_tb;
       "swap_update": test_swap_update();
       "swap_phase": test_swap_phase();
       "swap_a4": test_swap_a4();
+      "coefficients": test_coefficients();
       "registers": test_registers();
       "resets": test_resets();
-      "reset_read": test_reset_read();
+      "reset_access": test_reset_access();
       "reset_lengths": test_reset_lengths();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1278,8 +1365,14 @@ module dbf_tb;
 
   // WATCHDOG
   initial begin
-    #60000;
-    fail("watchdog: the run did not finish in 60 us");
+    real limit_ns;
+    limit_ns = 60000.0;
+
+    // The coefficient run makes about 600 register accesses, so it gets longer.
+    if ($test$plusargs("test=coefficients"))
+      limit_ns = 90000.0;
+    #(limit_ns);
+    fail($sformatf("watchdog: the run did not finish in %0.0f us", limit_ns / 1000.0));
     $display("BENCH FAIL");
     $finish;
   end
