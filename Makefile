@@ -17,7 +17,7 @@ views: tile-abstract
 
 # FUNCTION
 # The tile is tested where it stands, by the top's testbench.
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	signoff run signoff/dbf_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_tile.function

@@ -49,3 +49,12 @@ reason = "APB4 protection attributes are accepted and ignored, as the register f
 [[rebuilt]]
 committed = "flow/dbf_top/bumps.toml"
 built = "build/dbf_top/bumps.toml"
+
+# PORT BUDGETS IN SHIFT
+# In shift every port keeps at least its functional budget.
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.29]
+output_ns = [0.0, 0.36]

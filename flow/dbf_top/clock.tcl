@@ -1,18 +1,35 @@
 source flow/dbf_top/setup.tcl
 source flow/dbf_top/scan.tcl
 
-read_views
+read_views {slow fast}
 stage_load 3_place
 read_sdc $func_sdc
 set_wires
 set_wire_rc -clock -layer M5
+set_dont_use $repair_dont_use
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc new_buffer {master name x y input output} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+# Nets and cells of the trunk take different names, since a netlist can't give one name to both.
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
 
 # DELAY-LINE MACRO CLOCKS
-# The tree builder gives macros a tree of their own and clocks them well before the flops.
-# Their clock pins leave the net for the build and then join the leaf net of the nearest
-# register, which puts them at the registers' own level.
+# The tree builder would give the macros a tree of their own, clocked well before the
+# registers. Their clock pins leave the net for the build and join the register tree after it.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -24,22 +41,173 @@ foreach inst [$block getInsts] {
     }
 }
 
-# TREE
-clock_tree_synthesis {*}$::env(FLOW_CTS_ARGS) -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# TRUNK PLACES
+# One tap a column, at the centre of its sinks on the spine's centre line, and one for the strip
+# east of the tile rows. Sinks go to the column whose tiles and half channels span them.
+set clock_net [$block findNet [get_full_name [get_nets -of_objects [get_ports clk]]]]
+set spans {}
+for {set column 0} {$column < 6} {incr column} {
+    set box [[$block findInst u_tile_$column] getBBox]
+    lappend spans [list [$box xMin] [$box xMax]]
+}
+set half_channel [expr {([lindex $spans 1 0] - [lindex $spans 0 1]) / 2}]
+set south_top [[[$block findInst u_tile_6] getBBox] yMax]
+set north_foot [[[$block findInst u_tile_0] getBBox] yMin]
+set spine_y [expr {($south_top + $north_foot) / 2}]
+set root_x [[[$block findBTerm clk] getBBox] xCenter]
 
-set registers {}
+proc tap_of {x} {
+    set tap 0
+    foreach span $::spans {
+        if {$x <= [lindex $span 1] + $::half_channel} { return $tap }
+        incr tap
+    }
+    return $tap
+}
+
+set sinks [dict create]
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend sinks [tap_of $x] [list $iterm $x]
+}
+set taps [lsort -integer [dict keys $sinks]]
+
+# TRUNK
+# The root stands at the spine centre above the clock pin. Repeaters run west and east from it
+# along the centre line, one at each tap, and each drives its tap buffer and the next repeater.
+set root_net [new_net clk_root]
+new_buffer $clock_root_buffer clk_root_buffer $root_x $spine_y $clock_net $root_net
+set tap_x [dict create]
+foreach tap $taps {
+    set xs [lmap sink [dict get $sinks $tap] { lindex $sink 1 }]
+    dict set tap_x $tap [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+}
+set west [lreverse [lmap tap $taps { if {[dict get $tap_x $tap] >= $root_x} continue; set tap }]]
+set east [lmap tap $taps { if {[dict get $tap_x $tap] < $root_x} continue; set tap }]
+set column_nets {}
+foreach side [list $west $east] {
+    set feed $root_net
+    foreach tap $side {
+        set x [dict get $tap_x $tap]
+        set trunk [new_net clk_trunk_$tap]
+        new_buffer $clock_trunk_buffer clk_trunk_buffer_$tap $x $spine_y $feed $trunk
+        set column [new_net clk_column_$tap]
+        new_buffer $clock_trunk_buffer clk_tap_buffer_$tap $x $spine_y $trunk $column
+        foreach sink [dict get $sinks $tap] {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $column
+        }
+        lappend column_nets $column
+        set feed $trunk
+    }
+}
+puts [format "clock trunk: root at %.1f um, taps %s" [expr {$root_x / double($dbu)}] \
+    [join [lmap tap $taps { format "%d at %.1f um (%d sinks)" $tap [expr {[dict get $tap_x $tap] / double($dbu)}] \
+        [llength [dict get $sinks $tap]] }] ", "]]
+detailed_placement
+
+# TREES
+# The builder makes one tree under each tap, under each clock gate and for pclk. It counts the
+# tiles' insertion delay from their models, so their clock pins are fed that much earlier.
+set gated_nets {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set clock [$inst findITerm CLK]
-    if {[clock_port $clock] eq "clk"} { lappend registers [concat [list $clock] [lrange [$clock getAvgXY] 1 2]] }
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+}
+set apb_net [$block findNet [get_full_name [get_nets -of_objects [get_ports pclk]]]]
+set tree_nets [concat $column_nets $gated_nets [list $apb_net]]
+clock_tree_synthesis {*}$::env(FLOW_CTS_ARGS) -root_buf $clock_trunk_buffer -buf_list $clock_buffers \
+    -clk_nets [lmap net $tree_nets { $net getName }]
+
+# TRUNK BALANCE
+# Taps near the root come early by the repeaters between them and the far taps. Each tap's
+# registers are timed, and pad buffers go in ahead of a tap buffer until its mean arrival lies
+# within half a pad of the latest tap's.
+proc tap_registers {tap} {
+    set pins {}
+    set nets [get_nets clk_column_$tap]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[string match SDFH* $master] || [string match DFF* $master]} {
+                lappend pins $pin
+            } elseif {[string match BUF* $master] || [string match ICG* $master]} {
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    lappend nets {*}[get_nets -quiet -of_objects $output]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    expr {$sum / [llength $pins]}
+}
+
+proc add_pad {tap index} {
+    set tap_buffer [[ord::get_db_block] findInst clk_tap_buffer_$tap]
+    set input [$tap_buffer findITerm A]
+    set feed [$input getNet]
+    set next [new_net clk_pad_${tap}_$index]
+    $input disconnect
+    $input connect $next
+    lassign [$tap_buffer getLocation] x y
+    new_buffer $::clock_pad_buffer clk_pad_buffer_${tap}_$index $x $y $feed $next
+}
+
+set registers [dict create]
+foreach tap $taps { dict set registers $tap [tap_registers $tap] }
+set pads [dict create]
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    foreach tap $taps { dict set arrivals $tap [mean_arrival [dict get $registers $tap]] }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts "clock trunk round $round: [join [lmap tap $taps { format "%d %.1f" $tap [dict get $arrivals $tap] }] {, }] ps"
+    set added 0
+    foreach tap $taps {
+        set count [expr {int(0.8 * ($latest - [dict get $arrivals $tap]) / $clock_pad_step)}]
+        for {set index 0} {$index < $count} {incr index} {
+            dict incr pads $tap
+            add_pad $tap [dict get $pads $tap]
+            incr added
+        }
+    }
+    if {$added == 0} break
+    detailed_placement
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(root|trunk|tap|pad)_buffer} [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
+}
+
+# MACROS ON THE REGISTER TREE
+# Each macro clock pin is tapped one level up the tree from the nearest register of its own
+# delay line, so that it is clocked a buffer earlier than the registers that launch its inputs.
+# This buys most of the macro's 50 ps input hold without delay cells on its 71 inputs.
+set delay_line_registers [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(gen_delay_line\\\[\d+\\\])\.} [$inst getName] -> line]} continue
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    dict lappend delay_line_registers $line [list $inst $x $y]
 }
 foreach pin $macro_clock_pins {
+    regexp {^(gen_delay_line\\\[\d+\\\])\.} [[$pin getInst] getName] -> line
     lassign [$pin getAvgXY] found x y
-    set nearest [lindex [lsort -integer -index 0 [lmap register $registers {
+    set nearest [lindex [lsort -integer -index 0 [lmap register [dict get $delay_line_registers $line] {
         list [expr {abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y)}] [lindex $register 0]
     }]] 0 1]
-    $pin connect [$nearest getNet]
+    set driver [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    $pin connect [[$driver findITerm $input] getNet]
 }
 
 # REPAIR BEHIND THE TREE
@@ -48,7 +216,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -56,4 +224,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage 4_clock
 report_clock_skew -digits 1 > $reports/4_clock.skew.txt
+foreach corner {slow fast} {
+    report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 > $reports/4_clock.hold_$corner.txt
+}
 stage_save 4_clock

@@ -230,7 +230,7 @@ proc buffer_tree {net fanout masters} {
                 set group [lrange $column $start [expr {$start + $fanout - 1}]]
                 set name "[$net getName]_tree_${level}_[llength $next]"
                 set buffer [odb::dbInst_create $block $master $name]
-                set output [odb::dbNet_create $block $name]
+                set output [odb::dbNet_create $block ${name}_net]
                 set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group])}]
                 set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group])}]
                 $buffer setLocation $x $y

@@ -15,14 +15,22 @@ set sram_lib $platform/lib/NLDM/$sram_master.lib
 set tile_master dbf_tile
 set tile_lef $::env(TILE_LEF)
 set tile_lib $::env(TILE_LIB)
+set tile_fast_lib $::env(TILE_FAST_LIB)
 
-proc read_views {} {
+# Several corners are read only where hold is repaired. The macro's typical view serves both.
+proc read_views {{corners slow}} {
     kit_read_lef $::vts
     read_lef $::sram_lef
     read_lef $::tile_lef
-    foreach file [kit_liberty SS $::vts] { read_liberty $file }
-    read_liberty $::sram_lib
-    if {[file exists $::tile_lib]} { read_liberty $::tile_lib }
+    set option {}
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        if {[llength $corners] > 1} { set option [list -corner $corner] }
+        foreach file [kit_liberty [dict get {slow SS fast FF} $corner] $::vts] { read_liberty {*}$option $file }
+        read_liberty {*}$option $::sram_lib
+        set tile [dict get [list slow $::tile_lib fast $::tile_fast_lib] $corner]
+        if {[file exists $tile]} { read_liberty {*}$option $tile }
+    }
 }
 
 proc set_wires {} {
@@ -69,3 +77,14 @@ set scan_end_flops 8                ;# least top flops in a core chain
 set scan_tile_chains 4
 set tile_chain_length $::env(TILE_CHAIN_LENGTH)   ;# flops in each of the tile's chains
 set sync_first_stage {*first_stage*}
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_pad_buffer BUFx4f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_pad_step 17.5             ;# ps, one pad buffer at SS
+
+# REPAIR
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
+set hold_margin 5                   ;# ps

@@ -19,7 +19,9 @@ TOP_SDC       := constraints/dbf_top.func.sdc
 TOP_SHIFT_SDC := constraints/dbf_top.shift.sdc
 TOP_TILE_LEF  := build/dbf_tile/views/dbf_tile.lef
 TOP_TILE_LIB  := build/dbf_tile/views/dbf_tile_slow.lib
+TOP_TILE_FAST_LIB := build/dbf_tile/views/dbf_tile_fast.lib
 TOP_SRAM_LIB  := $(TOP_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+TOP_TILE_GDS  := build/dbf_tile/final.gds
 
 TOP_VTS := L R SL
 TOP_SS_LIBERTY := $(foreach vt,$(TOP_VTS),$(addprefix $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_,\
@@ -38,6 +40,9 @@ TOP_TILE_CHAIN = $$(( $$(grep -cE '^\s*(DFFHQN|SDFH)x' build/dbf_tile/synth.v) /
 TOP_CPUS ?= 6-11
 TOP_PIN  := taskset -c $(TOP_CPUS)
 
+# The final layout is taken from the routed stage, or from an ECO round on it.
+TOP_FINAL_FROM ?= 5_route
+
 # STAMPS
 # A stage is redone when the content of its inputs changes: each stamp is named by a hash of
 # its settings, its files and the key of the stage before it.
@@ -46,32 +51,40 @@ top_key = $(firstword $(shell { echo '$(1)'; cat $(2) 2>/dev/null; } | sha256sum
 # The tile's views enter by the tile's own key where its make fragment is loaded, else by
 # their content.
 TOP_COMMON := $(addprefix flow/common/,kit.tcl stage.tcl) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/geometry.tcl
-TOP_KEY_TILE      := $(or $(TILE_KEY_ABSTRACT),$(call top_key,,$(TOP_TILE_LEF) $(TOP_TILE_LIB)))
+TOP_KEY_TILE      := $(or $(TILE_KEY_ABSTRACT),$(call top_key,,$(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
 TOP_KEY_SYNTH     := $(call top_key,$(TOP_VTS) $(TOP_DONT_USE) $(TOP_KEY_TILE),$(TOP_RTL) $(TOP_SDC) \
 	tools/synth.tcl tools/tools.mk)
 TOP_KEY_FLOORPLAN := $(call top_key,$(TOP_KEY_SYNTH),$(TOP_COMMON) flow/common/scan.tcl $(TOP_FLOW)/floorplan.tcl)
 TOP_KEY_PLACE     := $(call top_key,$(TOP_KEY_FLOORPLAN),$(TOP_COMMON) flow/common/scan.tcl \
 	$(TOP_FLOW)/scan.tcl $(TOP_FLOW)/place.tcl)
-TOP_KEY_CLOCK     := $(call top_key,$(TOP_KEY_PLACE),$(TOP_COMMON) $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/clock.tcl)
+TOP_KEY_CLOCK     := $(call top_key,$(TOP_KEY_PLACE) $(PNR_CTS_ARGS),$(TOP_COMMON) $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/clock.tcl)
 
 TOP_SYNTH_STAMP     := $(TOP_STAMPS)/synth.$(TOP_KEY_SYNTH)
 TOP_FLOORPLAN_STAMP := $(TOP_STAMPS)/floorplan.$(TOP_KEY_FLOORPLAN)
 TOP_PLACE_STAMP     := $(TOP_STAMPS)/place.$(TOP_KEY_PLACE)
+TOP_KEY_ROUTE     := $(call top_key,$(TOP_KEY_CLOCK),$(TOP_COMMON) $(TOP_FLOW)/route.tcl)
+TOP_KEY_FINAL     := $(call top_key,$(TOP_KEY_ROUTE) $(TOP_FINAL_FROM),$(TOP_COMMON) $(TOP_FLOW)/final.tcl \
+	flow/common/gds.py $(TOP_TILE_GDS))
+
 TOP_CLOCK_STAMP     := $(TOP_STAMPS)/clock.$(TOP_KEY_CLOCK)
+TOP_ROUTE_STAMP     := $(TOP_STAMPS)/route.$(TOP_KEY_ROUTE)
+TOP_FINAL_STAMP     := $(TOP_STAMPS)/final.$(TOP_KEY_FINAL)
 
 # ENVIRONMENT OF THE LAYOUT SCRIPTS
 TOP_PNR_ENV := RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) FLOW_THREADS=$(TOOL_THREADS) \
 	FLOW_CTS_ARGS="$(PNR_CTS_ARGS)" \
-	TOP_NETLIST=$(TOP_BUILD)/synth.v TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
+	TOP_NETLIST=$(TOP_BUILD)/synth.v TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
 	TILE_CHAIN_LENGTH=$(TOP_TILE_CHAIN)
 
-.PHONY: top-synth top-floorplan top-place top-clock top-early top-image \
+.PHONY: top-synth top-floorplan top-place top-clock top-route top-final top-clock-report top-early top-image top-route-image \
 	floorplan-check-top floorplan-check-tile floorplan-check-case
 
 top-synth: $(TOP_SYNTH_STAMP)
 top-floorplan: $(TOP_FLOORPLAN_STAMP)
 top-place: $(TOP_PLACE_STAMP)
 top-clock: $(TOP_CLOCK_STAMP)
+top-route: $(TOP_ROUTE_STAMP)
+top-final: $(TOP_FINAL_STAMP)
 
 # SYNTHESIS
 $(TOP_SYNTH_STAMP): $(TILE_ABSTRACT_STAMP)
@@ -95,6 +108,41 @@ $(TOP_PLACE_STAMP): $(TOP_FLOORPLAN_STAMP)
 $(TOP_CLOCK_STAMP): $(TOP_PLACE_STAMP)
 	$(TOP_PNR_ENV) $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/clock.tcl > $(TOP_LOGS)/clock.log 2>&1
 	rm -f $(TOP_STAMPS)/clock.* && touch $@
+
+$(TOP_ROUTE_STAMP): $(TOP_CLOCK_STAMP)
+	$(TOP_PNR_ENV) $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/route.tcl > $(TOP_LOGS)/route.log 2>&1
+	rm -f $(TOP_STAMPS)/route.* && touch $@
+
+# FINAL LAYOUT
+# DEF, database, netlist and parasitics, then the GDS from the kit's cell layouts and the
+# tile's own GDS. The delay-line macros have no layout in the kit and stay black boxes.
+TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_CELL_GDS := $(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_GDS_LEF := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(TOP_PLATFORM)/lef/fakeregfile_64x64.lef $(TOP_TILE_LEF)
+
+$(TOP_FINAL_STAMP): $(TOP_ROUTE_STAMP)
+	$(TOP_PNR_ENV) FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(TOP_LOGS)/final.log 2>&1
+	$(TOP_PIN) $(TOP_PYTHON) flow/common/gds.py --def $(TOP_BUILD)/final.def --top dbf_top \
+		--tech $(TOP_PLATFORM)/KLayout/asap7.lyt --lef $(TOP_GDS_LEF) --cells $(TOP_CELL_GDS) $(TOP_TILE_GDS) \
+		--out $(TOP_BUILD)/final.gds > $(TOP_LOGS)/gds.log 2>&1
+	rm -f $(TOP_STAMPS)/final.* && touch $@
+
+# CLOCK REPORT
+# Latency and skew at the top's registers, the tiles' clock pins and the macros, read from a
+# stage's DEF at both corners, on extracted parasitics where the stage has them.
+TOP_REPORT_STAGE ?= 6_final
+
+top-clock-report:
+	for corner in slow fast; do \
+		REPORT_DEF=$(TOP_BUILD)/$(TOP_REPORT_STAGE).def REPORT_SPEF=$(wildcard $(TOP_BUILD)/$(TOP_REPORT_STAGE).spef) \
+		REPORT_CORNER=$$corner PLATFORM_DIR=$(TOP_PLATFORM) TILE_LEF=$(TOP_TILE_LEF) \
+		TILE_LIB=build/dbf_tile/views/dbf_tile_$$corner.lib \
+		$(TOP_PIN) openroad -exit -no_init scripts/clock_report.tcl \
+		> $(TOP_BUILD)/reports/$(TOP_REPORT_STAGE).clock_$$corner.txt 2>&1 || exit 1; \
+		grep -A40 '^CLOCK REPORT' $(TOP_BUILD)/reports/$(TOP_REPORT_STAGE).clock_$$corner.txt; \
+	done
 
 # CHECKS
 TOP_EARLY_OUT ?= build/signoff/dbf_top.early
@@ -132,3 +180,10 @@ top-image: $(TOP_PLACE_STAMP)
 		IMAGE_LEFS="$(TOP_TILE_LEF)" IMAGE_FILE=$(TOP_BUILD)/3_place.png \
 		openroad -exit $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/image.log 2>&1
 	convert $(TOP_BUILD)/3_place.png -resize 900x -colors 64 runs/dbf_top_placed.png
+
+# The routed picture shows the signal layers and leaves M1 and the supply layers out.
+top-route-image: $(TOP_FINAL_STAMP)
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) IMAGE_STAGE=6_final \
+		IMAGE_LEFS="$(TOP_TILE_LEF)" IMAGE_FILE=$(TOP_BUILD)/6_final.png IMAGE_HIDE="M1 M8 M9 V7 V8" \
+		openroad -exit $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/route_image.log 2>&1
+	convert $(TOP_BUILD)/6_final.png -resize 900x -colors 64 runs/dbf_top_routed.png

@@ -1,0 +1,103 @@
+source flow/dbf_top/setup.tcl
+
+read_views {slow fast}
+stage_load 4_clock
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_wires
+set_dont_use $repair_dont_use
+set period 714
+
+# LAYERS
+# Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only supply, and the
+# keep-out bars M1 to M5, so only M6 and M7 cross it.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Cell pins are entered from M2, which the gcell capacity does not see, so M2 keeps part of
+# its tracks in reserve. The spine's east-west transport needs the horizontal layers, so M4
+# and M6 keep little. M5 and M7 lose tracks to the via stacks under the supply straps.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.20
+
+# GLOBAL ROUTE
+# Edges a track over their adjusted capacity are written only to the congestion file, so the
+# file is cleared before each route and read at the end.
+set congestion $reports/5_global_route.congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -verbose
+estimate_parasitics -global_routing
+report_stage 5_global_route_design
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+check_placement
+estimate_parasitics -global_routing
+report_stage 5_global_route
+foreach corner {slow fast} {
+    report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 > $reports/5_global_route.hold_$corner.txt
+}
+
+# Detailed routing starts only with setup within 2% of the period, hold within the margin
+# and no more than a few edges over their capacity, each by one track. Such single tracks
+# lie inside the reserve that the adjustments keep for the detailed router. A larger miss goes
+# back to placement or the tree.
+set overflow_edges 0
+set overflow_worst 0
+if {[file exists $congestion]} {
+    set channel [open $congestion]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {congestion:(\d+)} $line -> over]} {
+            incr overflow_edges
+            set overflow_worst [expr {max($overflow_worst, $over)}]
+        }
+    }
+    close $channel
+}
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "global route: %d edges over capacity, by %d tracks at most, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $overflow_edges $overflow_worst $setup $hold]
+if {$overflow_edges > 10 || $overflow_worst > 1} {
+    error "global route: overflow left, see $congestion"
+}
+if {$setup < -0.02 * $period || $hold < -$hold_margin} {
+    error "global route: timing too far from closure for detailed routing"
+}
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $reports/5_route.drc.rpt -verbose 1
+check_antennas -report_file $reports/5_route.antenna.rpt
+
+# FILL
+# Every row is closed with plain fill of each threshold. Decap cells are left out, since
+# their M1 shapes can come too close to routed wires.
+unset_dont_use $repair_dont_use
+filler_placement [concat {*}[lmap vt $vts { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+global_connect
+check_placement
+
+# CHECKS
+drt::check_drc -output_file $reports/5_route.check.rpt
+stage_save 5_route
+
+# EXTRACTION
+# The database and its DEF are saved first, because extraction drops the router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_route.spef
+foreach corner {slow fast} { read_spef -corner $corner $results/5_route.spef }
+report_stage 5_route_extracted
+file delete -force $reports/5_route.corners.txt
+foreach corner {slow fast} {
+    report_checks -path_delay min_max -corner $corner -group_path_count 5 -digits 1 >> $reports/5_route.corners.txt
+}
