@@ -39,7 +39,7 @@ equiv:
 # Each step stops the run on its first failure.
 ci:
 	$(MAKE) function
-	$(MAKE) tile-abstract top-place
+	$(MAKE) tile-abstract top-final
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) tile-slices-test

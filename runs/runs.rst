@@ -48,3 +48,23 @@ router's. The record named in the last column has the paths and the reasons.
      - not routed
      - 6,893 (placed)
      - dbf_top_first_placement.rst
+   * - ``dbf_tile``
+     - routed, 1:2.5 outline
+     - sign-off (PASS)
+     - +20.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 3,651
+     - dbf_tile_route.rst
+   * - ``dbf_top``
+     - routed
+     - final GDS
+     - +27.5
+     - 0
+     - +6.5
+     - 3 edges by one track
+     - 0
+     - 7,767
+     - dbf_top_route.rst
