@@ -6,6 +6,12 @@ include flow/dbf_tile/tile.mk
 include flow/dbf_top/top.mk
 include flow/common/equiv.mk
 
+# OWN CHECKS
+# Each fragment adds its check to OWN_CHECKS and its failing case to OWN_CHECK_CASES.
+OWN_CHECKS :=
+OWN_CHECK_CASES :=
+include $(sort $(wildcard checks/*.mk))
+
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all views function early floorplan-check equiv ci

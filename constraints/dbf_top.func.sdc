@@ -49,18 +49,22 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # SCAN
-# Nothing drives the scan inputs or reads the scan outputs in function, but the ends of the
-# chains are live paths, so the ports are timed with no time taken outside the block.
+# The chain ends are live paths in function, so they keep the ingress and egress budgets.
+# Chain 15 carries the APB domain and is timed on pclk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
     lappend core_scan_out {*}[get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay {*}$apb 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$apb 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$core -max 290 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 360 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max 290 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb -max 360 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 
 # CROSSINGS
 # The request, address and write data enter the core from the control unit's holding

@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# GOALS
+
+[[goal]]
+figure = "die_area_um2"           # 1:2.5 outline at 68% utilization
+max = 5650

@@ -59,6 +59,17 @@ name = ["prdata", "pready", "pslverr"]
 modes = ["func"]
 output_ns = [0.0, 5.0]
 
+# Scan ends in function: held to the functional ingress and egress budgets
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.360]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
@@ -73,3 +84,7 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 25
+
+[[goal]]
+figure = "die_area_um2"           # 1.25:1 outline around two rows of six tiles, the spine and the keep-out
+max = 130000

@@ -33,6 +33,24 @@ close $sink
 
 if {![regexp {floorplan|place} $stage]} { set ::clock_tree_built 1 }
 read_sdc $filtered
+
+# CONSTANT REGISTERS
+# A register whose data input is tied holds a constant once scan_en is low, as sign-off
+# finds too. Its output is held here, so the model's minimum period comes from live paths.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set data [$inst findITerm D]
+    set output [$inst findITerm QN]
+    if {$data eq "NULL" || $output eq "NULL" || [$data getNet] eq "NULL"} { continue }
+    foreach driver [[$data getNet] getITerms] {
+        if {![$driver isOutputSignal]} { continue }
+        set master [[$driver getInst] getMaster]
+        if {![regexp {^TIE(HI|LO)} [$master getName] -> level]} { continue }
+        set_case_analysis [expr {$level eq "LO" ? 1 : 0}] [get_pins [$inst getName]/QN]
+        incr held
+    }
+}
+puts "views: $held constant registers held"
 kit_wire_rc
 
 # A routed stage is timed on its extracted parasitics (VIEW_SPEF), earlier ones on estimates.
