@@ -1,10 +1,20 @@
 set level $::env(CHECK_LEVEL)
 set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $platform/lef/fakeregfile_64x64.lef
-foreach lef [expr {[info exists ::env(CHECK_LEFS)] ? $::env(CHECK_LEFS) : ""}] { read_lef $lef }
-read_def $::env(CHECK_DEF)
+
+# LAYOUT
+# A database written by the router's own session is read as it is, a DEF with the kit's LEFs.
+if {[info exists ::env(CHECK_DB)]} {
+    set layout $::env(CHECK_DB)
+    read_db $layout
+} else {
+    set layout $::env(CHECK_DEF)
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    read_lef $platform/lef/fakeregfile_64x64.lef
+    foreach lef [expr {[info exists ::env(CHECK_LEFS)] ? $::env(CHECK_LEFS) : ""}] { read_lef $lef }
+    read_def $layout
+}
+puts "FLOORPLAN CHECK $level, $layout"
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -26,7 +36,11 @@ proc overlaps {box x1 y1 x2 y2} {
 }
 
 proc is_physical {inst} {
-    string match {*TAPCELL*} [[$inst getMaster] getName]
+    regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]
+}
+
+proc via_layers {via} {
+    list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
 }
 
 proc setting {file name} {
@@ -63,8 +77,8 @@ verdict outline [expr {abs($ratio / $aspect - 1) <= 0.01}] \
     [format "die %.3f x %.3f um, width over height %.3f against %.3f" $die_width $die_height $ratio $aspect]
 
 # UTILIZATION
-# Cells over the area of the rows, taps and macros left out. The tile is sized at 68% and
-# may grow by repair, the top keeps room for the tree, repair and routing.
+# Cells over the area of the rows, with taps, fill and macros left out. The tile is sized at
+# 68% and may grow by repair, the top keeps room for the tree, repair and routing.
 set row_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -179,28 +193,61 @@ if {$level eq "top"} {
     set missing [lmap layer {placement M1 M2 M3 M4 M5} { if {$layer in $barred} continue; set layer }]
     verdict keepout_blockages [expr {![llength $missing]}] "blockages over the keep-out: [lsort $barred], missing: $missing"
 
-    # Only M6 and M7 may cross the keep-out.
+    # Only M6 and M7 may cross the keep-out. A via counts on both of its metal layers, so a
+    # V5 stack down from M6 is caught on M5.
     set crossing {}
+    set crossing_upper 0
     foreach net [$block getNets] {
         foreach swire [$net getSWires] {
             foreach shape [$swire getWires] {
                 if {![overlaps $shape {*}$keepout]} continue
                 if {[$shape isVia]} {
-                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
-                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                    set layers [via_layers [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]]
                 } else {
                     set layers [[$shape getTechLayer] getName]
                 }
-                foreach layer $layers { if {$layer ni {M6 M7}} { lappend crossing "[$net getName] $layer" } }
+                foreach layer $layers { if {$layer ni {M6 M7}} { lappend crossing "[$net getName] special $layer" } }
             }
         }
+    }
+
+    # Signal routes are walked shape by shape, since a net's bounding box may span the
+    # keep-out while its wires go round it.
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
         set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            set box [$wire getBBox]
-            if {$box ne "NULL" && [overlaps $box {*}$keepout]} { lappend crossing "[$net getName] routed" }
+        if {$wire eq "NULL"} continue
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {![overlaps $shape {*}$keepout]} continue
+                if {[$shape isVia]} {
+                    set layers [via_layers [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]]
+                } else {
+                    set layers [[$shape getTechLayer] getName]
+                }
+                set upper 1
+                foreach layer $layers {
+                    if {$layer ni {M6 M7}} { lappend crossing "[$net getName] $layer"; set upper 0 }
+                }
+                incr crossing_upper $upper
+            }
         }
     }
-    verdict keepout_wires [expr {![llength $crossing]}] "[llength $crossing] shapes below M6 or above M7 [lrange [lsort -unique $crossing] 0 3]"
+    foreach port [$block getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                if {![overlaps $box {*}$keepout]} continue
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni {M6 M7}} { lappend crossing "[$port getName] pin $layer" }
+            }
+        }
+    }
+    verdict keepout_wires [expr {![llength $crossing]}] \
+        "[llength $crossing] shapes below M6 or above M7, $crossing_upper signal shapes on M6 and M7 [lrange [lsort -unique $crossing] 0 3]"
 
     set tiles {}
     set orients {}
@@ -236,7 +283,7 @@ if {$level eq "top"} {
     }
     set widest [expr {[llength $channels] ? [tcl::mathfunc::max {*}$channels] : 99}]
     verdict channels [expr {$widest <= 10.0 && ![llength $filled]}] \
-        [format "widest %.3f um, %d cells in channels" $widest [llength $filled]]
+        [format "widest %.3f um, %d cells in channels %s" $widest [llength $filled] [lrange $filled 0 2]]
 
     # A delay-line macro of subarray s stands in column s mod 6, north of the spine's centre
     # for s under 6, with its pin edge towards the middle of its column.

@@ -1,44 +1,72 @@
-set platform $::env(PLATFORM_DIR)
+source flow/common/kit.tcl
+
 set corner $::env(REPORT_CORNER)
+set level [expr {[info exists ::env(REPORT_LEVEL)] ? $::env(REPORT_LEVEL) : "top"}]
 set vts {L R SL}
-set kit [dict get {slow SS fast FF} $corner]
+
+proc fail {message} {
+    puts "FAIL clock report: $message"
+    exit 1
+}
+
+if {$level ni {top tile}} { fail "REPORT_LEVEL must be top or tile" }
+if {$corner ni {slow fast}} { fail "REPORT_CORNER must be slow or fast" }
 
 # VIEWS
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt $vts { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $platform/lef/fakeregfile_64x64.lef
-read_lef $::env(TILE_LEF)
-foreach vt $vts {
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-        foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${kit}_nldm_${date}.lib*] { read_liberty $file }
-    }
-}
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-read_liberty $::env(TILE_LIB)
-read_def $::env(REPORT_DEF)
-
-set ::clock_tree_built 1
-read_sdc constraints/dbf_top.func.sdc
-source $platform/setRC.tcl
-if {$::env(REPORT_SPEF) ne ""} {
-    read_spef $::env(REPORT_SPEF)
+# A database from the router's own session carries its LEFs, a DEF needs them read first.
+if {[info exists ::env(REPORT_DB)]} {
+    set layout $::env(REPORT_DB)
+    if {![file exists $layout]} { fail "no layout $layout" }
+    read_db $layout
 } else {
-    set_wire_rc -clock -layer M5
+    set layout $::env(REPORT_DEF)
+    if {![file exists $layout]} { fail "no layout $layout" }
+    kit_read_lef $vts
+    if {$level eq "top"} {
+        read_lef $platform/lef/fakeregfile_64x64.lef
+        read_lef $::env(TILE_LEF)
+    }
+    read_def $layout
+}
+foreach file [kit_liberty [dict get {slow SS fast FF} $corner] $vts] { read_liberty $file }
+if {$level eq "top"} {
+    if {![file exists $::env(TILE_LIB)]} { fail "no tile view $::env(TILE_LIB)" }
+    read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+    read_liberty $::env(TILE_LIB)
+}
+
+# CONSTRAINTS AND PARASITICS
+set ::clock_tree_built 1
+read_sdc constraints/dbf_$level.func.sdc
+kit_wire_rc
+set spef [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : ""}]
+if {$spef ne ""} {
+    if {![file exists $spef]} { fail "no parasitics $spef" }
+    read_spef $spef
+} else {
     estimate_parasitics -placement
 }
 
+# The OCV derates of the SDC are taken off, so that the arrivals are the tree's own latency
+# and their spread is skew, not derate.
+unset_timing_derate
+
 # TILE INSERTION DELAY
-# The tile's model gives the latest way from its clock pin to its registers as a table of the
-# pin's slew. The rising edge is taken, as every register samples on it.
-proc tile_insertion {file slew} {
+# The tile's model gives the shortest and longest way from its clock pin to its registers as
+# tables of the pin's slew. The rising edge is taken, as every register samples on it.
+proc tile_insertion {file type slew} {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
-        error "clock_report: no max_clock_tree_path in $file"
+    set pattern "timing_type : ${type}_clock_tree_path;"
+    append pattern {\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}
+    if {![regexp $pattern $text -> template values]} {
+        fail "no ${type}_clock_tree_path in $file"
     }
     set start [string first "lu_table_template($template)" $text]
-    regexp -start $start {index_1\("([^"]+)"\)} $text -> index
+    if {$start < 0 || ![regexp -start $start {index_1\("([^"]+)"\)} $text -> index]} {
+        fail "no slew index for $template in $file"
+    }
     set xs [split $index ,]
     set ys [split $values ,]
     for {set i 1} {$i < [llength $xs]} {incr i} {
@@ -52,58 +80,139 @@ proc tile_insertion {file slew} {
     }
 }
 
+proc arrivals {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+        fail "no clock arrival at [get_full_name $pin] ($early, $late)"
+    }
+    list [get_full_name $pin] $early $late
+}
+
 # SINKS
 set groups {registers {} macros {} tile_pins {} tiles {} apb {}}
+set unclocked 0
 foreach pin [get_pins -hierarchical */CLK] {
-    set clocks [get_property $pin clocks]
-    if {![llength $clocks]} continue
-    set name [get_full_name [lindex $clocks 0]]
-    set arrival [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    dict lappend groups [expr {$name eq "pclk" ? "apb" : "registers"}] [list [get_full_name $pin] $early $arrival]
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} { incr unclocked; continue }
+    set name [get_full_name [lindex $clocks 0]]
+    dict lappend groups [expr {$name eq "pclk" ? "apb" : "registers"}] [arrivals $pin]
 }
-foreach pin [concat [get_pins -hierarchical */rclk] [get_pins -hierarchical */wclk]] {
-    dict lappend groups macros [list [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+if {$level eq "top"} {
+    foreach pin [concat [get_pins -hierarchical */rclk] [get_pins -hierarchical */wclk]] {
+        dict lappend groups macros [arrivals $pin]
+    }
+    foreach pin [get_pins u_tile_*/clk] {
+        lassign [arrivals $pin] name early late
+        set slew [get_property $pin slew_max_rise]
+        if {![string is double -strict $slew]} { fail "no clock slew at $name" }
+        dict lappend groups tile_pins [list $name $early $late]
+        set shortest [tile_insertion $::env(TILE_LIB) min $slew]
+        set longest [tile_insertion $::env(TILE_LIB) max $slew]
+        dict lappend groups tiles [list $name [expr {$early + $shortest}] [expr {$late + $longest}] $shortest $longest]
+    }
 }
-foreach pin [get_pins u_tile_*/clk] {
-    set arrival [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {[catch {get_property $pin slew_max_rise} slew]} { set slew 0.0 }
-    set insertion [tile_insertion $::env(TILE_LIB) $slew]
-    dict lappend groups tile_pins [list [get_full_name $pin] $early $arrival]
-    dict lappend groups tiles [list "[get_full_name $pin] +[format %.1f $insertion]" \
-        [expr {$early + $insertion}] [expr {$arrival + $insertion}]]
+
+# Every level has registers on clk. The top also has two clock pins on each of its 24
+# macros, twelve tiles and the APB registers.
+if {![llength [dict get $groups registers]]} { fail "no registers on clk" }
+if {$level eq "top"} {
+    if {[llength [dict get $groups macros]] != 48} { fail "[llength [dict get $groups macros]] macro clock pins, expected 48" }
+    if {[llength [dict get $groups tile_pins]] != 12} { fail "[llength [dict get $groups tile_pins]] tile clock pins, expected 12" }
+    if {![llength [dict get $groups apb]]} { fail "no registers on pclk" }
+}
+
+# TREE CELLS
+# Each clock is walked from its port through buffers, inverters and clock gates. Hold
+# buffers are found by the names that the router's hold repair gives them.
+proc tree_cells {net} {
+    set buffers 0
+    set gates 0
+    set masters {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB|ICG)} $master -> kind]} {
+                if {$kind eq "ICG"} { incr gates } else { incr buffers; dict incr masters $master }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            }
+        }
+    }
+    list $buffers $gates $masters
+}
+
+set block [ord::get_db_block]
+set trees {}
+foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail "clock $name has no port" }
+    dict set trees $name [tree_cells [$port getNet]]
+}
+
+set hold {}
+foreach inst [$block getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} { dict incr hold [[$inst getMaster] getName] }
 }
 
 # REPORT
+# The earliest arrival comes from the early analysis and the latest from the late one. Skew
+# is the spread of the late arrivals alone, so that it leaves out the analyses' own difference.
 proc summary {sinks} {
-    set lates [lmap sink $sinks { lindex $sink 2 }]
-    set earlies [lmap sink $sinks { lindex $sink 1 }]
-    set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
-    set latest [lindex [lsort -real -index 2 $sinks] end]
     set earliest [lindex [lsort -real -index 1 $sinks] 0]
-    list [llength $sinks] [tcl::mathfunc::min {*}$earlies] [tcl::mathfunc::max {*}$lates] $mean \
-        [lindex $earliest 0] [lindex $latest 0]
+    set by_late [lsort -real -index 2 $sinks]
+    set latest [lindex $by_late end]
+    set skew [expr {[lindex $latest 2] - [lindex $by_late 0 2]}]
+    set mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks]}]
+    list [llength $sinks] [lindex $earliest 1] [lindex $latest 2] $mean $skew [lindex $earliest 0] [lindex $latest 0]
 }
 
-puts "CLOCK REPORT corner $corner, [expr {$::env(REPORT_SPEF) ne "" ? "extracted" : "estimated"}] parasitics, ps"
-puts [format "%-10s %6s %8s %8s %8s %8s" group sinks earliest latest mean spread]
-set means {}
-foreach group {registers macros tile_pins tiles apb} {
+proc masters {counts} {
+    join [lmap {master count} [lsort -stride 2 -index 1 -integer -decreasing $counts] { set _ "$count $master" }] ", "
+}
+
+puts "CLOCK REPORT $level, corner $corner, [expr {$spef ne "" ? "extracted" : "estimated"}] parasitics, no OCV derate, ps from the clock port"
+puts "layout $layout"
+puts [format "%-10s %6s %8s %8s %8s %8s" group sinks earliest latest mean skew]
+set rows [expr {$level eq "top" ? {registers macros tile_pins tiles apb} : {registers}}]
+foreach group $rows {
     set sinks [dict get $groups $group]
     if {![llength $sinks]} continue
-    lassign [summary $sinks] count earliest latest mean first last
-    dict set means $group $mean
-    puts [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f" $group $count $earliest $latest $mean [expr {$latest - $earliest}]]
+    lassign [summary $sinks] count earliest latest mean skew
+    puts [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f" $group $count $earliest $latest $mean $skew]
 }
-puts [format "tiles' registers against the top's, by mean: %+.1f ps" [expr {[dict get $means tiles] - [dict get $means registers]}]]
-puts [format "macros against the top's registers, by mean: %+.1f ps" [expr {[dict get $means macros] - [dict get $means registers]}]]
-foreach group {registers macros tiles} {
-    lassign [summary [dict get $groups $group]] count earliest latest mean first last
+set core [concat [dict get $groups registers] [dict get $groups macros] [dict get $groups tiles]]
+lassign [summary $core] count earliest latest mean skew
+puts [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f" clk_all $count $earliest $latest $mean $skew]
+if {$level eq "top"} {
+    puts "clk_all takes the top's registers, the macros and the tiles' registers through the model."
+}
+puts "registers without a clock: $unclocked"
+foreach group $rows {
+    if {$group in {tile_pins apb}} continue
+    lassign [summary [dict get $groups $group]] count earliest latest mean skew first last
     puts "$group: earliest $first, latest $last"
 }
-puts "tile clock pins, arrival and insertion of the model:"
-foreach sink [dict get $groups tiles] pin [dict get $groups tile_pins] {
-    puts [format "  %-28s pin %6.1f, registers %6.1f" [lindex $sink 0] [lindex $pin 2] [lindex $sink 2]]
+dict for {name tree} $trees {
+    lassign $tree buffers gates counts
+    puts "clock tree $name: $buffers buffers and inverters, $gates clock gates ([masters $counts])"
 }
+puts "hold buffers: [tcl::mathop::+ 0 {*}[dict values $hold]] ([masters $hold])"
+if {$level eq "top"} {
+    puts "tile clock pins, arrival, the model's clock tree and the tile's registers:"
+    foreach sink [dict get $groups tiles] pin [dict get $groups tile_pins] {
+        puts [format "  %-14s pin %6.1f to %6.1f, tree %5.1f to %5.1f, registers %6.1f to %6.1f" \
+            [lindex $pin 0] [lindex $pin 1] [lindex $pin 2] [lindex $sink 3] [lindex $sink 4] [lindex $sink 1] [lindex $sink 2]]
+    }
+}
+puts "END CLOCK REPORT"
