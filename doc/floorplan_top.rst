@@ -17,7 +17,7 @@ derive the sizes that ``flow/dbf_top/floorplan.tcl`` computes from the tile's ow
 Outline
 -------
 
-The tile's LEF gives 47.52 by 115.56 um. Tiles stand on a step of 0.432 um, the least common
+The tile's LEF gives 47.52 by 118.8 um. Tiles stand on a step of 0.432 um, the least common
 multiple of the cell site (0.054 um) and the M3 and M5 track pitches (0.036 and 0.048 um), so
 that their pins land on the top's tracks.
 
@@ -29,7 +29,7 @@ that their pins land on the top's tracks.
 - Least width: the rows, a clearance of 4.32 um and the 70 um keep-out make 402.64 um.
 - Least height: two rows of tiles, a margin of 2.16 um at the north and south edges and a
   spine of at least 72 um (two macros of 28 um, the gap between them and a band of logic on
-  each side) make 307.44 um.
+  each side) make 313.92 um.
 - The ratio then sets the height from the width: 402.64 / 1.25 = 322.11 um, rounded up to
   two rows, 322.38 um. The width is 1.25 x 322.38, rounded up to the step, 403.056 um.
 
@@ -47,13 +47,13 @@ that their pins land on the top's tracks.
      - 1.08 to 321.30
    * - south tile row (MX)
      - 2.16 to 328.32
-     - 2.16 to 117.72
+     - 2.16 to 120.96
    * - spine
      - 1.08 to 401.976
-     - 117.72 to 204.66 (86.94 um)
+     - 120.96 to 201.42 (80.46 um)
    * - north tile row (R0)
      - 2.16 to 328.32
-     - 204.66 to 320.22
+     - 201.42 to 320.22
    * - keep-out
      - 333.056 to 403.056
      - 252.38 to 322.38
@@ -62,7 +62,8 @@ that their pins land on the top's tracks.
      - 1.08 to 252.38
 
 The rows end 4.736 um west of the keep-out. The die is 1.2503:1, and the spine came out
-14.9 um taller than its least height, because the keep-out and the tiles set the width.
+8.46 um taller than its least height, because the keep-out and the tiles set the width. The
+die is 129,937 um2, under the outline goal of 130,000 um2 in the sign-off limits.
 
 The keep-out holds no rows, a hard placement blockage covers it, and routing blockages bar
 M1 to M5. Blockages on M8 and M9 stop the supply straps there at its edge, so only M6 and M7
@@ -76,7 +77,8 @@ Delay-line macros
 Each column's spine holds the four ``fakeregfile_64x64`` macros (8.36 by 28 um, all pins on
 the left edge on M4) of its two subarrays. The pair of the north subarray stands above the
 spine's centre line and the pair of the south subarray below it, 4.34 um apart, which leaves
-a band of 13.3 um between each macro row and its tile row for the pair and capture registers.
+a band of about 10 um between each macro row and its tile row for the pair and capture
+registers (131.05 to 159.05 um for the south macros, 163.39 to 191.39 um for the north).
 
 In a pair, macro 0 stands 2.16 um inside the column's west edge, mirrored (MY in the north,
 R180 in the south) so that its pins face east, and macro 1 stands 2.16 um inside the east
@@ -177,8 +179,8 @@ the tiles' M5 straps (their supply pins) and to the top's own rails.
      - 50, three straps 5 um apart under each bump column
      - bumps
 
-- A tile is 115.56 um tall, so about 10 M6 straps of each net cross each of its 16 M5
-  supply pins of that net.
+- A tile is 118.8 um tall, so 11 M6 straps of each net cross each of its M5 supply pins of
+  that net.
 - Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 one of 0.114 um,
   because the grid builder's default arrays there break the deck's cut spacing.
 - M8 and M9 get a resistance of 8.4 and 8.9 mohm/um (set_layer_rc), since the kit gives them

@@ -108,6 +108,26 @@ puts [format "clock trunk: root at %.1f um, taps %s" [expr {$root_x / double($db
         [llength [dict get $sinks $tap]] }] ", "]]
 detailed_placement
 
+# CLOCK GATES NEAR THEIR SINKS
+# Each gate moves to the centre of the registers that it clocks, so that its branch starts
+# where its sinks are and its own wire adds no insertion delay.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+}
+detailed_placement
+
 # TREES
 # The builder makes one tree under each tap, under each clock gate and for pclk. It counts the
 # tiles' insertion delay from their models, so their clock pins are fed that much earlier.
@@ -120,6 +140,103 @@ set apb_net [$block findNet [get_full_name [get_nets -of_objects [get_ports pclk
 set tree_nets [concat $column_nets $gated_nets [list $apb_net]]
 clock_tree_synthesis {*}$::env(FLOW_CTS_ARGS) -root_buf $clock_trunk_buffer -buf_list $clock_buffers \
     -clk_nets [lmap net $tree_nets { $net getName }]
+
+# GATED BRANCHES
+# The builder treats a clock gate as a sink of its column tree, so every register behind a gate
+# lands later by the gate and its own branch. Each gate's clock input moves up its column tree
+# to the net whose arrival, plus that delay, comes nearest the column's free registers.
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    expr {$sum / [llength $pins]}
+}
+
+proc clock_ancestors {pin} {
+    set nets {}
+    set net [get_nets -of_objects $pin]
+    while {[llength $net]} {
+        lappend nets $net
+        if {[string match clk_column_* [get_full_name $net]]} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} break
+        set cell [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $cell ref_name]]} break
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    return $nets
+}
+
+proc gate_sinks {gate} {
+    set pins {}
+    set nets [get_nets -of_objects [get_pins $gate/GCLK]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match BUF* [get_property $cell ref_name]]} {
+                lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } else {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+proc free_sinks {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[string match BUF* $master]} {
+                lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+            } elseif {[regexp {^(SDFH|DFF)} $master]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+proc net_arrival {net} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} { return 0.0 }
+    get_property $driver arrival_max_rise
+}
+
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gate [$inst getName]
+    set clock_pin [get_pins $gate/CLK]
+    set sinks [gate_sinks $gate]
+    if {![llength $sinks]} continue
+    set ancestors [clock_ancestors $clock_pin]
+    set column_root [lindex $ancestors end]
+    set target [mean_arrival [free_sinks $column_root]]
+    set offset [expr {[mean_arrival $sinks] - [get_property $clock_pin arrival_max_rise]}]
+    set best [lindex $ancestors 0]
+    set best_error [expr {abs([get_property $clock_pin arrival_max_rise] + $offset - $target)}]
+    foreach net [lrange $ancestors 1 end] {
+        set error [expr {abs([net_arrival $net] + $offset - $target)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    set iterm [$inst findITerm CLK]
+    set before [[$iterm getNet] getName]
+    if {[get_full_name $best] ne $before} {
+        $iterm disconnect
+        $iterm connect [$block findNet [get_full_name $best]]
+    }
+    puts [format "clock gate %s: branch %.1f ps, free registers at %.1f ps, from %s to %s" \
+        $gate $offset $target $before [get_full_name $best]]
+}
 
 # TRUNK BALANCE
 # Taps near the root come early by the repeaters between them and the far taps. Each tap's
@@ -144,12 +261,6 @@ proc tap_registers {tap} {
         }
     }
     return $pins
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-    expr {$sum / [llength $pins]}
 }
 
 proc add_pad {tap index} {
@@ -191,7 +302,9 @@ foreach inst [$block getInsts] {
 # MACROS ON THE REGISTER TREE
 # Each macro clock pin is tapped one level up the tree from the nearest register of its own
 # delay line, so that it is clocked a buffer earlier than the registers that launch its inputs.
-# This buys most of the macro's 50 ps input hold without delay cells on its 71 inputs.
+# This buys part of the macro's 50 ps input hold without delay cells on its 71 inputs. Two
+# levels up put up to eight macro clock pins on one upper net, whose buffer then lagged its
+# siblings by 200 ps at the fast corner.
 set delay_line_registers [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
@@ -216,7 +329,11 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 repair_timing -setup
+# Hold is padded with the kit's delay cells, each worth three or four buffers, so that the
+# pads in front of the macro pins take fewer cells and tracks in the spine's bands.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 

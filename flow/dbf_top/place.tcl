@@ -17,6 +17,10 @@ stitch_top_chains
 buffer_tree [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_ports scan_en]]]] \
     $scan_en_fanout $scan_en_buffers
 
+# PORT BUFFERS
+# scan_en is under case analysis, which the port buffering skips, and has its tree above.
+buffer_ports -inputs -outputs
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density -incremental
 estimate_parasitics -placement

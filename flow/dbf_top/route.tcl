@@ -16,7 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Cell pins are entered from M2, which the gcell capacity does not see, so M2 keeps part of
 # its tracks in reserve. The spine's east-west transport needs the horizontal layers, so M4
 # and M6 keep little. M5 and M7 lose tracks to the via stacks under the supply straps.
-set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.20
@@ -36,7 +36,11 @@ report_stage 5_global_route_design
 global_route -start_incremental
 repair_design
 repair_timing -setup
+# Hold is padded with the kit's delay cells, each worth three or four buffers, so that the
+# pads in front of the macro pins take fewer cells and tracks in the spine's bands.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion
