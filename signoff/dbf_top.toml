@@ -37,6 +37,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# CROSSINGS
+# Every crossing between clk and pclk is in the control unit.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb_regs.request", "u_control.u_bridge_core.acknowledge"]
+reason = "four-phase request and acknowledge of the APB bridge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_control.u_core_reset_sync.first_stage", "u_control.u_core_reset_sync.rst_n_out"]
+reason = "core reset port, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_control.u_apb_reset_sync.first_stage", "u_control.u_apb_reset_sync.rst_n_out"]
+reason = "APB reset port, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.control_rst_n"]
+reason = "the core reset reaches the APB side through a synchronizer, so that accesses to core-side registers end with PSLVERR while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_regs.hold_write", "u_control.u_apb_regs.hold_word", "u_control.u_apb_regs.hold_wdata", "u_control.u_apb_regs.hold_strobe"]
+to = ["u_control.u_bridge_core.access_write", "u_control.u_bridge_core.access_word", "u_control.u_bridge_core.access_wdata", "u_control.u_bridge_core.access_strobe"]
+reason = "the APB side's holding registers are stable while the request is high, and the core captures them on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_bridge_core.response_error", "u_control.u_bridge_core.response_data"]
+to = ["u_control.u_apb_regs.prdata_reg", "u_control.u_apb_regs.pslverr_reg"]
+reason = "the core's read-hold and error registers are stable while the acknowledge is high, and the APB side captures them on the synchronized acknowledge"
+
 # STRUCTURE
 
 [[allow]]
