@@ -12,9 +12,12 @@ OWN_CHECKS :=
 OWN_CHECK_CASES :=
 include $(sort $(wildcard checks/*.mk))
 
+# HAND-OFF VIEWS
+include $(wildcard flow/handoff.mk)
+
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all views function early floorplan-check equiv ci
+.PHONY: all views function early floorplan-check equiv ci signoff own-checks
 
 # RESULTS
 all: tile-abstract top-place
@@ -50,3 +53,25 @@ ci:
 	$(MAKE) floorplan-check
 	$(MAKE) tile-slices-test
 	$(MAKE) equiv
+
+# SIGN-OFF
+# Both levels to GDS, a whole sign-off run at each, then the project's own checks and their
+# failing cases. Every step runs even after a failure, and the target fails if any did.
+SIGNOFF_FLAGS ?=
+
+own-checks:
+	@failed=; \
+	for target in $(OWN_CHECKS) $(OWN_CHECK_CASES); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS) $(OWN_CHECK_CASES)"
+
+signoff:
+	$(MAKE) tile-abstract top-final
+	@failed=; \
+	signoff run signoff/dbf_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dbf_tile || failed="$$failed dbf_tile"; \
+	signoff run signoff/dbf_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dbf_top || failed="$$failed dbf_top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and every own check passed"
