@@ -1,0 +1,71 @@
+# FLAT TIMING
+# The top's routed netlist with the twelve routed tile netlists in it, at both corners and in
+# both modes, beside the same boundary paths timed on the tile's Liberty views. It times the
+# layouts in build/ as they stand, so the tile and the top are built first.
+FLAT_TIMING_OUT      := build/checks/flat_timing
+FLAT_TIMING_TOP      ?= build/dbf_top
+FLAT_TIMING_TILE     ?= build/dbf_tile
+FLAT_TIMING_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+FLAT_TIMING_CORNERS  ?= slow fast
+FLAT_TIMING_MODES    ?= func shift
+FLAT_TIMING_TILES    := $(foreach index,0 1 2 3 4 5 6 7 8 9 10 11,u_tile_$(index))
+FLAT_TIMING_PYTHON   ?= python3
+
+# The sessions run one after another on their own two cores, since memory is shared with
+# the layout jobs.
+FLAT_TIMING_CPUS    ?= 12-13
+FLAT_TIMING_THREADS ?= 2
+
+FLAT_TIMING_ENV = PLATFORM_DIR=$(FLAT_TIMING_PLATFORM) FLAT_THREADS=$(FLAT_TIMING_THREADS) \
+	FLAT_TILES="$(FLAT_TIMING_TILES)" FLAT_SRAM_LIB=$(FLAT_TIMING_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib \
+	FLAT_TOP_NETLIST=$(FLAT_TIMING_TOP)/final.v FLAT_TOP_SPEF=$(FLAT_TIMING_TOP)/6_final.spef \
+	FLAT_TILE_NETLIST=$(FLAT_TIMING_TILE)/final.v FLAT_TILE_SPEF=$(FLAT_TIMING_TILE)/6_final.spef \
+	FLAT_TOP_DB=$(FLAT_TIMING_TOP)/6_final.odb FLAT_TILE_LEF=$(FLAT_TIMING_TILE)/views/dbf_tile.lef
+
+# One session: corner, mode, flat or views, SDC, output folder.
+flat_timing_session = $(FLAT_TIMING_ENV) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SESSION=$(3) FLAT_SDC=$(4) \
+	FLAT_TILE_VIEW=$(FLAT_TIMING_TILE)/views/dbf_tile_$(1).lib \
+	FLAT_REPORT=$(5)/$(1)_$(2).$(3).rpt FLAT_PATHS=$(5)/$(1)_$(2).$(3).paths.rpt \
+	taskset -c $(FLAT_TIMING_CPUS) $(PNR_RUN) checks/flat_timing.tcl > $(5)/logs/$(1)_$(2).$(3).log 2>&1
+
+# Summary of the sessions: corners, modes, output folder.
+flat_timing_summary = $(FLAT_TIMING_PYTHON) checks/flat_timing.py --folder $(3) --corners $(1) --modes $(2) \
+	--tiles $(FLAT_TIMING_TILES) --tile-netlist $(FLAT_TIMING_TILE)/final.v --top-netlist $(FLAT_TIMING_TOP)/final.v
+
+.PHONY: check-flat-timing check-flat-timing-case
+OWN_CHECKS += check-flat-timing
+OWN_CHECK_CASES += check-flat-timing-case
+
+check-flat-timing:
+	@mkdir -p $(FLAT_TIMING_OUT)/logs
+	@rm -f $(FLAT_TIMING_OUT)/*.rpt $(FLAT_TIMING_OUT)/summary.txt $(FLAT_TIMING_OUT)/logs/*.log
+	@status=0; \
+	$(FLAT_TIMING_ENV) FLAT_SESSION=pins FLAT_REPORT=$(FLAT_TIMING_OUT)/pins.rpt taskset -c $(FLAT_TIMING_CPUS) \
+		$(PNR_RUN) checks/flat_timing.tcl > $(FLAT_TIMING_OUT)/logs/pins.log 2>&1 || status=1; \
+	for corner in $(FLAT_TIMING_CORNERS); do \
+		for mode in $(FLAT_TIMING_MODES); do \
+			for session in flat views; do \
+				echo "flat timing: $$corner $$mode $$session"; \
+				$(call flat_timing_session,$${corner},$${mode},$${session},constraints/dbf_top.$${mode}.sdc,$(FLAT_TIMING_OUT)) || status=1; \
+			done; \
+		done; \
+	done; \
+	$(call flat_timing_summary,$(FLAT_TIMING_CORNERS),$(FLAT_TIMING_MODES),$(FLAT_TIMING_OUT)) || status=1; \
+	exit $$status
+
+# BAD INPUT
+# The function SDC with the core clock tightened by a larger setup uncertainty must
+# fail at the slow corner on negative slack, and not for any other reason.
+FLAT_TIMING_CASE := $(FLAT_TIMING_OUT)/case
+
+check-flat-timing-case:
+	@mkdir -p $(FLAT_TIMING_CASE)/logs
+	@rm -f $(FLAT_TIMING_CASE)/*.rpt $(FLAT_TIMING_CASE)/summary.txt $(FLAT_TIMING_CASE)/logs/*.log
+	@$(FLAT_TIMING_ENV) FLAT_SESSION=pins FLAT_REPORT=$(FLAT_TIMING_CASE)/pins.rpt taskset -c $(FLAT_TIMING_CPUS) \
+		$(PNR_RUN) checks/flat_timing.tcl > $(FLAT_TIMING_CASE)/logs/pins.log 2>&1
+	@for session in flat views; do \
+		$(call flat_timing_session,slow,func,$${session},tests/cases/flat_timing_tight_clock.sdc,$(FLAT_TIMING_CASE)) || exit 1; \
+	done
+	@! $(call flat_timing_summary,slow,func,$(FLAT_TIMING_CASE)) > /dev/null
+	@grep -E '^FAIL slow func setup: negative slack' $(FLAT_TIMING_CASE)/summary.txt
+	@! grep -E '^FAIL' $(FLAT_TIMING_CASE)/summary.txt | grep -v -E '^FAIL slow func (setup|hold): negative slack'
