@@ -1,4 +1,6 @@
 import argparse
+import os
+import re
 import sys
 
 import klayout.db as db
@@ -13,12 +15,14 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 # DEF READER
-# The LEF files are given by full path. The technology file names them relative to the DEF,
-# and a DEF read from another folder would silently lose its vias.
+# The LEF files are given by full path. The reader takes a relative path from the DEF's folder,
+# and a LEF that it does not find becomes an empty macro, which misplaces every flipped
+# instance of it. The technology file names its own LEFs relative to the DEF, and a DEF read
+# from another folder would silently lose its vias.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [str(path) for path in args.lef]
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(args.def_file, options)
@@ -46,6 +50,17 @@ for cell in list(layout.each_cell()):
         missing.append(cell.name)
 if missing:
     sys.exit(f"gds: no layout for {', '.join(sorted(missing))}")
+
+# Every instance must lie inside the die once its cell has its layout.
+with open(args.def_file) as handle:
+    text = handle.read(200000)
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+corners = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+die = db.DBox(*[value / units for value in corners]).to_itype(layout.dbu)
+outside = sorted({layout.cell(inst.cell_index).name for inst in top.each_inst()
+                  if not inst.bbox().empty() and not inst.bbox().inside(die)})
+if outside:
+    sys.exit(f"gds: instances outside the die: {', '.join(outside)}")
 
 # Cells of the library that the design does not use are dropped.
 layout.cleanup()
