@@ -1,0 +1,393 @@
+Arborg-DBF integration notes
+============================
+
+``dbf_top`` is a hard block of 403.056 by 322.38 um on ASAP7 for one polarization of the radio
+unit. It contains twelve hardened tiles (``dbf_tile``, instances ``u_tile_0`` to
+``u_tile_11``) and 24 ``fakeregfile_64x64`` delay-line macros. Signals route on M1 to M7, and
+M8 and M9 carry only supply. These notes give the chip team what it needs to place, power,
+time and test the block. The function, the registers and the timing of every port are
+specified in the design plan (Arborg-DBF design plan) and the interface notes (Arborg-DBF
+interface). The block is not signed off yet, and the open items stand in the README
+(Arborg-DBF, What is closed and what is open) and in ``signoff/pending``.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels into ``build/handoff/dbf_tile`` and
+``build/handoff/dbf_top`` from the routed databases, after the layout targets are up to
+date. Each folder has a ``SHA256SUMS`` file. The tile's views are the ones that the top was
+built and timed with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``dbf_top.gds``, ``dbf_tile.gds``
+     - final layout with the kit's cell layouts merged in. The top's contains the tile's.
+       The 24 macros have no layout in the kit and are empty cells in the top's GDS.
+   * - ``dbf_top.lef``, ``dbf_tile.lef``
+     - abstracts of the routed blocks (outline, pins, obstructions)
+   * - ``dbf_*_slow.lib``, ``dbf_*_typical.lib``, ``dbf_*_fast.lib``
+     - timing models in function mode at SS, TT and FF, each written in a session of its own.
+       The top's models read the tile's model of the same corner and the macro's typical view.
+   * - ``dbf_top.v``, ``dbf_tile.v``
+     - routed netlists with the scan chains stitched, without fill and tap cells. The top
+       instantiates ``dbf_tile`` and ``fakeregfile_64x64`` as cells.
+   * - ``dbf_top.model0.spef``, ``dbf_tile.model0.spef``
+     - parasitics of model 0 of the platform's ``rcx_patterns.rules``, the only model that
+       the file holds, so there is one extraction corner. It serves all three timing corners.
+   * - ``dbf_*.func.sdc``, ``dbf_*.shift.sdc``
+     - the constraints of each mode, as ``constraints/`` holds them
+
+The SPEF files are extracted again in the hand-off. They hold the same nets with the same
+total capacitance as the flow's ``6_final.spef`` (20.40 pF in the tile, 105.83 pF in the top).
+
+The SDC files source ``/opt/signoff/sdc.tcl`` for the helper ``at_mean_arrival``. It gives
+each port delay as ``-clock C -reference_pin P`` for the port's clock C, where P is the clock
+pin of the register whose arrival is nearest the mean arrival of C at the block's registers.
+Outside our tools, that helper must be provided or replaced by a fixed reference pin.
+
+Ports
+-----
+
+Positions are pin centres in the block's own coordinates, read from the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - width
+     - clock
+     - edge
+     - layers
+     - place (um)
+   * - ``ingress_data``, ``ingress_valid``
+     - in
+     - 288, 12
+     - ``clk``
+     - west
+     - M4, M6
+     - y 122.9 to 200.6
+   * - ``egress_data``, ``egress_valid``
+     - out
+     - 128, 4
+     - ``clk``
+     - east
+     - M4, M6
+     - y 146.7 to 180.8
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - M7
+     - x 165.264
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - south
+     - M5
+     - x 336.828
+   * - ``rst_n``, ``presetn``
+     - in
+     - 1, 1
+     - async
+     - south
+     - M5
+     - x 356.364, 345.804
+   * - ``sym_strobe``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - M7
+     - x 360.976
+   * - APB inputs (``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``,
+       ``pprot``)
+     - in
+     - 12, 1, 1, 1, 32, 4, 3
+     - ``pclk``
+     - south
+     - M5, M7
+     - x 333.7 to 361.6
+   * - APB outputs (``prdata``, ``pready``, ``pslverr``)
+     - out
+     - 32, 1, 1
+     - ``pclk``
+     - south
+     - M5, M7
+     - x 337.4 to 346.3
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - M7
+     - x 356.368
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``, chain 15 ``pclk``
+     - south
+     - M5, M7
+     - x 398.1 to 401.9
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``, chain 15 ``pclk``
+     - south
+     - M5, M7
+     - x 356.9 to 360.6
+   * - ``VDD``, ``VSS``
+     - supply
+     -
+     -
+     - top face
+     - M9
+     - straps, see Power
+
+``pprot`` is accepted and not read, because the register file has no secure or privileged
+space.
+
+Budgets
+-------
+
+The budgets below are those of ``constraints/dbf_top.func.sdc`` and
+``constraints/dbf_top.shift.sdc``. The functional ones are also the sign-off limits
+(``signoff/dbf_top.limits.toml``). Every delay counts from the mean clock arrival at the
+block's registers, as above. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output
+drives 5 fF. The clocks carry 21 ps of setup and 8 ps of hold uncertainty, and cells and
+wires a derate of 5% early and late (10% on the macros, see SRAM model).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - function, max / min (ps)
+     - shift, max / min (ps)
+   * - ``ingress_data``, ``ingress_valid`` (input delay)
+     - ``clk``
+     - 290 / 0
+     - 290 / 0
+   * - ``sym_strobe`` (input delay)
+     - ``clk``
+     - 320 / 0
+     - 320 / 0
+   * - ``egress_data``, ``egress_valid`` (output delay)
+     - ``clk``
+     - 360 / 0
+     - 360 / 0
+   * - APB inputs (input delay)
+     - ``pclk``
+     - 5,000 / 0
+     - 5,000 / 0
+   * - APB outputs (output delay)
+     - ``pclk``
+     - 5,000 / 0
+     - 5,000 / 0
+   * - ``scan_in[14:0]`` (input delay)
+     - ``clk``
+     - 290 / 0
+     - 4,000 / 0
+   * - ``scan_in[15]`` (input delay)
+     - ``pclk``
+     - 290 / 0
+     - 4,000 / 0
+   * - ``scan_out[14:0]`` (output delay)
+     - ``clk``
+     - 360 / 0
+     - 4,000 / 0
+   * - ``scan_out[15]`` (output delay)
+     - ``pclk``
+     - 360 / 0
+     - 4,000 / 0
+   * - ``rst_n``, ``presetn``
+     - none
+     - 714 to the synchronizer, no hold
+     - 714 to the synchronizer, no hold
+   * - ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+
+In function ``clk`` has a period of 714 ps and ``pclk`` of 10 ns. In shift both run at 10 ns,
+so the functional ports keep their functional budgets against a far longer period. The
+scan ends are live paths in function, so they carry the ingress and egress budgets there.
+Sign-off holds every port in shift to at least 290 ps in and 360 ps out (the block's
+sign-off configuration).
+
+Clocks and resets
+-----------------
+
+``clk`` and ``pclk`` are asynchronous, and every crossing between them is inside the control
+unit. The core clock enters on M7 at the foot of the channel between tile columns 2 and 3 and
+runs to a root at the centre of the spine. ``pclk`` reaches only the control unit. The
+insertion delays that the top's models state at their smallest input slew are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ps)
+     - typical (ps)
+     - fast (ps)
+   * - ``clk``, latest register
+     - 447.8
+     - 335.5
+     - 272.4
+   * - ``pclk``, latest register
+     - 111.3
+     - 85.7
+     - 71.2
+
+Both resets are active low, assert asynchronously and are released through two-flop
+synchronizers of their own. The design plan (Arborg-DBF design plan, Clocks, resets and
+crossings) and the interface notes (Arborg-DBF interface, Errors and Where requests meet) give
+the detail. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - least length
+     - what it alone does
+   * - ``rst_n``
+     - 20 ns
+     - clears the datapath, the delay-line fill counters, every core-side setting, the
+       commit, lock and swap counter, and the bridge's core side. Ingress samples and
+       ``sym_strobe`` are ignored. The APB side keeps answering, ends every access to a
+       core-side register with PSLVERR at once and shows STATUS.CORE_RESET high.
+   * - ``presetn``
+     - 30 ns
+     - clears the APB side of the register file and the bridge. The datapath keeps running
+       on its active settings, and ``pready`` stays low until the APB side leaves reset.
+
+After ``rst_n`` is released the units leave reset on edge R + 3, and ingress samples are
+accepted from edge R + 4 on, where R is the first edge at which the synchronizer samples
+``rst_n`` high. Egress data is zero while its valid is low, and the delay lines give invalid
+samples until every word has been written once.
+
+Scan
+----
+
+The top has sixteen chains, chain k running from ``scan_in[k]`` to ``scan_out[k]``. Chains 0
+to 14 carry the ``clk`` domain, each with three or four of the tiles' 48 chains and at least
+eight of the top's own flops at its ends. Chain 15 carries the ``pclk`` domain alone. No chain
+crosses between the clocks or ends on a synchronizer's first stage. The 32 flops of the reset
+synchronizers and the reset fan-out keep their asynchronous resets and are in no chain.
+
+Shift is entered by holding ``scan_en`` high and clocking ``clk`` and ``pclk`` at 10 ns or
+slower. ``scan_en`` selects every flop's scan input and opens every clock gate through its
+test enable. Every stage inverts, since the scan flop has only QN, so a chain of odd length
+inverts the pattern. The last run of the scan shift simulation (``make check-scan-shift``)
+traced and shifted every chain of the routed top. The core chains held 3,736 to 3,810 stages
+(a spread of 2.0%), chain 15 held 88, and chains 2, 3, 7, 8 and 12 invert.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M9 only: groups of three straps 1.6 um wide and 5 um apart,
+one group under each bump column, running the height of the core. The straps of a column that
+meets the keep-out stop at its south edge. The grid comes down through M8, M7 and M6 to the
+tiles' M5 supply pins and the top's own rails. M8 and M9 carry nothing else.
+
+We take the chip's bumps to sit on a 50 um grid for each rail, with 16 um pads. The VDD bumps
+stand at x = 39.03 + 50i and y = 48.69 + 50j um, the VSS bumps half a pitch further west and
+south, and a bump whose pad would overlap the keep-out is left out. ``flow/dbf_top/bumps.toml``
+lists the bumps that the last floorplan wrote, each as three points on each strap under the
+pad, in the form of sign-off's power sources. The IR estimate below rests on these bumps, so
+the chip's bumps must land on them.
+
+Keep-out
+--------
+
+The square from (333.056, 252.38) to (403.056, 322.38) um, 70 by 70 um at the north-east
+corner, is kept for the chip's process and thermal monitor. It holds no rows and no cells,
+and routing blockages bar M1 to M5, M8 and M9 there. Only M6 and M7 may cross it, and the
+block's M6 and M7 supply straps do.
+
+The abstract shows this. Its obstructions cover the whole die on every layer that the block
+uses, but on M1 to M5, M8 and M9 they leave the square open. M6 and M7 stay obstructed over
+it. The LEF outline is still the full rectangle, since the kit's technology LEF defines no
+overlap layer to cut the corner out, so the chip's floorplan must let the monitor overlap
+the block in that square.
+
+IR drop
+-------
+
+The 3% static drop is shared out as 1.0% for the tile and 2.0% for the top. The estimate
+(``make check-ir``) solves the routed tile from the top's feed vias and the routed top from the
+bump pads of ``flow/dbf_top/bumps.toml``, at 0.63 V, and adds the tile's drop to the top's at
+the worst tile. It assumes 3 mW for each macro, the figure that the sign-off limits give for
+drop analysis (``signoff/dbf_top.limits.toml``), and 14.57 mW for each tile, the tile's power
+on the testbench workload at TT in its sign-off run. The result is an estimate.
+
+IR figure: see runs/
+
+SRAM model
+----------
+
+The kit ships only a typical Liberty view of ``fakeregfile_64x64``, which gives a read 218 ps
+after the clock and 50 ps of setup and hold. We time the macro at every corner with that view
+and a cell derate of 10% in place of 5%, so every figure on a path through a macro is an
+estimate. That covers the macros' read and write paths, the window select after them and the
+hold repair into their pins. The kit's simulation model has the wrong ports, so the testbench
+and the netlist checks use our own (``models/fakeregfile_64x64.sv``), written to the LEF's pin
+names. The macros have no layout, and their power for the IR estimate is the assumed 3 mW
+each. The chip must supply the real memory's views and check these figures against them.
+
+Checks of the views
+-------------------
+
+``make handoff-check`` reads the views back:
+
+- Each LEF against its routed DEF: outline, every pin's name, direction, use, layer and
+  shape, that every routed point of the layout lies under an obstruction or a pin of its
+  layer, and that no obstruction covers a routing blockage.
+- Each netlist against the RTL by equivalence, with ``make tile-equiv`` and ``make top-equiv``
+  run on the hand-off netlists (scan enable low, the scan outputs left out, the tiles as black
+  boxes at the top).
+- The top's netlist with the tile's model of each corner: every cell links, every arc of the
+  tile's model lands on every tile, every port of the model has an arc (``scan_en`` aside,
+  which function holds low), and every other tile pin lies on a timed path.
+
+The run on the present build passed every check. Its read-back timing (function mode,
+extracted parasitics) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - slow
+     - +16.0
+     - +21.1
+   * - typical
+     - +124.2
+     - +13.8
+   * - fast
+     - +173.5
+     - +7.1
+
+``make handoff-check-case`` shows that each check fails on a bad input: a copy of the tile's
+LEF with ``in_valid[1]`` moved 0.5 um east, a copy of its slow model without the arcs of
+``out_valid[1]``, and the equivalence target's own bad netlist (an AND gate turned into an OR).
+
+What was not checked
+--------------------
+
+- The timing models are written in function mode only. Shift is timed by the SDC of that mode
+  on the netlist and parasitics.
+- The top's models leave out the timing exceptions that use ``-to`` or ``-through`` (the
+  crossings between ``clk`` and ``pclk``), which can make them tighter than the block.
+- The LEF check compares points of the routed shapes, not whole wires, and does not look at
+  vias between layers. The abstract obstructs the threshold-voltage layers over the keep-out
+  too.
+- There is one extraction corner, so the slow and fast models use the same parasitics.
+- The hand-off does not run DRC, LVS or sign-off itself. Their state is that of the README
+  and ``signoff/pending``.
