@@ -32,10 +32,10 @@ lib = { slow = "build/dbf_tile/views/dbf_tile_slow.lib", typical = "build/dbf_ti
 # SCAN
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the stitching rewires the tiles' scan inputs, which each tile ignores while scan_en is low"
 
 # CROSSINGS
 # Every crossing between clk and pclk is in the control unit.
