@@ -106,10 +106,10 @@ script places and locks every listed flop at its site.
 - The bits of a word are staggered over six rows by their column across the whole core, so
   flops in one row stand 2.35 um apart. That leaves room for each to grow to SDFHx3 where it
   stands. A word takes 6 rows (1.62 um).
-- The 42 words of a beam take 252 of the 420 rows. The other 168 rows are shared out as gaps
+- The 42 words of a beam take 252 of the 430 rows. The other 178 rows are shared out as gaps
   between stages by the logic that each gap holds: 1.6 units for a Booth product and its
   compressor tree, 1 unit for a section sum, 2.6 for the recursion's product and sum together,
-  which gives 15.1 rows a unit.
+  which gives 16.0 rows a unit.
 
 .. list-table::
    :header-rows: 1
@@ -124,40 +124,40 @@ script places and locks every listed flop at its site.
      - 0.8
    * - u product
      - ``coefficient_u.booth``, product sum, carry and addend of ``section_u_even`` and ``_odd``
-     - 45
-     - 12.2
+     - 46
+     - 12.4
    * - u sum
      - ``section_u_*.result``, ``u_last``
-     - 102
-     - 27.5
+     - 104
+     - 28.1
    * - v product
      - ``coefficient_v.booth``, ``section_v_*`` product and addend
-     - 144
-     - 38.9
+     - 147
+     - 39.7
    * - v sum
      - ``section_v_*.result``, ``v_last_even``, ``v_last_odd``
-     - 201
-     - 54.3
+     - 205
+     - 55.4
    * - w product
      - ``coefficient_w.booth``, ``section_w_*`` product and addend
-     - 249
-     - 67.2
+     - 254
+     - 68.6
    * - w sum
      - ``section_w_*.result``
-     - 306
-     - 82.6
+     - 312
+     - 84.2
    * - recursion product
      - ``coefficient_y.booth``, ``recursion_*.product_sum``, ``product_carry``
-     - 321
-     - 86.7
+     - 327
+     - 88.3
    * - recursion sum
      - ``recursion_*.y``
-     - 390
-     - 105.3
+     - 398
+     - 107.5
    * - output
      - ``out_even``, ``out_odd``
-     - 407
-     - 109.9
+     - 414
+     - 111.8
 
 The long wire of a beam is its output bus, which runs from the north end of the band to the
 pins, because the port path has the most time to spare. The valid and swap flags and the
