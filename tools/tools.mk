@@ -18,6 +18,10 @@ PNR_RUN   = $(PNR) -exit
 # Options of the router's own clock tree builder, passed to clock_tree_synthesis.
 PNR_CTS_ARGS = -max_skew 30
 
+# Options of the router's hold repair on global routes. Without this one it also pads ends that
+# already meet the margin, which took about 2,000 delay cells at the top.
+PNR_HOLD_ARGS = -hold_missed_only
+
 # SIMULATION AND EQUIVALENCE
 SIM_RUN   = $(SIM) sim
 EQUIV_RUN = $(EQUIV) --config
