@@ -300,11 +300,13 @@ foreach inst [$block getInsts] {
 }
 
 # MACROS ON THE REGISTER TREE
-# Each macro clock pin is tapped one level up the tree from the nearest register of its own
-# delay line, so that it is clocked a buffer earlier than the registers that launch its inputs.
-# This buys part of the macro's 50 ps input hold without delay cells on its 71 inputs. Two
-# levels up put up to eight macro clock pins on one upper net, whose buffer then lagged its
-# siblings by 200 ps at the fast corner.
+# Each macro gets a clock buffer of its own beside its clock pins, fed three levels up the
+# tree from the nearest register of its own delay line. The macro is then clocked about two
+# buffers ahead of the registers that launch its inputs, which covers its 50 ps input hold,
+# with its derate, at the fast corner without delay cells on its 71 inputs, and the writes keep
+# most of the period for setup. Hung on an upper net directly, up to eight macro clock pins
+# loaded one buffer, which then lagged its siblings by 200 ps at the fast corner.
+set sram_clock_levels 3
 set delay_line_registers [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
@@ -312,16 +314,32 @@ foreach inst [$block getInsts] {
     lassign [[$inst findITerm CLK] getAvgXY] found x y
     dict lappend delay_line_registers $line [list $inst $x $y]
 }
-foreach pin $macro_clock_pins {
-    regexp {^(gen_delay_line\\\[\d+\\\])\.} [[$pin getInst] getName] -> line
-    lassign [$pin getAvgXY] found x y
+set macro_pins [dict create]
+foreach pin $macro_clock_pins { dict lappend macro_pins [[$pin getInst] getName] $pin }
+set index 0
+dict for {name pins} $macro_pins {
+    regexp {^(gen_delay_line\\\[\d+\\\])\.} $name -> line
+    set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
+    set ys [lmap pin $pins { lindex [$pin getAvgXY] 2 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set nearest [lindex [lsort -integer -index 0 [lmap register [dict get $delay_line_registers $line] {
         list [expr {abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y)}] [lindex $register 0]
     }]] 0 1]
-    set driver [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    $pin connect [[$driver findITerm $input] getNet]
+    set net [[$nearest findITerm CLK] getNet]
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        if {[string match clk_column_* [$net getName]]} break
+        set driver [[$net getFirstOutput] getInst]
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    set branch [new_net clk_macro_$index]
+    new_buffer $clock_pad_buffer clk_macro_buffer_$index $x $y $net $branch
+    foreach pin $pins { $pin connect $branch }
+    incr index
 }
+puts "macro clocks: $index buffers, each $sram_clock_levels levels up its column tree"
+detailed_placement
 
 # REPAIR BEHIND THE TREE
 # The port budgets follow the tree, so the constraints are read again once it stands.

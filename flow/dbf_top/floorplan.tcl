@@ -159,12 +159,15 @@ add_pdn_stripe -grid core -layer M6 -width [lindex $m6_strap 0] -spacing [pair_s
 add_pdn_stripe -grid core -layer M7 -width [lindex $m7_strap 0] -spacing [pair_spacing $m7_strap] -pitch [lindex $m7_strap 1] -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width [lindex $m8_strap 0] -spacing [pair_spacing $m8_strap] -pitch [lindex $m8_strap 1] -offset 1.0
 
+# The westmost bump column is VSS, half a pitch west of the first VDD column, so each pair of
+# strap groups starts with ground. Started with power, the grid left that column with no strap.
 set bump_column [expr {fmod($die_width / 2 - $bump_pitch / 4, $bump_pitch)}]
+set ground_column [expr {$bump_column - $bump_pitch / 2}]
 lassign $m9_strap m9_width m9_step
 foreach shift [list -$m9_step 0 $m9_step] {
     add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
-        -pitch $bump_pitch -offset [expr {fmod($bump_column + $shift - $core_margin + $bump_pitch, $bump_pitch)}] \
-        -starts_with POWER
+        -pitch $bump_pitch -offset [expr {fmod($ground_column + $shift - $core_margin + $bump_pitch, $bump_pitch)}] \
+        -starts_with GROUND
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -178,8 +181,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -name tiles -cells $tile_master -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M5 M6}
 
+# Each macro draws 3 mW through its M4 rails, so its M5 straps stand at half the core's pitch.
 define_pdn_grid -macro -name srams -cells $sram_master -voltage_domains CORE -halo 0
-add_pdn_stripe -grid srams -layer M5 -width [lindex $m5_strap 0] -spacing 0.072 -pitch [lindex $m5_strap 1] -offset 1.0
+add_pdn_stripe -grid srams -layer M5 -width [lindex $m5_strap 0] -spacing 0.072 -pitch [expr {[lindex $m5_strap 1] / 2}] -offset 0.46
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 

@@ -67,6 +67,8 @@ proc bump_centres {net die keepout} {
 proc bump_points {net centres} {
     set block [ord::get_db_block]
     set half [expr {round($::bump_pad / 2 * $::dbu)}]
+    # A pad holds its straps along its whole height, so each strap gets a point every 2 um.
+    set step [expr {round(2.0 * $::dbu)}]
     set straps {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach shape [$swire getWires] {
@@ -80,7 +82,7 @@ proc bump_points {net centres} {
         foreach strap $straps {
             set middle [expr {([$strap xMin] + [$strap xMax]) / 2}]
             if {abs($middle - $x) > $half} continue
-            foreach offset [list -$half 0 $half] {
+            for {set offset -$half} {$offset <= $half} {incr offset $step} {
                 set point [expr {$y + $offset}]
                 if {$point < [$strap yMin] || $point > [$strap yMax]} continue
                 lappend points [list [expr {$middle / double($::dbu)}] [expr {$point / double($::dbu)}]]
