@@ -127,6 +127,25 @@ strip, because the reset synchronizers sit in the control unit there and the cha
 stitched by place after a first placement, with both ends of each chain on flops of the top.
 Shift runs at 10 ns, so the length of a chain's first and last wire costs nothing.
 
+Clock tree
+----------
+
+The root buffer stands at the spine's centre above the clock pin. Repeaters run west and east
+from it along the centre line, one at each column's tap, and the strip east of the tiles has
+a tap of its own. The tree builder makes one tree under each tap, counting the tiles'
+insertion delay from their timing views, so the tiles' clock pins are fed that much earlier.
+Pad buffers ahead of the taps near the root then bring each tap's mean register arrival to
+within half a pad of the latest tap's at SS.
+
+- Clock gates stand at the centre of the registers they clock. The builder takes a gate as a
+  sink of its column, so every register behind it would land later by the gate and its own
+  branch (72 to 78 ps at SS). Each gate's clock input moves up the column tree to the net
+  whose arrival plus that branch comes nearest the column's free registers.
+- The delay-line macros leave the net while the tree is built. Each then gets a clock buffer
+  of its own beside its clock pins, fed three levels up the tree from the nearest register of
+  its delay line. It is clocked about two buffers ahead of the registers that write it, which
+  covers most of its 50 ps input hold without delay cells.
+
 Power grid
 ----------
 
@@ -152,7 +171,7 @@ the tiles' M5 straps (their supply pins) and to the top's own rails.
      - vertical
      - 0.12
      - 0.192
-     - 2.16
+     - 2.16, and 1.08 over the macros
      - rails of the rows, and the macros' M4 pins
    * - M6
      - horizontal
@@ -183,17 +202,18 @@ the tiles' M5 straps (their supply pins) and to the top's own rails.
   that net.
 - Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 one of 0.114 um,
   because the grid builder's default arrays there break the deck's cut spacing.
-- M8 and M9 get a resistance of 8.4 and 8.9 mohm/um (set_layer_rc), since the kit gives them
+- M8 and M9 get a resistance of 8.4e-3 and 8.9e-3 kohm/um (set_layer_rc), since the kit gives them
   none.
 
 The chip's bumps sit on a 50 um grid for each rail with 16 um pads. We centre the VDD grid on
 the die a quarter pitch west and south of its centre, at x = 39.03 + 50i and
 y = 48.69 + 50j um, and put VSS half a pitch further in both directions, at x = 14.03 + 50i and
-y = 23.69 + 50j um. Each bump column lies over a group of three M9 straps of its net. Bumps
-whose pad would overlap the keep-out are left out, which leaves 44 VDD and 47 VSS bumps. The
-floorplan writes each bump as three points (the pad's centre and its north and south edges)
-on each strap under the pad to ``build/dbf_top/bumps.toml``, in the form of sign-off's
-``power.sources``, and ``flow/dbf_top/bumps.toml`` keeps the present copy.
+y = 23.69 + 50j um. Each bump column lies over a group of three M9 straps of its net. The
+westmost column is VSS, so the M9 pattern starts with a VSS group there. Bumps whose pad would
+overlap the keep-out are left out, which leaves 44 VDD and 47 VSS bumps. The floorplan writes
+each bump as nine points, 2 um apart along each strap under its pad, to
+``build/dbf_top/bumps.toml``, in the form of sign-off's ``power.sources``, and
+``flow/dbf_top/bumps.toml`` keeps the present copy (1,188 VDD and 1,269 VSS points).
 
 Scan
 ----

@@ -1,33 +1,64 @@
 source flow/dbf_top/setup.tcl
 
-# An ECO round on a routed stage: the edits in ECO_EDITS, then repair, legalisation and an
-# incremental route of the nets that they touched.
-read_views
-stage_load $::env(ECO_STAGE)
+# Hold repair works on global-route estimates, and the extracted layout still shows a few
+# ends, most at macro inputs, short of hold at FF. This round times the routed layout on its
+# extracted parasitics in function and puts delay cells in front of those ends only. Shift
+# times the same scan inputs with the same hold.
+read_views {slow fast}
+stage_load 5_route
 set ::clock_tree_built 1
-read_sdc $func_sdc
-set_wires
 set block [ord::get_db_block]
+set_wires
 
-# EDITS
+# ENDS SHORT OF HOLD
+set eco_margin 3                    ;# ps, at each corner
+set eco_cell_delay 10               ;# ps, of one delay cell at FF
+set eco_cell HB1xp67_ASAP7_75t_R
+set ends [dict create]
+read_sdc $func_sdc
+foreach corner {slow fast} { read_spef -corner $corner $results/5_route.spef }
+foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+            -endpoint_path_count 1 -slack_max $eco_margin] {
+        set pin [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} { dict set ends $pin $slack }
+    }
+}
+puts "hold ECO: [dict size $ends] ends under $eco_margin ps"
+
+# DELAY CELLS
+# Cells stay where they stand; only the new delay cells are legalised, beside their ends.
 remove_fillers
 global_route -start_incremental
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+set added 0
+dict for {name slack} $ends {
+    set count [expr {int(ceil(($eco_margin - $slack) / double($eco_cell_delay)))}]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        puts [format "hold ECO: %s at %.1f ps is a port and is left to the flow" $name $slack]
+        continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $eco_cell -load_pins $pin -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+        incr added
+    }
+    puts [format "hold ECO: %s at %.1f ps, %d delay cells" $name $slack $count]
 }
-source $::env(ECO_EDITS)
-estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 5
-
-# LEGALISATION AND ROUTING
-# Wires go from every net of a cell that is new, resized or moved, and are routed again.
-detailed_placement
+set moved {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend moved $inst
+    }
+}
+detailed_placement
+foreach inst $moved { $inst setPlacementStatus PLACED }
+
+# ROUTING
+# The nets of every new cell lose their wires and are routed again.
+foreach inst [$block getInsts] {
+    if {![string match eco_hold_* [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -35,9 +66,21 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $reports/$::env(ECO_NAME).drc.rpt
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L}
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/5_eco.drc.rpt -verbose 1
+check_antennas -report_file $reports/5_eco.antenna.rpt
+filler_placement [concat {*}[lmap vt $vts { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 global_connect
+check_placement
+drt::check_drc -output_file $reports/5_eco.check.rpt
+puts "hold ECO: $added delay cells"
+stage_save 5_eco
 
-report_stage $::env(ECO_NAME)
-stage_save $::env(ECO_NAME)
+# EXTRACTION
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $results/5_eco.spef }
+report_stage 5_eco_extracted
+file delete -force $reports/5_eco.corners.txt
+foreach corner {slow fast} {
+    report_checks -path_delay min_max -corner $corner -group_path_count 5 -digits 1 >> $reports/5_eco.corners.txt
+}

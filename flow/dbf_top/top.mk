@@ -40,8 +40,8 @@ TOP_TILE_CHAIN = $$(( $$(grep -cE '^\s*(DFFHQN|SDFH)x' build/dbf_tile/synth.v) /
 TOP_CPUS ?= 6-11
 TOP_PIN  := taskset -c $(TOP_CPUS)
 
-# The final layout is taken from the routed stage, or from an ECO round on it.
-TOP_FINAL_FROM ?= 5_route
+# The final layout is taken from the hold ECO round on the routed stage.
+TOP_FINAL_FROM ?= 5_eco
 
 # STAMPS
 # A stage is redone when the content of its inputs changes: each stamp is named by a hash of
@@ -63,11 +63,13 @@ TOP_SYNTH_STAMP     := $(TOP_STAMPS)/synth.$(TOP_KEY_SYNTH)
 TOP_FLOORPLAN_STAMP := $(TOP_STAMPS)/floorplan.$(TOP_KEY_FLOORPLAN)
 TOP_PLACE_STAMP     := $(TOP_STAMPS)/place.$(TOP_KEY_PLACE)
 TOP_KEY_ROUTE     := $(call top_key,$(TOP_KEY_CLOCK) $(PNR_HOLD_ARGS),$(TOP_COMMON) $(TOP_FLOW)/route.tcl)
-TOP_KEY_FINAL     := $(call top_key,$(TOP_KEY_ROUTE) $(TOP_FINAL_FROM),$(TOP_COMMON) $(TOP_FLOW)/final.tcl \
+TOP_KEY_ECO       := $(call top_key,$(TOP_KEY_ROUTE),$(TOP_COMMON) $(TOP_FLOW)/eco.tcl)
+TOP_KEY_FINAL     := $(call top_key,$(TOP_KEY_ECO) $(TOP_FINAL_FROM),$(TOP_COMMON) $(TOP_FLOW)/final.tcl \
 	flow/common/gds.py $(TOP_TILE_GDS))
 
 TOP_CLOCK_STAMP     := $(TOP_STAMPS)/clock.$(TOP_KEY_CLOCK)
 TOP_ROUTE_STAMP     := $(TOP_STAMPS)/route.$(TOP_KEY_ROUTE)
+TOP_ECO_STAMP       := $(TOP_STAMPS)/eco.$(TOP_KEY_ECO)
 TOP_FINAL_STAMP     := $(TOP_STAMPS)/final.$(TOP_KEY_FINAL)
 
 # ENVIRONMENT OF THE LAYOUT SCRIPTS
@@ -76,7 +78,7 @@ TOP_PNR_ENV := RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) FLOW_THREAD
 	TOP_NETLIST=$(TOP_BUILD)/synth.v TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
 	TILE_CHAIN_LENGTH=$(TOP_TILE_CHAIN)
 
-.PHONY: top-synth top-floorplan top-place top-clock top-route top-final top-clock-report top-early top-image top-route-image \
+.PHONY: top-synth top-floorplan top-place top-clock top-route top-eco top-final top-clock-report top-early top-image top-route-image \
 	floorplan-check-top floorplan-check-tile floorplan-check-case
 
 top-synth: $(TOP_SYNTH_STAMP)
@@ -84,6 +86,7 @@ top-floorplan: $(TOP_FLOORPLAN_STAMP)
 top-place: $(TOP_PLACE_STAMP)
 top-clock: $(TOP_CLOCK_STAMP)
 top-route: $(TOP_ROUTE_STAMP)
+top-eco: $(TOP_ECO_STAMP)
 top-final: $(TOP_FINAL_STAMP)
 
 # SYNTHESIS
@@ -122,7 +125,12 @@ TOP_GDS_LEF := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(TOP_PLATFORM)/lef/fakeregfile_64x64.lef $(TOP_TILE_LEF)
 
-$(TOP_FINAL_STAMP): $(TOP_ROUTE_STAMP)
+# HOLD ECO
+$(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
+	$(TOP_PNR_ENV) $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/eco.tcl > $(TOP_LOGS)/eco.log 2>&1
+	rm -f $(TOP_STAMPS)/eco.* && touch $@
+
+$(TOP_FINAL_STAMP): $(TOP_ECO_STAMP)
 	$(TOP_PNR_ENV) FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(TOP_LOGS)/final.log 2>&1
 	$(TOP_PIN) $(TOP_PYTHON) flow/common/gds.py --def $(TOP_BUILD)/final.def --top dbf_top \
 		--tech $(TOP_PLATFORM)/KLayout/asap7.lyt --lef $(TOP_GDS_LEF) --cells $(TOP_CELL_GDS) $(TOP_TILE_GDS) \
