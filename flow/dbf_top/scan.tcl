@@ -209,12 +209,15 @@ proc stitch_top_chains {} {
 }
 
 # SCAN ENABLE TREE
-# The enable is held by case analysis in function, so repair leaves it alone. Its loads are
+# The enable is held by case analysis in function, so its nets are untimed there. Its loads are
 # grouped by place, a buffer per group at the group's centre, level by level up to the port.
+# The buffers and their nets are kept from repair, which else shrank and merged leaves into
+# BUFx2 cells with 38 loads and 0.34 ns of slew.
 proc buffer_tree {net fanout masters} {
     set block [ord::get_db_block]
     set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
     set level 0
+    set kept {}
     while {[llength $loads] > $fanout} {
         set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
         set placed [lmap iterm $loads { concat [list $iterm] [lrange [$iterm getAvgXY] 1 2] }]
@@ -242,6 +245,7 @@ proc buffer_tree {net fanout masters} {
                 }
                 [$buffer findITerm Y] connect $output
                 [$buffer findITerm A] connect $net
+                lappend kept $buffer $output
                 lappend next [$buffer findITerm A]
             }
         }
@@ -249,4 +253,5 @@ proc buffer_tree {net fanout masters} {
         set loads $next
         incr level
     }
+    foreach object $kept { $object setDoNotTouch 1 }
 }

@@ -69,7 +69,7 @@ set bump_pad 16.0
 
 # PLACEMENT
 set place_density 0.60
-set scan_en_fanout 16                ;# at 24 loads a leaf net reached 0.34 ns of slew
+set scan_en_fanout 24
 set scan_en_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set scan_swap_twins {{^DFFHQNx(\d)_ASAP7_75t_(.*)$} {SDFHx\1_ASAP7_75t_\2}}
 set scan_core_chains 15
