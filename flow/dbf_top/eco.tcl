@@ -3,11 +3,13 @@ source flow/dbf_top/setup.tcl
 # Hold repair works on global-route estimates, and the extracted layout still shows a few
 # ends, most at macro inputs, short of hold at FF. This round times the routed layout on its
 # extracted parasitics in function and puts delay cells in front of those ends only. Shift
-# times the same scan inputs with the same hold.
+# times the same scan inputs with the same hold. It also gives scan-enable loads that placement
+# carried far from their leaf the nearest leaf.
 read_views {slow fast}
 stage_load 5_route
 set ::clock_tree_built 1
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_wires
 
 # ENDS SHORT OF HOLD
@@ -27,10 +29,49 @@ foreach corner {slow fast} {
 }
 puts "hold ECO: [dict size $ends] ends under $eco_margin ps"
 
-# DELAY CELLS
-# Cells stay where they stand; only the new delay cells are legalised, beside their ends.
+# INCREMENTAL ROUTING
 remove_fillers
 global_route -start_incremental
+
+# SCAN ENABLE LEAVES
+# The enable tree is built before the timing-driven placement, which can carry a flop far from
+# its leaf (200 um, 0.54 ns of slew at its enable pin). Such a flop moves to the leaf whose
+# buffer stands nearest.
+set eco_leaf_reach 30               ;# um, from a leaf's buffer to its farthest load
+set leaves {}
+foreach net [$block getNets] {
+    if {[string match scan_en_tree_0_*_net [$net getName]]} { lappend leaves $net }
+}
+set leaf_places {}
+foreach net $leaves {
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    lappend leaf_places [list $net $x $y]
+}
+set moved_loads 0
+set rerouted {}
+foreach net $leaves {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $eco_leaf_reach * $dbu} continue
+        set nearest [lindex [lsort -integer -index 0 [lmap place $leaf_places {
+            list [expr {abs([lindex $place 1] - $x) + abs([lindex $place 2] - $y)}] [lindex $place 0]
+        }]] 0 1]
+        foreach touched [list $net $nearest] {
+            $touched setDoNotTouch 0
+            lappend rerouted $touched
+        }
+        $iterm disconnect
+        $iterm connect $nearest
+        incr moved_loads
+        puts "scan enable ECO: [[$iterm getInst] getName] from [$net getName] to [$nearest getName]"
+    }
+}
+puts "scan enable ECO: $moved_loads loads moved"
+
+# DELAY CELLS
+# Cells stay where they stand; only the new delay cells are legalised, beside their ends.
 set added 0
 dict for {name slack} $ends {
     set count [expr {int(ceil(($eco_margin - $slack) / double($eco_cell_delay)))}]
@@ -56,7 +97,12 @@ detailed_placement
 foreach inst $moved { $inst setPlacementStatus PLACED }
 
 # ROUTING
-# The nets of every new cell lose their wires and are routed again.
+# The nets of every new cell and of every moved enable load lose their wires and are routed
+# again.
+foreach net [lsort -unique $rerouted] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $net setDoNotTouch 1
+}
 foreach inst [$block getInsts] {
     if {![string match eco_hold_* [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
