@@ -77,8 +77,9 @@ ir
 Passed figures
 --------------
 
-Top power 300 mW with each tile at its own 14.57 mW and 3 mW a macro (estimate, since the
-macro has only a typical view). Coverage, mutants (survivor 91 only, listed in the README),
+Top power 489.7 mW on the workload's activity at TT, with each tile at its own 14.57 mW and
+3 mW a macro (an estimate, since the macro has only a typical view). Setup -2.6 ps at SS and
+hold +6.7 ps at FF, on 49,508 timed ends; cell area 7,731 um2 outside the tiles and macros. Coverage, mutants (survivor 91 only, listed in the README),
 gate-level simulation 24 of 24, parasitics, electrical, clocks, constraints and routing passed.
 
 What followed

@@ -68,3 +68,43 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - 7,767
      - dbf_top_route.rst
+   * - ``dbf_top``
+     - on the 1:2.5 tile, first whole sign-off run (layout run 4)
+     - sign-off (FAIL)
+     - -2.6
+     - -3.8
+     - +6.7
+     - 8 edges by one track
+     - 0
+     - 7,731
+     - dbf_top_signoff_1.rst
+   * - ``dbf_top``
+     - own macro clock buffers, hold misses only on global routes (layout run 11)
+     - sign-off, stopped in the deck
+     - met
+     - 0
+     - -3.8
+     - 14 edges by one track
+     - 0
+     - not read
+     - dbf_top_route_2.rst
+   * - ``dbf_top``
+     - hold ECO on the extracted layout (layout run 12)
+     - sign-off, stopped in the deck
+     - met
+     - 0
+     - met
+     - 18 edges by one track
+     - 0
+     - not read
+     - dbf_top_route_2.rst
+   * - ``dbf_tile``
+     - whole sign-off run with the new views, recorded
+     - sign-off (PASS)
+     - +20.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 3,651
+     - dbf_tile_route.rst
