@@ -38,14 +38,17 @@ global_route -start_incremental
 # its leaf (200 um, 0.54 ns of slew at its enable pin). Such a flop moves to the leaf whose
 # buffer stands nearest.
 set eco_leaf_reach 30               ;# um, from a leaf's buffer to its farthest load
+set eco_leaf_loads 36               ;# loads a leaf may take on; at 86 the slew was 0.35 ns
 set leaves {}
 foreach net [$block getNets] {
     if {[string match scan_en_tree_0_*_net [$net getName]]} { lappend leaves $net }
 }
 set leaf_places {}
+set leaf_loads [dict create]
 foreach net $leaves {
     lassign [[$net getFirstOutput] getAvgXY] found x y
     lappend leaf_places [list $net $x $y]
+    dict set leaf_loads [$net getName] [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
 }
 set moved_loads 0
 set rerouted {}
@@ -55,9 +58,20 @@ foreach net $leaves {
         if {![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found x y
         if {abs($x - $driver_x) + abs($y - $driver_y) <= $eco_leaf_reach * $dbu} continue
-        set nearest [lindex [lsort -integer -index 0 [lmap place $leaf_places {
+        set nearest ""
+        foreach candidate [lsort -integer -index 0 [lmap place $leaf_places {
             list [expr {abs([lindex $place 1] - $x) + abs([lindex $place 2] - $y)}] [lindex $place 0]
-        }]] 0 1]
+        }]] {
+            set leaf [lindex $candidate 1]
+            if {$leaf eq $net} break
+            if {[dict get $leaf_loads [$leaf getName]] < $eco_leaf_loads} {
+                set nearest $leaf
+                break
+            }
+        }
+        if {$nearest eq ""} continue
+        dict incr leaf_loads [$net getName] -1
+        dict incr leaf_loads [$nearest getName]
         foreach touched [list $net $nearest] {
             $touched setDoNotTouch 0
             lappend rerouted $touched
@@ -70,8 +84,56 @@ foreach net $leaves {
 }
 puts "scan enable ECO: $moved_loads loads moved"
 
+# Loads that no leaf stands near get leaves of their own, fed by the net above the nearest one.
+set added_leaves 0
+set far {}
+foreach net $leaves {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $eco_leaf_reach * $dbu} { lappend far [list $iterm $x $y $net] }
+    }
+}
+while {[llength $far]} {
+    lassign [lindex $far 0] first first_x first_y
+    set group {}
+    set rest {}
+    foreach load $far {
+        lassign $load iterm x y
+        if {[llength $group] < $scan_en_fanout && abs($x - $first_x) + abs($y - $first_y) <= $eco_leaf_reach * $dbu} {
+            lappend group $load
+        } else {
+            lappend rest $load
+        }
+    }
+    set far $rest
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group])}]
+    set feeder [[[[lindex $group 0 3] getFirstOutput] getInst] findITerm A]
+    set upper [$feeder getNet]
+    set name scan_en_eco_leaf_$added_leaves
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $scan_en_buffers 0]] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $upper setDoNotTouch 0
+    lappend rerouted $upper $output
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $output
+    foreach load $group {
+        set iterm [lindex $load 0]
+        [$iterm getNet] setDoNotTouch 0
+        lappend rerouted [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    incr added_leaves
+}
+puts "scan enable ECO: $added_leaves leaves added"
+
 # DELAY CELLS
-# Cells stay where they stand; only the new delay cells are legalised, beside their ends.
+# Cells stay where they stand; only the new delay cells and leaves are legalised.
 set added 0
 dict for {name slack} $ends {
     set count [expr {int(ceil(($eco_margin - $slack) / double($eco_cell_delay)))}]
@@ -88,7 +150,7 @@ dict for {name slack} $ends {
 }
 set moved {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^(eco_hold_|scan_en_eco_leaf_)} [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend moved $inst
     }
@@ -104,7 +166,7 @@ foreach net [lsort -unique $rerouted] {
     $net setDoNotTouch 1
 }
 foreach inst [$block getInsts] {
-    if {![string match eco_hold_* [$inst getName]]} continue
+    if {![regexp {^(eco_hold_|scan_en_eco_leaf_)} [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
