@@ -298,8 +298,8 @@ tiles' M5 supply pins and the top's own rails. M8 and M9 carry nothing else.
 We take the chip's bumps to sit on a 50 um grid for each rail, with 16 um pads. The VDD bumps
 stand at x = 39.03 + 50i and y = 48.69 + 50j um, the VSS bumps half a pitch further west and
 south, and a bump whose pad would overlap the keep-out is left out. ``flow/dbf_top/bumps.toml``
-lists the bumps that the last floorplan wrote, each as three points on each strap under the
-pad, in the form of sign-off's power sources. The IR estimate below rests on these bumps, so
+lists the bumps that the last floorplan wrote, each as nine points 2 um apart on each strap
+under the pad, in the form of sign-off's power sources. The IR estimate below rests on these bumps, so
 the chip's bumps must land on them.
 
 Keep-out
@@ -326,7 +326,36 @@ the worst tile. It assumes 3 mW for each macro, the figure that the sign-off lim
 drop analysis (``signoff/dbf_top.limits.toml``), and 14.57 mW for each tile, the tile's power
 on the testbench workload at TT in its sign-off run. The result is an estimate.
 
-IR figure: see runs/
+.. list-table::
+   :header-rows: 1
+
+   * - level and rail
+     - own estimate
+     - sign-off
+     - share
+   * - tile, VDD and VSS
+     - 0.35% and 0.42%
+     - 0.19% (its own run)
+     - 1.0%
+   * - top, VDD
+     - 2.55% (16.1 mV at the westmost macro)
+     - 5.54% (38.8 mV at the same macro)
+     - 2.0%
+   * - top, VSS
+     - 1.57%
+     - 3.64%
+     - 2.0%
+   * - tile and top added, VDD and VSS
+     - 1.95% and 1.56%
+     - not added
+     - 3%
+
+The own figures come from ``make check-ir`` on the final layout, the sign-off figures from the
+top's fifth whole sign-off run (``build/signoff/dbf_top.full5``, runs/dbf_top_signoff_2.rst).
+The top misses its share in both. Sign-off reads 0.70 V, feeds each macro's 3 mW at one point
+of its M4 rails and takes the top's cells at the workload's activity (490 mW for the whole
+top), where the own estimate spreads the macros' current over their rails and takes the top's
+cells at the default activity (53 mW). The IR drop is open (signoff/pending).
 
 SRAM model
 ----------

@@ -121,7 +121,16 @@ Runs
      - 18 edges, 1 track
      - +22.5 / +5.4
      - 1,613, of which 15 in the ECO
-     - routed, 0 router violations; final layout, fourth whole sign-off run
+     - routed, 0 router violations; fourth whole sign-off run, which found one leaf with 86
+       loads and 87 enable pins at 0.346 ns
+   * - 17 to 19
+     - ECO leaves take at most 28, then 36 loads; loads with no leaf within 30 um get a new
+       leaf (4 leaves)
+     - 18 edges, 1 track
+     - +22.5 / +5.4
+     - 1,613, of which 15 in the ECO
+     - routed, 0 router violations; every enable load within 30 um of its leaf; final layout
+       (run 19), fifth whole sign-off run
    * - 13
      - M6 and M7 straps at twice the density, for IR drop
      - 168 edges, 2 tracks
@@ -136,14 +145,14 @@ Runs
      - stopped
 
 Run 7 (hold margin 2 ps without the option) still padded 2,118 ends at GR, which showed that
-the margin was not the cause. Runs 5 to 9 and 12 to 14 ran in a second work tree of the same files.
+the margin was not the cause. Runs 5 to 9 and 12 to 19 ran in a second work tree of the same files.
 
 Clock tree before and after
 ---------------------------
 
 From ``make check-clock-report`` (routed layout, extracted, no OCV derate, ps from the clock
 port). Before is the layout of the last commit before these runs on the same tile outline
-(cc0e1ad); after is run 12, whose clock tree the final layout (run 16) keeps.
+(cc0e1ad); after is run 12, whose clock tree the final layout (run 19) keeps.
 
 .. list-table::
    :header-rows: 1

@@ -108,3 +108,13 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - 3,651
      - dbf_tile_route.rst
+   * - ``dbf_top``
+     - final layout (run 19), fifth whole sign-off run
+     - sign-off (OPEN on IR drop)
+     - +37.0
+     - 0
+     - +1.1
+     - 18 edges by one track
+     - 0
+     - 7,561
+     - dbf_top_signoff_2.rst
