@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 48000                      # twice the planned 24,000 placed cells
 
 [limits]
-ir_drop_pct = 1.0                  # the tile's share of the 3% static drop
+ir_drop_pct = 0.5                  # the tile's share of the 3% static drop; the top holds 2.5
 
 [routing]
 top_layer = "M5"

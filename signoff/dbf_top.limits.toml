@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 84000                      # twice the planned 42,000 placed cells of the top's own logic
 
 [limits]
-ir_drop_pct = 2.0                  # the top's share of the 3% static drop
+ir_drop_pct = 2.5                  # the top's share of the 3% static drop; the tile holds 0.5
 
 [routing]
 top_layer = "M7"
