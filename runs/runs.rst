@@ -118,3 +118,23 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - 7,561
      - dbf_top_signoff_2.rst
+   * - ``dbf_top``
+     - SDC read after the parasitics on global routes too (layout run 20)
+     - global route, stopped
+     - +17.7 (GR)
+     - 0
+     - +5.3 (GR)
+     - 122 edges by three tracks
+     - not routed
+     - not read
+     - dbf_top_port_reference.rst
+   * - ``dbf_top``
+     - port budgets from the sign-off reference in the ECO stage (layout run 21)
+     - final GDS, sign-off slack only
+     - +37.0
+     - 0
+     - +1.1
+     - 18 edges by one track
+     - 0
+     - not read
+     - dbf_top_port_reference.rst

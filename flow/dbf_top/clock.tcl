@@ -342,8 +342,12 @@ puts "macro clocks: $index buffers, each $sram_clock_levels levels up its column
 detailed_placement
 
 # REPAIR BEHIND THE TREE
-# The port budgets follow the tree, so the constraints are read again once it stands.
+# The port budgets follow the tree, so the constraints are read again once it stands. They
+# count from the register nearest the mean clock arrival, which is chosen as they are read,
+# so the wires are estimated first, as sign-off reads its parasitics first. The output loads
+# that the constraints set count only once the wires are estimated again.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $func_sdc
 estimate_parasitics -placement
 repair_timing -setup

@@ -17,6 +17,9 @@ set eco_margin 3                    ;# ps, at each corner
 set eco_cell_delay 10               ;# ps, of one delay cell at FF
 set eco_cell HB1xp67_ASAP7_75t_R
 set ends [dict create]
+# The parasitics are read ahead of the constraints, so that the port budgets count from the
+# register that sign-off takes, and again after them for the output loads.
+foreach corner {slow fast} { read_spef -corner $corner $results/5_route.spef }
 read_sdc $func_sdc
 foreach corner {slow fast} { read_spef -corner $corner $results/5_route.spef }
 foreach corner {slow fast} {
@@ -191,4 +194,22 @@ report_stage 5_eco_extracted
 file delete -force $reports/5_eco.corners.txt
 foreach corner {slow fast} {
     report_checks -path_delay min_max -corner $corner -group_path_count 5 -digits 1 >> $reports/5_eco.corners.txt
+}
+
+# PORT PATHS
+# The worst setup and hold path of each port group, with the clock path of the register that
+# its budget counts from.
+set port_report $reports/5_eco.ports.txt
+file delete -force $port_report
+foreach corner {slow fast} {
+    foreach {direction ports} {
+        -from {ingress_data* ingress_valid*}
+        -from sym_strobe
+        -from scan_in*
+        -to {egress_data* egress_valid*}
+        -to scan_out*
+    } {
+        report_checks -path_delay min_max -corner $corner $direction [get_ports $ports] \
+            -format full_clock_expanded -digits 1 >> $port_report
+    }
 }
