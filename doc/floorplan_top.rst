@@ -223,8 +223,8 @@ Every flop with a scan twin becomes an SDFH after the floorplan, with its enable
 resets and stay plain. After
 a first global placement the chains are stitched by place:
 
-- The 48 tile chains (950 flops each, a quarter of the tile's flops) are dealt out west to
-  east, three to twelve chains and four to three chains.
+- The 48 tile chains (950 or 951 flops, as traced in the tile's routed netlist) are dealt
+  out west to east, three to twelve chains and four to three chains.
 - Each core chain takes 8 of the top's flops for its ends, and the rest of the core domain's
   flops are poured into the chains with fewest stages, in slices from west to east, until they
   are level.

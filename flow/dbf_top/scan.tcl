@@ -25,9 +25,15 @@ proc centre {inst} {
 }
 
 # ELEMENTS
-# A chain element is a scan flop, or one chain of a tile: {kind inst chain x y weight}.
+# A chain element is a scan flop, or one chain of a tile: {kind inst chain x y weight}. A tile
+# chain weighs the stages that the trace of the tile's netlist found in it, since the tile's
+# chains differ by a flop.
 proc scan_elements {} {
     set block [ord::get_db_block]
+    set tile_stages $::env(TILE_CHAIN_STAGES)
+    if {[llength $tile_stages] != $::scan_tile_chains || [lsearch -not -regexp $tile_stages {^\d+$}] >= 0} {
+        error "scan_elements: the tile's trace gives '$tile_stages' for its $::scan_tile_chains chains"
+    }
     set core {}
     set apb {}
     set tiles {}
@@ -37,7 +43,7 @@ proc scan_elements {} {
             for {set chain 0} {$chain < $::scan_tile_chains} {incr chain} {
                 set pin [$inst findITerm "scan_in\[$chain\]"]
                 lassign [$pin getAvgXY] found x y
-                lappend tiles [list tile $inst $chain $x $y $::tile_chain_length]
+                lappend tiles [list tile $inst $chain $x $y [lindex $tile_stages $chain]]
             }
             continue
         }
@@ -57,6 +63,9 @@ proc scan_elements {} {
 # Tile chains are dealt out west to east, three or four to a chain. Each chain then takes a few
 # of the top's own flops for its ends, and the rest of them are poured into the chains with
 # the fewest stages until all are level, in slices from west to east.
+# The levels count every tile chain at the tile's mean length, rounded down. Levelling on the
+# traced lengths moved a few flops between chains, and the placement that followed left the
+# global route 46 edges over capacity, so the plan that the layout was closed on stays.
 proc scan_plan {core tiles count} {
     set tiles [lsort -integer -index 3 [lsort -integer -index 4 $tiles]]
     set flops [lsort -integer -index 3 $core]
@@ -188,7 +197,7 @@ proc stitch_chain {index members} {
     $port connect $previous
     set flops [llength [lsearch -all -index 0 $members flop]]
     set tiles [llength [lsearch -all -index 0 $members tile]]
-    set length [expr {$flops + $tiles * $::tile_chain_length}]
+    set length [tcl::mathop::+ {*}[lmap member $members { lindex $member 5 }]]
     puts [format "scan chain %2d: %5d flops of the top, %d tile chains, %5d stages" $index $flops $tiles $length]
     return $length
 }

@@ -33,8 +33,14 @@ TOP_LIBERTY = $(TOP_SS_LIBERTY) $(wildcard $(TOP_TILE_LIB)) $(TOP_SRAM_LIB)
 # scan twin, so negative-edge flops, latches and DFFHQx4 stay out.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*
 
-# Flops in each of the tile's four chains, counted from its netlist when a recipe runs.
+# The tile's flops over its four chains, rounded down, counted from its netlist when a recipe
+# runs. The floorplan check counts each tile chain so.
 TOP_TILE_CHAIN = $$(( $$(grep -cE '^\s*(DFFHQN|SDFH)x' build/dbf_tile/synth.v) / 4 ))
+
+# Stages in each of the tile's chains, in chain order, traced through its routed netlist. The
+# chains differ by a flop, so the top's stitcher weighs each by its own count.
+TOP_TILE_TRACE  := $(TOP_BUILD)/tile_chains.json
+TOP_TILE_STAGES = $$(python3 -c 'import json, sys; print(*[chain["stages"] for chain in json.load(open(sys.argv[1]))["chains"]])' $(TOP_TILE_TRACE))
 
 # The layout jobs keep to their own cores on the shared machine.
 TOP_CPUS ?= 6-11
@@ -104,8 +110,14 @@ $(TOP_FLOORPLAN_STAMP): $(TOP_SYNTH_STAMP)
 	$(TOP_PNR_ENV) $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/floorplan.tcl > $(TOP_LOGS)/floorplan.log 2>&1
 	rm -f $(TOP_STAMPS)/floorplan.* && touch $@
 
-$(TOP_PLACE_STAMP): $(TOP_FLOORPLAN_STAMP)
-	$(TOP_PNR_ENV) $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/place.tcl > $(TOP_LOGS)/place.log 2>&1
+$(TOP_TILE_TRACE): $(TILE_ABSTRACT_STAMP) checks/scan_shift.py
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_PIN) python3 checks/scan_shift.py trace build/dbf_tile/final.v dbf_tile $@ $(TOP_BUILD)/tile_chains.plusargs \
+		> $(TOP_LOGS)/tile_chains.log
+
+# The trace is ordered only: the tile's own key already stands in the stages' keys.
+$(TOP_PLACE_STAMP): $(TOP_FLOORPLAN_STAMP) | $(TOP_TILE_TRACE)
+	$(TOP_PNR_ENV) TILE_CHAIN_STAGES="$(TOP_TILE_STAGES)" $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/place.tcl > $(TOP_LOGS)/place.log 2>&1
 	rm -f $(TOP_STAMPS)/place.* && touch $@
 
 $(TOP_CLOCK_STAMP): $(TOP_PLACE_STAMP)
