@@ -138,3 +138,13 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - not read
      - dbf_top_port_reference.rst
+   * - ``dbf_top``
+     - SDC read again on the global routes' parasitics (layout run 22)
+     - final GDS, sign-off slack only
+     - +18.1
+     - 0
+     - +0.6
+     - 15 edges by one track
+     - 0
+     - not read
+     - dbf_top_port_reference.rst

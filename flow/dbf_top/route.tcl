@@ -29,6 +29,13 @@ set_global_routing_layer_adjustment M7 0.20
 set congestion $reports/5_global_route.congestion.rpt
 file delete -force $congestion
 global_route -congestion_report_file $congestion -verbose
+
+# The port budgets count from the register nearest the mean clock arrival, which the
+# constraints pick as they are read. They were read ahead of the global route, on unloaded
+# wires, so they are read again on its parasitics. Read only here, they gave another global
+# route and repair.
+estimate_parasitics -global_routing
+read_sdc $func_sdc
 estimate_parasitics -global_routing
 report_stage 5_global_route_design
 
