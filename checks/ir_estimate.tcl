@@ -5,29 +5,77 @@ set out $::env(IR_OUT)
 set supply $::env(IR_SUPPLY)
 set_thread_count $::env(IR_THREADS)
 
-# VIEWS AND POWER
-proc read_cells {} {
-    foreach file [kit_liberty SS $::env(IR_VTS)] { read_liberty $file }
+# LAYOUT
+# The layouts are read as DEF with their LEFs, since no timing is needed: every instance's
+# power comes from a power report.
+proc read_layout {def {macros {}}} {
+    kit_read_lef $::env(IR_VTS)
+    foreach lef $macros { read_lef $lef }
+    read_def $def
 }
 
-proc read_layout {db sdc spef} {
-    read_db $db
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
-    kit_wire_rc
-    read_spef $spef
+proc set_power {inst watts} {
+    psm::set_inst_power $inst [sta::cmd_scene] $watts
 }
 
-# Static power of each cell but the macros, with the SDC's clocks and the default activity
-proc cell_powers {{macros {}}} {
-    set corner [sta::cmd_corner]
-    set powers {}
-    foreach cell [get_cells *] {
-        if {[get_property $cell ref_name] in $macros} continue
-        set power [lindex [sta::instance_power $cell $corner] 3]
-        if {$power > 0} { dict set powers [get_full_name $cell] $power }
+# RESISTANCE
+# Sheet resistance of each layer from the kit's wire table, per micron at the layer's least
+# width, and each cut's resistance. The kit gives M8 and M9 none, so they take M7's sheet.
+proc kit_grid_resistance {} {
+    set tech [ord::get_db_tech]
+    set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set sheets {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^set_layer_rc -layer (M\d) -resistance (\S+)} $line -> layer per_um]} {
+            set width [expr {[[$tech findLayer $layer] getWidth] / double([$tech getDbUnitsPerMicron])}]
+            dict set sheets $layer [expr {$per_um * 1000.0 * $width}]
+        } elseif {[regexp {^set_layer_rc -via (V\d) -resistance (\S+)} $line -> layer per_cut]} {
+            dict set sheets $layer [expr {$per_cut * 1000.0}]
+        }
     }
+    close $channel
+    foreach layer {M8 M9} { dict set sheets $layer [dict get $sheets M7] }
+    dict set sheets V0 0.0
+    dict for {layer ohms} $sheets { [$tech findLayer $layer] setResistance $ohms }
+    return $sheets
+}
+
+# POWER TABLE
+# Power of each instance from a sign-off power report of the same layout, in watts.
+proc table_powers {file} {
+    set channel [open $file r]
+    gets $channel header
+    if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+        error "ir: unexpected header in $file"
+    }
+    set powers {}
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        set watts [lindex $fields 5]
+        if {[llength $fields] != 6 || ![string is double -strict $watts]} { error "ir: unreadable line in $file: $line" }
+        if {$watts > 0} { dict set powers [lindex $fields 0] $watts }
+    }
+    close $channel
+    if {[dict size $powers] == 0} { error "ir: no power in $file" }
     return $powers
+}
+
+# Each instance but the macros takes its power from the table. Instances that the table does
+# not name (a layout newer than the report) draw nothing and are counted.
+proc layout_powers {table {macros {}}} {
+    set powers {}
+    set missing 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] in $macros || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {[dict exists $table $name]} {
+            dict set powers $inst [dict get $table $name]
+        } else {
+            incr missing
+        }
+    }
+    return [list $powers $missing]
 }
 
 # VOLTAGES
@@ -79,7 +127,7 @@ switch $level {
         # The tile's supply pins are fed where the top's M6 straps cross them. Each via
         # between them is given in the tile's own coordinates, so that the tile can be
         # solved with the sources that it has at each position.
-        read_db $::env(IR_TOP_DB)
+        read_layout $::env(IR_TOP_DEF) [list $::env(IR_SRAM_LEF) $::env(IR_TILE_LEF)]
         set block [ord::get_db_block]
         set dbu [$block getDbUnitsPerMicron]
         set tiles [lmap inst [$block getInsts] {
@@ -125,22 +173,18 @@ switch $level {
     }
 
     tile {
-        read_cells
-        read_layout $::env(IR_TILE_DB) $::env(IR_TILE_SDC) $::env(IR_TILE_SPEF)
+        read_layout $::env(IR_TILE_DEF)
 
         # TILE POWER
-        # The default activity overstates the tile's multiplier arrays several times over,
-        # so where a workload figure is given the cells keep their shares of the default
-        # estimate and are scaled to that total.
-        set powers [cell_powers]
-        set computed [tcl::mathop::+ 0.0 {*}[dict values $powers]]
-        if {$computed <= 0} { error "ir: the tile draws no power" }
-        set total $computed
-        if {$::env(IR_TILE_POWER_MW) ne ""} { set total [expr {$::env(IR_TILE_POWER_MW) / 1000.0}] }
-        dict for {name power} $powers {
-            set_pdnsim_inst_power -inst $name -power [expr {$power * $total / $computed}]
-        }
+        # Each cell takes its power on the workload from the tile's sign-off power report.
+        kit_grid_resistance
+        lassign [layout_powers [table_powers $::env(IR_TILE_POWER_TABLE)]] powers missing
+        set total [tcl::mathop::+ 0.0 {*}[dict values $powers]]
+        if {$total <= 0} { error "ir: the tile draws no power" }
+        dict for {inst power} $powers { set_power $inst $power }
         set_pdnsim_net_voltage -net VDD -voltage $supply
+        set_pdnsim_net_voltage -net VSS -voltage 0
+        set computed $missing
 
         # FEED PATTERNS
         # Tiles in one row see the same straps, so each distinct set of feed points is
@@ -159,7 +203,7 @@ switch $level {
         }
 
         set channel [open $out/tile.tsv w]
-        puts $channel [format "power\t%.6g\t%.6g" $total $computed]
+        puts $channel [format "power\t%.6g\t%d" $total $computed]
         foreach {key members} $patterns {
             set name [lindex [lsort -dictionary $members] 0]
             foreach net {VDD VSS} {
@@ -175,17 +219,14 @@ switch $level {
     }
 
     top {
-        read_cells
-        read_liberty $::env(IR_SRAM_LIB)
-        read_liberty $::env(IR_TILE_LIB)
-        read_layout $::env(IR_TOP_DB) $::env(IR_TOP_SDC) $::env(IR_TOP_SPEF)
-        # The kit gives the supply layers no resistance. These are the top's own values.
-        set_layer_rc -layer M8 -resistance 8.4e-3
-        set_layer_rc -layer M9 -resistance 8.9e-3
+        read_layout $::env(IR_TOP_DEF) [list $::env(IR_SRAM_LEF) $::env(IR_TILE_LEF)]
+        set sheets [kit_grid_resistance]
 
         # MACRO POWER
-        # Each macro's power replaces what its view gives: the SRAM's typical view alone
-        # claims 7.7 mW, and the tile's view none.
+        # Each SRAM draws the specification's figure for drop analysis in place of what its
+        # typical view gives (7.7 mW on the workload). With IR_SRAM_ADDED set, the figure is added
+        # to the view's, as the sign-off check does, so that the two can be compared. Each tile
+        # draws the total of its own power report.
         set channel [open $out/tile.tsv r]
         set tile_power {}
         while {[gets $channel line] >= 0} {
@@ -194,36 +235,59 @@ switch $level {
         close $channel
         if {![string is double -strict $tile_power]} { error "ir: no tile power in $out/tile.tsv" }
 
+        set table [table_powers $::env(IR_TOP_POWER_TABLE)]
+        set sram_power [expr {$::env(IR_SRAM_POWER_MW) / 1000.0}]
         # The grid solver names instances as the database does, with escaped brackets.
         set srams {}
         set tiles {}
         foreach inst [[ord::get_db_block] getInsts] {
             switch [[$inst getMaster] getName] \
-                $::env(IR_SRAM_MASTER) { lappend srams [$inst getName] } \
-                $::env(IR_TILE_MASTER) { lappend tiles [$inst getName] }
+                $::env(IR_SRAM_MASTER) { lappend srams $inst } \
+                $::env(IR_TILE_MASTER) { lappend tiles $inst }
         }
         if {[llength $srams] == 0 || [llength $tiles] == 0} { error "ir: no SRAM or no tile in the top" }
-        foreach sram $srams { set_pdnsim_inst_power -inst $sram -power [expr {$::env(IR_SRAM_POWER_MW) / 1000.0}] }
-        foreach tile $tiles { set_pdnsim_inst_power -inst $tile -power $tile_power }
+        set macro_power 0.0
+        foreach sram $srams {
+            set power $sram_power
+            if {$::env(IR_SRAM_ADDED) ne ""} {
+                set key [string map {\\ {}} [$sram getName]]
+                if {![dict exists $table $key]} { error "ir: no power for $key in the power table" }
+                set power [expr {$power + [dict get $table $key]}]
+            }
+            set_power $sram $power
+            set macro_power [expr {$macro_power + $power}]
+        }
+        foreach tile $tiles { set_power $tile $tile_power }
+        set macro_power [expr {$macro_power + [llength $tiles] * $tile_power}]
+        lassign [layout_powers $table [list $::env(IR_SRAM_MASTER) $::env(IR_TILE_MASTER)]] powers missing
+        dict for {inst power} $powers { set_power $inst $power }
+        set cell_power [tcl::mathop::+ 0.0 {*}[dict values $powers]]
         set_pdnsim_net_voltage -net VDD -voltage $supply
-
-        set cell_power [tcl::mathop::+ 0.0 {*}[dict values [cell_powers [list $::env(IR_SRAM_MASTER) $::env(IR_TILE_MASTER)]]]]
-        set macro_power [expr {[llength $srams] * $::env(IR_SRAM_POWER_MW) / 1000.0 + [llength $tiles] * $tile_power}]
+        set_pdnsim_net_voltage -net VSS -voltage 0
 
         # RAILS
+        # The solver draws a tile's whole current from the middle row of its M5 pins, and so
+        # counts the tile's own straps at the top. The tile's straps are solved at the tile
+        # level, so the top's drop at a tile is read once more with M5 at almost no resistance.
         set kinds {}
-        foreach name $srams { dict set kinds $name sram }
-        foreach name $tiles { dict set kinds $name tile }
+        foreach inst $srams { dict set kinds [$inst getName] sram }
+        foreach inst $tiles { dict set kinds [$inst getName] tile }
         set channel [open $out/top.tsv w]
-        puts $channel [format "power\t%.6g\t%.6g\t%d\t%d" $cell_power $macro_power [llength $srams] [llength $tiles]]
+        puts $channel [format "power\t%.6g\t%.6g\t%d\t%d\t%d" $cell_power $macro_power [llength $srams] [llength $tiles] $missing]
         foreach net {VDD VSS} {
             lassign [solve_rail $net $out/$net.vsrc $out/top.$net.csv $kinds] worst worst_cell watched
-            lassign $worst drop instance x y
-            puts $channel [format "drop\t%s\t%.6g\t%s\t%s\t%s" $net $drop $instance $x $y]
+            set worst [list -1.0 {} 0 0]
+            dict for {name drop} $watched {
+                if {[dict get $kinds $name] eq "sram"} { puts $channel [format "sram\t%s\t%s\t%.6g" $net $name $drop] }
+            }
             lassign $worst_cell drop instance x y
             puts $channel [format "cells\t%s\t%.6g\t%s\t%s\t%s" $net $drop $instance $x $y]
+        }
+        [[ord::get_db_tech] findLayer M5] setResistance 1e-6
+        foreach net {VDD VSS} {
+            lassign [solve_rail $net $out/$net.vsrc $out/top_pins.$net.csv $kinds] worst worst_cell watched
             dict for {name drop} $watched {
-                puts $channel [format "%s\t%s\t%s\t%.6g" [dict get $kinds $name] $net $name $drop]
+                if {[dict get $kinds $name] eq "tile"} { puts $channel [format "tile\t%s\t%s\t%.6g" $net $name $drop] }
             }
         }
         close $channel

@@ -55,10 +55,9 @@ def main():
     sram_drops = {}
     pin_drops = {}
     for row in read_rows(f"{args.out}/top.tsv"):
-        if row[0] == "power" and len(row) == 5:
-            top_power = (number(row[1], "top power"), number(row[2], "top power"), int(row[3]), int(row[4]))
-        elif row[0] == "drop" and len(row) == 6:
-            top_drops[row[1]] = (number(row[2], "top drop"), row[3], row[4], row[5])
+        if row[0] == "power" and len(row) == 6:
+            top_power = (number(row[1], "top power"), number(row[2], "top power"), int(row[3]), int(row[4]),
+                         int(row[5]))
         elif row[0] == "cells" and len(row) == 6:
             cell_drops[row[1]] = (number(row[2], "top drop"), row[3], row[4], row[5])
         elif row[0] == "tile" and len(row) == 4:
@@ -80,8 +79,12 @@ def main():
         fail_to_judge("a power line is missing")
     rails = ("VDD", "VSS")
     for rail in rails:
-        if rail not in top_drops or rail not in cell_drops:
+        if rail not in cell_drops:
             fail_to_judge(f"no top drop for {rail}")
+        candidates = [cell_drops[rail]]
+        candidates += [(volts, name, "", "") for (net, name), volts in sram_drops.items() if net == rail]
+        candidates += [(volts, name, "", "") for (net, name), volts in pin_drops.items() if net == rail]
+        top_drops[rail] = max(candidates, key=lambda item: item[0])
         for pattern in set(positions.values()):
             if (pattern, rail) not in tile_drops:
                 fail_to_judge(f"no tile drop for {rail} with the feeds of {pattern}")
@@ -92,15 +95,15 @@ def main():
     def percent(volts):
         return 100.0 * volts / args.supply
 
-    cells, macros, sram_count, tile_count = top_power
+    cells, macros, sram_count, tile_count, missing = top_power
     lines = [
-        f"Static IR drop estimate at SS, VDD {args.supply:.2f} V",
+        f"Static IR drop estimate, VDD {args.supply:.2f} V, power on the workload at TT",
         f"  tile: {1000 * tile_power[0]:.2f} mW in cells "
-        f"({1000 * tile_power[1]:.2f} mW at the default activity)",
-        f"  top: {1000 * cells:.2f} mW in cells at the default activity, {sram_count} SRAMs at "
-        f"{args.sram_mw:g} mW, {tile_count} tiles at {1000 * tile_power[0]:.2f} mW, "
+        f"({int(tile_power[1])} cells not in the power report, at the default activity)",
+        f"  top: {1000 * cells:.2f} mW in cells ({missing} not in the power report, at the default activity), "
+        f"{sram_count} SRAMs and {tile_count} tiles at {1000 * macros:.1f} mW, "
         f"{1000 * (cells + macros):.1f} mW in all",
-        f"  sources: {pads['VDD']} VDD and {pads['VSS']} VSS bump pads at the top, the top's M5 to M6 "
+        f"  sources: {pads['VDD']} VDD and {pads['VSS']} VSS bump points at the top, the top's M5 to M6 "
         f"vias on each tile's pins ({'/'.join(sorted({str(feeds[(tile, 'VDD')]) for tile in tiles}))} VDD, "
         f"{'/'.join(sorted({str(feeds[(tile, 'VSS')]) for tile in tiles}))} VSS)",
         "",
@@ -122,7 +125,8 @@ def main():
         judge("tile", rail, volts, args.tile_share, f"{instance} ({x}, {y}) in the tile, feeds of {pattern}")
     for rail in rails:
         volts, instance, x, y = top_drops[rail]
-        judge("top", rail, volts, args.top_share, f"{instance} ({x}, {y})")
+        place = f" ({x}, {y})" if x else ""
+        judge("top", rail, volts, args.top_share, f"{instance}{place}")
 
     # LEVELS ADDED
     # The worst position is the tile whose pins the top's drop hits hardest. The tile's own

@@ -27,6 +27,9 @@ def main():
     parser.add_argument("--pad", type=float, required=True, help="pad width in um")
     parser.add_argument("--supply", type=float, required=True, help="VDD in volts")
     parser.add_argument("--out", required=True, help="folder for VDD.vsrc and VSS.vsrc")
+    parser.add_argument("--point", type=float, default=1.6, help="side of each feed square in um")
+    parser.add_argument("--west-only", action="store_true",
+                        help="keep only the westmost bump column of each rail")
     args = parser.parse_args()
 
     with open(args.bumps, "rb") as file:
@@ -47,12 +50,17 @@ def main():
                 sys.exit(f"ir sources: {net} entry {entry} is not [\"M9\", x, y]")
             points.append((float(entry[1]), float(entry[2])))
 
-        # Each pad becomes one square of the pad's width, so that every strap node under
-        # it is held at the supply.
+        # Each point becomes a small square on its strap, as the plan gives the feeds.
         pads = pads_of(points, args.pad)
+        if args.west_only:
+            west = min(x for x, _, _ in pads)
+            kept = [(x, y) for x, y in points if any(abs(x - px) <= args.pad and abs(y - py) <= args.pad
+                                                     for px, py, _ in pads if px - west < args.pad)]
+            pads = pads_of(kept, args.pad)
+            points = kept
         with open(f"{args.out}/{net}.vsrc", "w") as file:
-            for x, y, _ in pads:
-                file.write(f"{x:.3f},{y:.3f},{args.pad:.3f},{volts}\n")
+            for x, y in points:
+                file.write(f"{x:.3f},{y:.3f},{args.point:.3f},{volts}\n")
         counts = sorted({count for _, _, count in pads})
         print(f"ir sources: {net} {len(pads)} pads from {len(points)} points "
               f"({'/'.join(str(c) for c in counts)} points a pad)")
