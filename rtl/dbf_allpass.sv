@@ -118,7 +118,7 @@ module dbf_allpass
   logic [STATE_WIDTH-1:0] u_even;
   logic [STATE_WIDTH-1:0] u_odd;
 
-  dbf_section section_u_even (
+  dbf_section #(.SAMPLE_OPERAND(1'b1)) section_u_even (
     .clk         (clk),
     .rst_n       (rst_n),
     .coefficient (booth_u),
@@ -127,7 +127,7 @@ module dbf_allpass
     .result      (u_even)
   );
 
-  dbf_section section_u_odd (
+  dbf_section #(.SAMPLE_OPERAND(1'b1)) section_u_odd (
     .clk         (clk),
     .rst_n       (rst_n),
     .coefficient (booth_u),

@@ -21,28 +21,45 @@ while {[gets $record line] >= 0} {
 close $record
 
 # STAGES
-# South to north, each stage as {gap above it} {word first_column width ...}. Column c holds
-# bit weight 2^(c-9), so a data word starts at its lowest weight plus 9; Booth words sit under
-# the partial product rows that they select. A gap is in units of a section sum's logic.
+# South to north, each stage as {gap above it} {word ...}. A word takes one band of rows and is
+# a list of registers, each as {register column low high}: bits low to high of the register, bit
+# b in column c + b. Column c holds bit weight 2^(c-9), so a data word's column is its lowest
+# weight plus 9; Booth words sit under the partial product rows that they select. Product
+# bits that never reach a result have no register and no site. A gap is in units of a section
+# sum's logic.
 set stages {
-    1.6 {x_even 11 12  x_odd 11 12  x_last 11 12}
-    1.0 {coefficient_u.booth 7 15
-         section_u_even.product_sum 0 29  section_u_even.product_carry 0 29  section_u_even.addend 9 18
-         section_u_odd.product_sum 0 29   section_u_odd.product_carry 0 29   section_u_odd.addend 9 18}
-    1.6 {section_u_even.result 9 18  section_u_odd.result 9 18  u_last 9 18}
-    1.0 {coefficient_v.booth 7 15
-         section_v_even.product_sum 0 29  section_v_even.product_carry 0 29  section_v_even.addend 9 18
-         section_v_odd.product_sum 0 29   section_v_odd.product_carry 0 29   section_v_odd.addend 9 18}
-    1.6 {section_v_even.result 9 18  section_v_odd.result 9 18  v_last_even 9 18  v_last_odd 9 18}
-    1.0 {coefficient_w.booth 7 15
-         section_w_even.product_sum 0 29  section_w_even.product_carry 0 29  section_w_even.addend 9 18
-         section_w_odd.product_sum 0 29   section_w_odd.product_carry 0 29   section_w_odd.addend 9 18}
-    0.2 {section_w_even.result 9 18  section_w_odd.result 9 18}
-    2.6 {coefficient_y.booth 7 15
-         recursion_even.product_sum 0 29  recursion_even.product_carry 0 29
-         recursion_odd.product_sum 0 29   recursion_odd.product_carry 0 29}
-    0.3 {recursion_even.y 9 18  recursion_odd.y 9 18}
-    0.0 {out_even 9 16  out_odd 9 16}
+    1.6 {{x_even 11 0 11}  {x_odd 11 0 11}  {x_last 11 0 11}}
+    1.0 {{coefficient_u.booth 7 0 14}
+         {section_u_even.product_sum 0 3 28}
+         {section_u_even.product_carry_low 0 3 3  section_u_even.product_carry 0 5 25}
+         {section_u_even.addend 9 2 17}
+         {section_u_odd.product_sum 0 3 28}
+         {section_u_odd.product_carry_low 0 3 3  section_u_odd.product_carry 0 5 25}
+         {section_u_odd.addend 9 2 17}}
+    1.6 {{section_u_even.result 9 0 17}  {section_u_odd.result 9 0 17}  {u_last 9 0 17}}
+    1.0 {{coefficient_v.booth 7 0 14}
+         {section_v_even.product_sum 0 3 28}
+         {section_v_even.product_carry_low 0 3 3  section_v_even.product_carry 0 5 27}
+         {section_v_even.addend 9 0 17}
+         {section_v_odd.product_sum 0 3 28}
+         {section_v_odd.product_carry_low 0 3 3  section_v_odd.product_carry 0 5 27}
+         {section_v_odd.addend 9 0 17}}
+    1.6 {{section_v_even.result 9 0 17}  {section_v_odd.result 9 0 17}  {v_last_even 9 0 17}  {v_last_odd 9 0 17}}
+    1.0 {{coefficient_w.booth 7 0 14}
+         {section_w_even.product_sum 0 3 28}
+         {section_w_even.product_carry_low 0 3 3  section_w_even.product_carry 0 5 27}
+         {section_w_even.addend 9 0 17}
+         {section_w_odd.product_sum 0 3 28}
+         {section_w_odd.product_carry_low 0 3 3  section_w_odd.product_carry 0 5 27}
+         {section_w_odd.addend 9 0 17}}
+    0.2 {{section_w_even.result 9 0 17}  {section_w_odd.result 9 0 17}}
+    2.6 {{coefficient_y.booth 7 0 14}
+         {recursion_even.product_sum 0 3 28}
+         {recursion_even.product_carry_low 0 3 3  recursion_even.product_carry 0 5 27}
+         {recursion_odd.product_sum 0 3 28}
+         {recursion_odd.product_carry_low 0 3 3  recursion_odd.product_carry 0 5 27}}
+    0.3 {{recursion_even.y 9 0 17}  {recursion_odd.y 9 0 17}}
+    0.0 {{out_even 9 0 15}  {out_odd 9 0 15}}
 }
 
 # ROWS
@@ -52,7 +69,7 @@ set bottom_gap 0.2
 set word_rows 0
 set weight $bottom_gap
 foreach {gap words} $stages {
-    incr word_rows [expr {$stagger * [llength $words] / 3}]
+    incr word_rows [expr {$stagger * [llength $words]}]
     set weight [expr {$weight + $gap}]
 }
 set unit [expr {double($row_count - $word_rows) / $weight}]
@@ -61,7 +78,7 @@ set row [expr {int(floor($bottom_gap * $unit))}]
 set stage_rows {}
 foreach {gap words} $stages {
     lappend stage_rows $row
-    set row [expr {$row + $stagger * [llength $words] / 3 + int(floor($gap * $unit))}]
+    set row [expr {$row + $stagger * [llength $words] + int(floor($gap * $unit))}]
 }
 
 # OCCUPIED SITES
@@ -111,17 +128,21 @@ set count 0
 for {set beam 0} {$beam < $beams} {incr beam} {
     foreach {gap words} $stages base $stage_rows {
         set word_index 0
-        foreach {word first width} $words {
-            for {set bit 0} {$bit < $width} {incr bit} {
-                set source "gen_beam\[$beam\].allpass.$word\[$bit\]"
-                if {![dict exists $flop $source]} { error "slice plan: no register $source" }
-                set column [expr {$first + $bit}]
-                set r [expr {$base + $stagger * $word_index + ($beam * $columns + $column) % $stagger}]
-                set centre [expr {$beam * $band + ($column + 0.5) * $pitch}]
-                set wanted [expr {round(($centre - $flop_width / 2.0) / $site_width)}]
-                set site [free_site $r $wanted $room]
-                puts $plan "[dict get $flop $source],$beam,$word,$bit,$r,$site"
-                incr count
+        foreach word $words {
+            foreach {register first low high} $word {
+                for {set bit $low} {$bit <= $high} {incr bit} {
+                    # Synthesis records a register of one bit without its index.
+                    set source "gen_beam\[$beam\].allpass.$register"
+                    if {$low != $high} { append source "\[$bit\]" }
+                    if {![dict exists $flop $source]} { error "slice plan: no register $source" }
+                    set column [expr {$first + $bit}]
+                    set r [expr {$base + $stagger * $word_index + ($beam * $columns + $column) % $stagger}]
+                    set centre [expr {$beam * $band + ($column + 0.5) * $pitch}]
+                    set wanted [expr {round(($centre - $flop_width / 2.0) / $site_width)}]
+                    set site [free_site $r $wanted $room]
+                    puts $plan "[dict get $flop $source],$beam,$register,$bit,$r,$site"
+                    incr count
+                }
             }
             incr word_index
         }
