@@ -35,22 +35,23 @@ if {![regexp {floorplan|place} $stage]} { set ::clock_tree_built 1 }
 read_sdc $filtered
 
 # CONSTANT REGISTERS
-# A register whose data input is tied holds a constant once scan_en is low, as sign-off
-# finds too. Its output is held here, so the model's minimum period comes from live paths.
-set held 0
+# The tile registers no bit that is constant. A register whose data input is tied would hold
+# its value in function, and the model would take its minimum period from a path that never
+# switches, so the view stops on one.
+set tied {}
 foreach inst [[ord::get_db_block] getInsts] {
     set data [$inst findITerm D]
-    set output [$inst findITerm QN]
-    if {$data eq "NULL" || $output eq "NULL" || [$data getNet] eq "NULL"} { continue }
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} { continue }
     foreach driver [[$data getNet] getITerms] {
-        if {![$driver isOutputSignal]} { continue }
-        set master [[$driver getInst] getMaster]
-        if {![regexp {^TIE(HI|LO)} [$master getName] -> level]} { continue }
-        set_case_analysis [expr {$level eq "LO" ? 1 : 0}] [get_pins [$inst getName]/QN]
-        incr held
+        if {[$driver isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$driver getInst] getMaster] getName]]} {
+            lappend tied [$inst getName]
+        }
     }
 }
-puts "views: $held constant registers held"
+if {[llength $tied]} {
+    error "views: [llength $tied] registers with a tied data input, such as [lindex $tied 0]"
+}
+
 kit_wire_rc
 
 # A routed stage is timed on its extracted parasitics (VIEW_SPEF), earlier ones on estimates.
