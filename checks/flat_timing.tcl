@@ -88,7 +88,7 @@ read_sdc $::env(FLAT_SDC)
 
 # CONSTANT REGISTERS
 # In function scan_en is low, so a register whose data input is tied holds that value, as the
-# sign-off timing and the tile's views take it. In shift the scan input moves it.
+# sign-off timing takes it. In shift the scan input moves it.
 set held 0
 if {$mode eq "func"} {
     foreach tie [get_cells -hierarchical -quiet -filter "ref_name =~ TIE*"] {

@@ -36,8 +36,8 @@ set ::clock_tree_built 1
 read_sdc $filtered
 
 # CONSTANT REGISTERS
-# A register whose data input is tied holds a constant once scan_en is low, as in the tile's
-# views, so the model's minimum period comes from live paths.
+# A register whose data input is tied holds a constant once scan_en is low, so its output is
+# held and the model's minimum period comes from live paths.
 set held 0
 foreach inst [[ord::get_db_block] getInsts] {
     set data [$inst findITerm D]
