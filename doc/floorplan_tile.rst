@@ -10,27 +10,30 @@ the sizes that the floorplan and placement scripts use.
 Core
 ----
 
-The first full-size synthesis at SS gave 20,537 cells and 3,802 registers in 3,217.5 um2. Every
-register becomes a scan flop after the floorplan. An SDFHx1 is 0.3645 um2 against 0.2916 um2 for
-the DFFHQNx1 that it replaces, so the cells to place come to 3,494.7 um2.
+The present synthesis at SS gives 20,086 cells and 3,514 registers in 3,096.6 um2. The first
+full-size synthesis gave 20,537 cells and 3,802 registers, of which 288 held product bits that
+never reach a result. They were taken out of the RTL after freeze
+(runs/dbf_tile_constant_registers.rst). Every register becomes a scan flop after the floorplan. An SDFHx1 is 0.3645 um2 against
+0.2916 um2 for the DFFHQNx1 that it replaces, so the cells to place come to 3,352.8 um2.
 
-- At 68% utilization the core needs 3,494.7 / 0.68 = 5,139 um2.
-- A 1:2.5 core of that area is 45.34 um wide. We round the width up to four sites, 45.36 um.
-- A margin of 1.08 um (4 rows, 20 sites) on every side gives a die 47.52 um wide. The die keeps
-  1:2.5 exactly, so it is 118.8 um high.
-- The rows fill the core's height in pairs: 430 rows of 0.27 um, 116.1 um. The core is then
-  45.36 by 116.1 um at 66.4% utilization, and the spare half row pair lies at the north edge.
+- At 68% utilization the core needs 3,352.8 / 0.68 = 4,931 um2.
+- A 1:2.5 core of that area is 44.41 um wide. We round the width up to four sites, 44.496 um.
+- A margin of 1.08 um (4 rows, 20 sites) on every side gives a die 46.656 um wide. The die keeps
+  1:2.5 exactly, so it is 116.64 um high.
+- The rows fill the core's height in pairs: 424 rows of 0.27 um, 114.48 um. The core is then
+  44.496 by 114.48 um at 65.8% utilization.
 
-A core 0.648 um narrower comes to 68.0%, but it left one M2 edge over its adjusted capacity at
-global route, beside the saturation logic of beam 3 at the east edge, so we keep the wider
-one. Taps, port buffers and repair bring the placed tile to 68.4% of the rows. The script computes the core from
-the netlist each time, so a change of the RTL moves the outline with it.
+On the first outline (45.36 um wide), a core 0.648 um narrower came to 68.0%, but it left one
+M2 edge over its adjusted capacity at global route, beside the saturation logic of beam 3 at
+the east edge, so we keep the core that the rounding up gives. Taps, port buffers and repair
+bring the routed tile to 68.3% of the rows. The script computes the core from the netlist each
+time, so a change of the RTL moves the outline with it.
 
 Pins
 ----
 
 The 277 pins are spread evenly over the core's width on the south edge, at
-45.36 / 277 = 0.164 um. Neighbours alternate between M5 and M3, the two vertical layers, so
+44.496 / 277 = 0.161 um. Neighbours alternate between M5 and M3, the two vertical layers, so
 pins on one layer stand 0.33 um apart (9 tracks of M3, 7 of M5). Each pin is snapped to its
 layer's nearest track.
 
@@ -98,18 +101,19 @@ generator (``flow/dbf_tile/slice_plan.tcl``) reads the register record of synthe
 ``slice_plan.csv`` (instance, beam, word, bit, row, site) into the build folder, and the placement
 script places and locks every listed flop at its site.
 
-- A beam's band is 45.36 / 4 = 11.34 um wide and holds 29 slice columns of 0.391 um, one for
+- A beam's band is 44.496 / 4 = 11.12 um wide and holds 29 slice columns of 0.384 um, one for
   each bit weight from 2^-9 (the lowest product bit) to 2^19. A state word (18 bits) takes
-  columns 9 to 26, a carry-save product (29 bits) all of them, an input sample columns 11 to 22,
+  columns 9 to 26, a carry-save product columns 3 to 28 (the lower bits never reach a result
+  and have no register), an input sample columns 11 to 22,
   and a Booth-coded coefficient (15 bits) columns 7 to 21, under the partial product rows that
   it selects.
 - The bits of a word are staggered over six rows by their column across the whole core, so
-  flops in one row stand 2.35 um apart. That leaves room for each to grow to SDFHx3 where it
+  flops in one row stand 2.30 um apart. That leaves room for each to grow to SDFHx3 where it
   stands. A word takes 6 rows (1.62 um).
-- The 42 words of a beam take 252 of the 430 rows. The other 178 rows are shared out as gaps
+- The 42 words of a beam take 252 of the 424 rows. The other 172 rows are shared out as gaps
   between stages by the logic that each gap holds: 1.6 units for a Booth product and its
   compressor tree, 1 unit for a section sum, 2.6 for the recursion's product and sum together,
-  which gives 16.0 rows a unit.
+  which gives 15.5 rows a unit.
 
 .. list-table::
    :header-rows: 1
@@ -124,44 +128,44 @@ script places and locks every listed flop at its site.
      - 0.8
    * - u product
      - ``coefficient_u.booth``, product sum, carry and addend of ``section_u_even`` and ``_odd``
-     - 46
-     - 12.4
+     - 45
+     - 12.2
    * - u sum
      - ``section_u_*.result``, ``u_last``
-     - 104
-     - 28.1
+     - 102
+     - 27.5
    * - v product
      - ``coefficient_v.booth``, ``section_v_*`` product and addend
-     - 147
-     - 39.7
+     - 144
+     - 38.9
    * - v sum
      - ``section_v_*.result``, ``v_last_even``, ``v_last_odd``
-     - 205
-     - 55.4
+     - 201
+     - 54.3
    * - w product
      - ``coefficient_w.booth``, ``section_w_*`` product and addend
-     - 254
-     - 68.6
+     - 249
+     - 67.2
    * - w sum
      - ``section_w_*.result``
-     - 312
-     - 84.2
+     - 306
+     - 82.6
    * - recursion product
      - ``coefficient_y.booth``, ``recursion_*.product_sum``, ``product_carry``
-     - 327
-     - 88.3
+     - 321
+     - 86.7
    * - recursion sum
      - ``recursion_*.y``
-     - 398
-     - 107.5
+     - 391
+     - 105.6
    * - output
      - ``out_even``, ``out_odd``
-     - 414
-     - 111.8
+     - 407
+     - 109.9
 
 The long wire of a beam is its output bus, which runs from the north end of the band to the
 pins, because the port path has the most time to spare. The valid and swap flags and the
-configuration registers are not listed and are placed by the placer. All 3,592 listed
+configuration registers are not listed and are placed by the placer. All 3,304 listed
 registers of the present RTL are in the plan.
 
 Scan
@@ -170,7 +174,7 @@ Scan
 Every flop is swapped for its SDFH twin after the floorplan, with the enable on ``scan_en``.
 After a first global placement the flops are split by x into four strips of equal count, one
 per chain. A chain climbs the west half of its strip and comes down the east half, so both of
-its ends are near the scan pins at the centre of the south edge. The chains hold 950 or 951
+its ends are near the scan pins at the centre of the south edge. The chains hold 878 or 879
 flops, and each stage inverts, since the SDFH has only QN. The clock gates stay as the RTL
 instantiates them, with their test enable on ``scan_en``.
 

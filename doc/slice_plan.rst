@@ -25,11 +25,18 @@ How the plan is made
 Registers
 ---------
 
-The plan lists the registers of the all-pass pipeline of every beam, 42 words and 898 flops
-a beam, 3,592 in the tile. The valid and swap flags, the coefficient shadows and the
+The plan lists the registers of the all-pass pipeline of every beam, 42 words and 826 flops
+a beam, 3,304 in the tile. The valid and swap flags, the coefficient shadows and the
 configuration bus registers are not listed, because they have no bit order to follow and
 are placed by the placer. The table gives one beam, south to north, with the first row of
-each stage as the present core of 430 rows gives it.
+each stage as the present core of 424 rows gives it.
+
+A product word holds only the bits that can reach a result. Carry bits 0 to 2, 4 and 28 are
+zero for every operand, and in the u section, whose operand is an input sample, so are carry
+bits 26 and 27 and the addend's bits 0 and 1. Sum bits 0 to 2 never reach a result, because
+no carry can leave them. These bits have no register, and their sites stay empty. Bit 3 of
+the carry is a register of its own (``product_carry_low``) in the same rows as the rest of
+the carry word.
 
 .. list-table::
    :header-rows: 1
@@ -48,63 +55,68 @@ each stage as the present core of 430 rows gives it.
      - ``coefficient_u.booth``
      - 15
      - 7 to 21
-     - 46
+     - 45
    * -
-     - ``section_u_*.product_sum``, ``section_u_*.product_carry``
-     - 29 each
-     - 0 to 28
+     - ``section_u_*.product_sum``
+     - 26 each (bits 3 to 28)
+     - 3 to 28
+     -
+   * -
+     - ``section_u_*.product_carry_low``, ``section_u_*.product_carry``
+     - 22 each (bits 3 and 5 to 25)
+     - 3 and 5 to 25
      -
    * -
      - ``section_u_*.addend``
-     - 18 each
-     - 9 to 26
+     - 16 each (bits 2 to 17)
+     - 11 to 26
      -
    * - u sum
      - ``section_u_*.result``, ``u_last``
      - 18 each
      - 9 to 26
-     - 104
+     - 102
    * - v product
-     - as the u product, with ``coefficient_v`` and ``section_v_*``
-     - 15, 29, 18
-     - as above
-     - 147
+     - ``coefficient_v.booth``, ``section_v_*`` sum, carry and addend
+     - 15, 26, 24 (carry bits 3 and 5 to 27), 18
+     - as the u product, carry 3 and 5 to 27, addend 9 to 26
+     - 144
    * - v sum
      - ``section_v_*.result``, ``v_last_even``, ``v_last_odd``
      - 18 each
      - 9 to 26
-     - 205
+     - 201
    * - w product
-     - as the u product, with ``coefficient_w`` and ``section_w_*``
-     - 15, 29, 18
-     - as above
-     - 254
+     - as the v product, with ``coefficient_w`` and ``section_w_*``
+     - 15, 26, 24, 18
+     - as the v product
+     - 249
    * - w sum
      - ``section_w_*.result``
      - 18 each
      - 9 to 26
-     - 312
+     - 306
    * - recursion product
-     - ``coefficient_y.booth``, ``recursion_*.product_sum``, ``recursion_*.product_carry``
-     - 15, 29, 29
-     - 7 to 21, 0 to 28
-     - 327
+     - ``coefficient_y.booth``, ``recursion_*`` sum and carry
+     - 15, 26, 24
+     - 7 to 21, 3 to 28, 3 and 5 to 27
+     - 321
    * - recursion sum
      - ``recursion_*.y``
      - 18 each
      - 9 to 26
-     - 398
+     - 391
    * - output
      - ``out_even``, ``out_odd``
      - 16 each
      - 9 to 24
-     - 414
+     - 407
 
 Columns and bit order
 ---------------------
 
-A beam's band is a quarter of the core's width (11.34 um), and the bands follow the beams'
-pins from west to east. Each band holds 29 columns of 0.391 um. Column c holds bit c of a
+A beam's band is a quarter of the core's width (11.12 um), and the bands follow the beams'
+pins from west to east. Each band holds 29 columns of 0.384 um. Column c holds bit c of a
 carry-save product, which is bit c - 9 of the state format once the product is rounded, so
 every word is placed by the weight of its bits:
 
@@ -112,18 +124,19 @@ every word is placed by the weight of its bits:
   columns 9 to 26, bit 0 in column 9
 - an input sample enters the state format as x times 4, so its bit 0 stands in column 11
 - the tile output is y saturated to 16 bits and takes columns 9 to 24
-- a product's lowest nine bits (columns 0 to 8) are the fraction that the rounding drops
+- a product's lowest nine bits (columns 0 to 8) are the fraction that the rounding drops, and
+  only their carries into column 9 count, so columns 0 to 2 hold no register
 - a Booth-coded coefficient (five radix-4 digits of 3 bits) takes columns 7 to 21, under the
   partial product rows that it selects
 
 Within a word, bit 0 is the westmost and the sign bit the eastmost, the same order as the
 tile's pins, which run from bit 0 up. The bits of a word are staggered over six rows by
-their column, so that neighbouring flops of one row stand six columns (2.35 um) apart and
+their column, so that neighbouring flops of one row stand six columns (2.30 um) apart and
 each has room to grow to SDFHx3 where it stands. A word therefore takes six rows, 1.62 um.
 
-Of the 3,592 flops, 3,494 stand exactly at their column. The other 98 were moved along their
-row by 2 to 13 sites (at most 0.70 um): 64 whose room would have crossed the core's edge, at
-the outer columns of beams 0 and 3, and 34 whose site a tap cell held.
+Of the 3,304 flops, 3,246 stand exactly at their column. The other 58 were moved along their
+row by 4 to 13 sites (at most 0.70 um), because their room would have crossed the core's edge
+at the outer columns of beams 0 and 3, or a tap cell held their site.
 
 Why the order follows the data flow
 -----------------------------------
@@ -134,8 +147,8 @@ Samples enter at the pins on the south edge and each pipeline stage is one step 
   it, across a gap that holds the logic of that path. The gap above each stage is shared out
   by what it holds: 1.6 units for a Booth product and its compressor tree, 1.0 for a section
   sum, and 2.6 for the recursion, whose product and sum logic lie together between the
-  product registers and y. With 430 rows, 252 taken by words and a total of 11.1 units
-  (0.2 below the input register), a unit is 16.0 rows.
+  product registers and y. With 424 rows, 252 taken by words and a total of 11.1 units
+  (0.2 below the input register), a unit is 15.5 rows.
 - Because every word is aligned by weight, the sum and carry bits of a product, the addend
   and the result of the same weight stand in one column. The 3:2 stage and the adder of a sum
   cycle take their inputs from straight south, and the adder's carry runs west to east in
@@ -161,14 +174,14 @@ layout that the top and the hand-off views are built from) printed:
 
 .. code-block:: text
 
-   FAR     gen_beam[2].allpass.recursion_even.y[5]$_SDFF_PP0_: site (28.782, 108.540) um, placed (31.782, 108.540) um, 3.000 um apart
-   check_slices: 3592 registers checked, largest distance 3.000 um (gen_beam[2].allpass.recursion_even.y[5]$_SDFF_PP0_), 1 over 2 um, 0 missing
+   FAR     gen_beam[2].allpass.recursion_even.y[5]$_SDFF_PP0_: site (28.242, 106.650) um, placed (31.242, 106.650) um, 3.000 um apart
+   check_slices: 3304 registers checked, largest distance 3.000 um (gen_beam[2].allpass.recursion_even.y[5]$_SDFF_PP0_), 1 over 2 um, 0 missing
    check_slices: FAIL
-   check_slices: 3592 registers checked, largest distance 0.000 um (gen_beam[3].allpass.x_odd[9]$_SDFF_PP0_), 0 over 2 um, 0 missing
+   check_slices: 3304 registers checked, largest distance 0.000 um (gen_beam[3].allpass.x_odd[9]$_SDFF_PP0_), 0 over 2 um, 0 missing
    check_slices: PASS
 
-The slice check holds: all 3,592 registers of the plan are in the routed tile, and none has
-moved from its site. The routed DEF gives every one of them as FIXED, 3,509 as SDFHx1 and 83
+The slice check holds: all 3,304 registers of the plan are in the routed tile, and none has
+moved from its site. The routed DEF gives every one of them as FIXED, 3,216 as SDFHx1 and 88
 as SDFHx2, so repair sized some of them up where they stood.
 
 The check covers position only. It does not look at orientation or at the flops that the
