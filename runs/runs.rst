@@ -148,3 +148,13 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - not read
      - dbf_top_port_reference.rst
+   * - ``dbf_tile``
+     - constant product registers out of the RTL, rebuilt to its views
+     - slack and electrical sign-off (PARTIAL, both PASS)
+     - +27.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 3,477
+     - dbf_tile_constant_registers.rst
