@@ -141,53 +141,7 @@ set_io_pin_constraint -pin_names [port_names {pclk presetn rst_n sym_strobe p* s
     -region bottom:[expr {$strip_west + 1}]-[expr {$die_width - 1}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1.0 -min_distance $pin_spacing
 
-# POWER GRID
-# M9 and M8 carry only supply and feed M7 and M6, which reach the tiles' M5 pins from above
-# and the cell rails through M5. The M9 straps stand in threes under each bump column.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-proc pair_spacing {strap} { expr {[lindex $strap 1] / 2 - [lindex $strap 0]} }
-
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width [lindex $m5_strap 0] -spacing 0.072 -pitch [lindex $m5_strap 1] -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width [lindex $m6_strap 0] -spacing [pair_spacing $m6_strap] -pitch [lindex $m6_strap 1] -offset 2.0
-add_pdn_stripe -grid core -layer M7 -width [lindex $m7_strap 0] -spacing [pair_spacing $m7_strap] -pitch [lindex $m7_strap 1] -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width [lindex $m8_strap 0] -spacing [pair_spacing $m8_strap] -pitch [lindex $m8_strap 1] -offset 1.0
-
-# The westmost bump column is VSS, half a pitch west of the first VDD column, so each pair of
-# strap groups starts with ground. Started with power, the grid left that column with no strap.
-set bump_column [expr {fmod($die_width / 2 - $bump_pitch / 4, $bump_pitch)}]
-set ground_column [expr {$bump_column - $bump_pitch / 2}]
-lassign $m9_strap m9_width m9_step
-foreach shift [list -$m9_step 0 $m9_step] {
-    add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
-        -pitch $bump_pitch -offset [expr {fmod($ground_column + $shift - $core_margin + $bump_pitch, $bump_pitch)}] \
-        -starts_with GROUND
-}
-
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# The stock via arrays between M6 and M7 and between M8 and M9 break the deck's cut spacing.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-define_pdn_grid -macro -name tiles -cells $tile_master -voltage_domains CORE
-add_pdn_connect -grid tiles -layers {M5 M6}
-
-# Each macro draws 3 mW through its M4 rails, so its M5 straps stand at half the core's pitch.
-define_pdn_grid -macro -name srams -cells $sram_master -voltage_domains CORE -halo 0
-add_pdn_stripe -grid srams -layer M5 -width [lindex $m5_strap 0] -spacing 0.072 -pitch [expr {[lindex $m5_strap 1] / 2}] -offset 0.46
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
-
-pdngen
+source flow/dbf_top/grid.tcl
 write_bumps $build/bumps.toml [list $die_width $die_height] $keepout
 
 # SCAN FLOPS

@@ -59,9 +59,10 @@ foreach corner {slow fast} {
 }
 
 # Detailed routing starts only with setup within 2% of the period, hold within the margin
-# and no more than 25 edges over their capacity, each by one track. Such single tracks lie
-# inside the reserve that the adjustments keep for the detailed router, which routed 8 of them
-# with no violation in under a minute. A larger miss goes back to placement or the tree.
+# and no more than 60 edges over their capacity, each by two tracks at most. Such misses lie
+# near the reserve that the adjustments keep for the detailed router, which routed 41 edges
+# of one track and 45 of two with no violation. The count swings between about 10 and 120
+# edges on small changes to the repair, so a larger miss goes back to placement or the tree.
 set overflow_edges 0
 set overflow_worst 0
 if {[file exists $congestion]} {
@@ -78,7 +79,7 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "global route: %d edges over capacity, by %d tracks at most, setup WNS %.1f ps, hold WNS %.1f ps" \
     $overflow_edges $overflow_worst $setup $hold]
-if {$overflow_edges > 25 || $overflow_worst > 1} {
+if {$overflow_edges > 60 || $overflow_worst > 2} {
     error "global route: overflow left, see $congestion"
 }
 if {$setup < -0.02 * $period || $hold < -$hold_margin} {

@@ -62,8 +62,11 @@ set rail_width 0.018
 set m5_strap {0.12 2.16}            ;# width and pitch of a VDD and VSS pair
 set m6_strap {0.544 10.8}
 set m7_strap {0.544 10.8}
-set m8_strap {1.6 10.8}
-set m9_strap {1.6 5.0}              ;# width and spacing of the straps under one pad
+set m8_strap {2.0 6.0}              ;# the layer's widest, at the least spacing for it
+set m9_strap {2.0 6.0}
+set tile_m6_strap {0.544 5.4}       ;# over the tiles' M5 pins
+set macro_m5_strap {0.312 1.08}     ;# over the delay-line macros' M4 rails
+set macro_m7_strap {0.544 2.16}
 set bump_pitch 50.0                 ;# per rail
 set bump_pad 16.0
 

@@ -60,7 +60,7 @@ TOP_COMMON := $(addprefix flow/common/,kit.tcl stage.tcl) $(TOP_FLOW)/setup.tcl 
 TOP_KEY_TILE      := $(or $(TILE_KEY_ABSTRACT),$(call top_key,,$(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
 TOP_KEY_SYNTH     := $(call top_key,$(TOP_VTS) $(TOP_DONT_USE) $(TOP_KEY_TILE),$(TOP_RTL) $(TOP_SDC) \
 	tools/synth.tcl tools/tools.mk)
-TOP_KEY_FLOORPLAN := $(call top_key,$(TOP_KEY_SYNTH),$(TOP_COMMON) flow/common/scan.tcl $(TOP_FLOW)/floorplan.tcl)
+TOP_KEY_FLOORPLAN := $(call top_key,$(TOP_KEY_SYNTH),$(TOP_COMMON) flow/common/scan.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/grid.tcl)
 TOP_KEY_PLACE     := $(call top_key,$(TOP_KEY_FLOORPLAN),$(TOP_COMMON) flow/common/scan.tcl \
 	$(TOP_FLOW)/scan.tcl $(TOP_FLOW)/place.tcl)
 TOP_KEY_CLOCK     := $(call top_key,$(TOP_KEY_PLACE) $(PNR_CTS_ARGS),$(TOP_COMMON) $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/clock.tcl)
