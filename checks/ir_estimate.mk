@@ -29,6 +29,9 @@ IR_SRAM_POWER_MW := 3.0
 IR_SRAM_ADDED    ?=
 IR_BUMP_PAD      := 16.0
 
+# Each tile's power on the workload, for the layer split, which solves no tile
+IR_TILE_POWER_MW ?= 14.57
+
 IR_ENV = IR_THREADS=$(IR_THREADS) IR_SUPPLY=$(IR_SUPPLY) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	IR_VTS="L R SL" IR_TILE_MASTER=dbf_tile IR_SRAM_MASTER=fakeregfile_64x64 \
 	IR_SRAM_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef IR_TILE_LEF=$(IR_TILE_LEF) \
@@ -67,3 +70,24 @@ check-ir-case:
 		> $(IR_OUT)/case.log 2>&1
 	@grep -E '^(sum|top) ' $(IR_OUT)/case.log
 	@grep -E '^IR ESTIMATE FAIL: ' $(IR_OUT)/case.log
+
+# LAYER SPLIT
+# The worst drop of each rail with every layer and via level in turn at almost no resistance,
+# with the SRAM figure added as sign-off adds it, so that sign-off's drop is split along its
+# worst path. Outside the own checks; the split of a run is kept in its run record.
+IR_SPLIT_OUT    ?= $(IR_OUT)/split
+IR_SPLIT_GROUPS := none M9+V8 M8 V7 M7 V6 M6 V5 M5 V4 M4 M1+V1+M2+V2+M3+V3
+
+.PHONY: ir-split
+ir-split:
+	@rm -rf $(IR_SPLIT_OUT) && mkdir -p $(IR_SPLIT_OUT)
+	python3 checks/ir_estimate_sources.py --bumps $(IR_BUMPS) --pad $(IR_BUMP_PAD) --supply $(IR_SUPPLY) --out $(IR_SPLIT_OUT)
+	printf '0\t0\n' > $(IR_SPLIT_OUT)/tile.tsv
+	for net in VDD VSS; do for group in $(IR_SPLIT_GROUPS); do echo $$net $$group; done; done | \
+	  xargs -P 6 -n 2 sh -c 'mkdir -p $(IR_SPLIT_OUT)/$$0.$$1 && cp $(IR_SPLIT_OUT)/*.vsrc $(IR_SPLIT_OUT)/$$0.$$1/ && \
+	    printf "power\t$(IR_TILE_POWER_MW)e-3\t0\n" > $(IR_SPLIT_OUT)/$$0.$$1/tile.tsv && \
+	    $(IR_ENV) IR_SRAM_ADDED=1 IR_OUT=$(IR_SPLIT_OUT)/$$0.$$1 IR_LEVEL=split IR_SPLIT_NET=$$0 \
+	    IR_ZERO="$$(echo $$1 | tr + " " | sed s/none//)" $(IR_PNR) > $(IR_SPLIT_OUT)/$$0.$$1/split.log 2>&1 && \
+	    grep "^ir split:" $(IR_SPLIT_OUT)/$$0.$$1/split.log' | sort > $(IR_SPLIT_OUT)/split.txt
+	@cat $(IR_SPLIT_OUT)/split.txt
+	@test $$(wc -l < $(IR_SPLIT_OUT)/split.txt) -eq 24 || { echo "ir split: a solve failed"; exit 2; }

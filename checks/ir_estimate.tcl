@@ -218,7 +218,8 @@ switch $level {
         close $channel
     }
 
-    top {
+    top -
+    split {
         read_layout $::env(IR_TOP_DEF) [list $::env(IR_SRAM_LEF) $::env(IR_TILE_LEF)]
         set sheets [kit_grid_resistance]
 
@@ -246,6 +247,9 @@ switch $level {
                 $::env(IR_TILE_MASTER) { lappend tiles $inst }
         }
         if {[llength $srams] == 0 || [llength $tiles] == 0} { error "ir: no SRAM or no tile in the top" }
+        set kinds {}
+        foreach inst $srams { dict set kinds [$inst getName] sram }
+        foreach inst $tiles { dict set kinds [$inst getName] tile }
         set macro_power 0.0
         foreach sram $srams {
             set power $sram_power
@@ -265,13 +269,21 @@ switch $level {
         set_pdnsim_net_voltage -net VDD -voltage $supply
         set_pdnsim_net_voltage -net VSS -voltage 0
 
+        # LAYER SPLIT
+        # One rail solved with the layers of IR_ZERO at almost no resistance: the fall of the worst
+        # drop from the full solve is what those layers add along the worst path.
+        if {$level eq "split"} {
+            foreach layer $::env(IR_ZERO) { [[ord::get_db_tech] findLayer $layer] setResistance 1e-6 }
+            set net $::env(IR_SPLIT_NET)
+            lassign [solve_rail $net $out/$net.vsrc $out/split.csv $kinds] worst
+            puts "ir split: $net [join $::env(IR_ZERO) +] [format %.4f [lindex $worst 0]] [lindex $worst 1]"
+            exit
+        }
+
         # RAILS
         # The solver draws a tile's whole current from the middle row of its M5 pins, and so
         # counts the tile's own straps at the top. The tile's straps are solved at the tile
         # level, so the top's drop at a tile is read once more with M5 at almost no resistance.
-        set kinds {}
-        foreach inst $srams { dict set kinds [$inst getName] sram }
-        foreach inst $tiles { dict set kinds [$inst getName] tile }
         set channel [open $out/top.tsv w]
         puts $channel [format "power\t%.6g\t%.6g\t%d\t%d\t%d" $cell_power $macro_power [llength $srams] [llength $tiles] $missing]
         foreach net {VDD VSS} {
