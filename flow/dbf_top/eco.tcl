@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_wires
 
 # ENDS SHORT OF HOLD
-set eco_margin 3                    ;# ps, at each corner
+set eco_margin 6                    ;# ps, at each corner
 set eco_cell_delay 10               ;# ps, of one delay cell at FF
 set eco_cell HB1xp67_ASAP7_75t_R
 set ends [dict create]
