@@ -70,8 +70,10 @@ TOP_FLOORPLAN_STAMP := $(TOP_STAMPS)/floorplan.$(TOP_KEY_FLOORPLAN)
 TOP_PLACE_STAMP     := $(TOP_STAMPS)/place.$(TOP_KEY_PLACE)
 TOP_KEY_ROUTE     := $(call top_key,$(TOP_KEY_CLOCK) $(PNR_HOLD_ARGS),$(TOP_COMMON) $(TOP_FLOW)/route.tcl)
 TOP_KEY_ECO       := $(call top_key,$(TOP_KEY_ROUTE),$(TOP_COMMON) $(TOP_FLOW)/eco.tcl)
+# The tile's GDS enters by the tile's key, which the synthesis key holds, since the file does
+# not exist yet when make reads this on a clean build.
 TOP_KEY_FINAL     := $(call top_key,$(TOP_KEY_ECO) $(TOP_FINAL_FROM),$(TOP_COMMON) $(TOP_FLOW)/final.tcl \
-	flow/common/gds.py $(TOP_TILE_GDS))
+	flow/common/gds.py)
 
 TOP_CLOCK_STAMP     := $(TOP_STAMPS)/clock.$(TOP_KEY_CLOCK)
 TOP_ROUTE_STAMP     := $(TOP_STAMPS)/route.$(TOP_KEY_ROUTE)
