@@ -41,13 +41,11 @@ def main():
         print(f"scan_shift_break: SI of {first} and {second} swapped")
 
     # A flop in the middle of chain 2 loads its functional input while the chain shifts.
+    # The tile has no tie cell left, so the pin takes a constant.
     elif mode == "enable":
-        tie = re.search(r"TIELOx1_ASAP7_75t_\w+ \S+\s+\(\.L\(([^)]+)\)\)", text)
-        if not tie:
-            sys.exit("scan_shift_break: no tie-low cell")
         flop = chains[2]["order"][len(chains[2]["order"]) // 2]
-        text = set_pin(text, flop, "SE", tie.group(1))
-        print(f"scan_shift_break: SE of {flop} tied to {tie.group(1)}")
+        text = set_pin(text, flop, "SE", "1'b0")
+        print(f"scan_shift_break: SE of {flop} tied low")
 
     else:
         sys.exit(f"scan_shift_break: unknown mode {mode}")
