@@ -17,21 +17,21 @@ derive the sizes that ``flow/dbf_top/floorplan.tcl`` computes from the tile's ow
 Outline
 -------
 
-The tile's LEF gives 47.52 by 118.8 um. Tiles stand on a step of 0.432 um, the least common
+The tile's LEF gives 46.656 by 116.64 um. Tiles stand on a step of 0.432 um, the least common
 multiple of the cell site (0.054 um) and the M3 and M5 track pitches (0.036 and 0.048 um), so
 that their pins land on the top's tracks.
 
-- Column pitch: 47.52 + 8 um of channel, rounded up to the step, is 55.728 um. The channels
+- Column pitch: 46.656 + 8 um of channel, rounded up to the step, is 54.864 um. The channels
   are 8.208 um wide, under the 10 um limit. They carry only routing and supply, so they need
   no more than the tiles' own spacing.
 - Tile rows: 2.16 um of margin at the west edge and six columns end at
-  2.16 + 6 x 47.52 + 5 x 8.208 = 328.32 um.
-- Least width: the rows, a clearance of 4.32 um and the 70 um keep-out make 402.64 um.
+  2.16 + 6 x 46.656 + 5 x 8.208 = 323.136 um.
+- Least width: the rows, a clearance of 4.32 um and the 70 um keep-out make 397.456 um.
 - Least height: two rows of tiles, a margin of 2.16 um at the north and south edges and a
   spine of at least 72 um (two macros of 28 um, the gap between them and a band of logic on
-  each side) make 313.92 um.
-- The ratio then sets the height from the width: 402.64 / 1.25 = 322.11 um, rounded up to
-  two rows, 322.38 um. The width is 1.25 x 322.38, rounded up to the step, 403.056 um.
+  each side) make 309.6 um.
+- The ratio then sets the height from the width: 397.456 / 1.25 = 317.96 um, rounded up to
+  two rows, 318.06 um. The width is 1.25 x 318.06, rounded up to the step, 397.872 um.
 
 .. list-table::
    :header-rows: 1
@@ -40,30 +40,30 @@ that their pins land on the top's tracks.
      - x (um)
      - y (um)
    * - die
-     - 0 to 403.056
-     - 0 to 322.38
+     - 0 to 397.872
+     - 0 to 318.06
    * - core (rows)
-     - 1.08 to 401.976
-     - 1.08 to 321.30
+     - 1.08 to 396.792
+     - 1.08 to 316.98
    * - south tile row (MX)
-     - 2.16 to 328.32
-     - 2.16 to 120.96
+     - 2.16 to 323.136
+     - 2.16 to 118.80
    * - spine
-     - 1.08 to 401.976
-     - 120.96 to 201.42 (80.46 um)
+     - 1.08 to 396.792
+     - 118.80 to 199.26 (80.46 um)
    * - north tile row (R0)
-     - 2.16 to 328.32
-     - 201.42 to 320.22
+     - 2.16 to 323.136
+     - 199.26 to 315.90
    * - keep-out
-     - 333.056 to 403.056
-     - 252.38 to 322.38
+     - 327.872 to 397.872
+     - 248.06 to 318.06
    * - strip east of the tiles
-     - 332.64 to 401.976
-     - 1.08 to 252.38
+     - 327.456 to 396.792
+     - 1.08 to 248.06
 
-The rows end 4.736 um west of the keep-out. The die is 1.2503:1, and the spine came out
+The rows end 4.736 um west of the keep-out. The die is 1.2509:1, and the spine came out
 8.46 um taller than its least height, because the keep-out and the tiles set the width. The
-die is 129,937 um2, under the outline goal of 130,000 um2 in the sign-off limits.
+die is 126,547 um2, under the outline goal of 130,000 um2 in the sign-off limits.
 
 The keep-out holds no rows, a hard placement blockage covers it, and routing blockages bar
 M1 to M5. Blockages on M8 and M9 stop the supply straps there at its edge, so only M6 and M7
@@ -78,13 +78,13 @@ Each column's spine holds the four ``fakeregfile_64x64`` macros (8.36 by 28 um, 
 the left edge on M4) of its two subarrays. The pair of the north subarray stands above the
 spine's centre line and the pair of the south subarray below it, 4.34 um apart, which leaves
 a band of about 10 um between each macro row and its tile row for the pair and capture
-registers (131.05 to 159.05 um for the south macros, 163.39 to 191.39 um for the north).
+registers (128.89 to 156.89 um for the south macros, 161.23 to 189.23 um for the north).
 
 In a pair, macro 0 stands 2.16 um inside the column's west edge, mirrored (MY in the north,
 R180 in the south) so that its pins face east, and macro 1 stands 2.16 um inside the east
 edge at R0 (MX in the south) with its pins facing west. The delay-line logic lies in the
-26.48 um between the two pin edges, straight under the tile's pins, so every read pin is
-within about 27 um of its window register. The macros are found by their instance names
+25.62 um between the two pin edges, straight under the tile's pins, so every read pin is
+within about 26 um of its window register. The macros are found by their instance names
 (``gen_delay_line[i]`` and ``gen_port[p]``) and placed on the M4 track grid. The rows keep
 1.08 um from their pin edges and 0.54 um from their top and bottom.
 
@@ -150,7 +150,11 @@ Power grid
 ----------
 
 Supply comes down from the bumps on M9 and M8, which carry nothing else, through M7 and M6 to
-the tiles' M5 straps (their supply pins) and to the top's own rails.
+the tiles' M5 straps (their supply pins) and to the top's own rails. The grid follows where the
+current is drawn. Of the 480 mW that sign-off's workload gives the top, 257 mW is in the 24
+delay-line macros (the SRAM view's 7.7 mW each and the 3 mW that sign-off adds for drop
+analysis), 165 mW in the tiles and 58 mW in the top's cells, nearly all in the spine. So a
+macro draws up to 15.3 mA through its M4 rails and a tile 19.7 mA through its M5 pins.
 
 .. list-table::
    :header-rows: 1
@@ -158,62 +162,130 @@ the tiles' M5 straps (their supply pins) and to the top's own rails.
    * - layer
      - direction
      - width (um)
-     - VDD to VSS (um)
      - pair pitch (um)
      - reaches
    * - M1, M2
      - rails
      - 0.018
-     - 0.27
      - 0.54
      - cell rows
    * - M5
      - vertical
-     - 0.12
-     - 0.192
+     - 0.12, and 0.312 over the macros
      - 2.16, and 1.08 over the macros
-     - rails of the rows, and the macros' M4 pins
+     - rails of the rows, and the macros' M4 rails
    * - M6
      - horizontal
      - 0.544
-     - 5.4
-     - 10.8
+     - 10.8, and 5.4 over the tiles
      - tiles' M5 pins, M5 straps
    * - M7
      - vertical
      - 0.544
-     - 5.4
-     - 10.8
+     - 10.8, and 2.16 over the macros
      - M6
    * - M8
      - horizontal
-     - 1.6
-     - 5.4
-     - 10.8
+     - 2.0
+     - 6.0
      - M7
    * - M9
      - vertical
-     - 1.6
-     - 25
-     - 50, three straps 5 um apart under each bump column
+     - 2.0
+     - 6.0
      - bumps
 
-- A tile is 118.8 um tall, so 11 M6 straps of each net cross each of its M5 supply pins of
-  that net.
+- M8 and M9 are as wide as M8 may be (2.0 um) at the least spacing for that width (1.0 um),
+  so that each rail has a third of both layers. M9 spreads each bump's current north and
+  south, and M8 is the only layer above M6 that carries it east and west between the bump
+  columns, 25 um apart.
+- Over a tile, M6 crosses its M5 pins every 5.4 um for each net, so that a tile's current
+  runs at most 2.7 um along its own straps.
+- Over a macro, M5 straps of 0.312 um cross its 18 rails of each net every 1.08 um, and M7
+  straps every 2.16 um join M6 to M8. The macros get no M6 of their own: the spine's
+  east-west wires cross them on M6, and M6 straps there left 222 edges over capacity.
 - Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 one of 0.114 um,
   because the grid builder's default arrays there break the deck's cut spacing.
-- M8 and M9 get a resistance of 8.4e-3 and 8.9e-3 kohm/um (set_layer_rc), since the kit gives them
-  none.
 
 The chip's bumps sit on a 50 um grid for each rail with 16 um pads. We centre the VDD grid on
-the die a quarter pitch west and south of its centre, at x = 39.03 + 50i and
-y = 48.69 + 50j um, and put VSS half a pitch further in both directions, at x = 14.03 + 50i and
-y = 23.69 + 50j um. Each bump column lies over a group of three M9 straps of its net. The
-westmost column is VSS, so the M9 pattern starts with a VSS group there. Bumps whose pad would
-overlap the keep-out are left out, which leaves 44 VDD and 47 VSS bumps. The floorplan writes
-each bump as nine points, 2 um apart along each strap under its pad, to
+the die a quarter pitch west and south of its centre and put VSS half a pitch further in both
+directions. Bumps whose pad would overlap the keep-out are left out. The floorplan writes each
+bump as points 2 um apart along each M9 strap of its net under its pad, to
 ``build/dbf_top/bumps.toml``, in the form of sign-off's ``power.sources``, and
-``flow/dbf_top/bumps.toml`` keeps the present copy (1,188 VDD and 1,269 VSS points).
+``flow/dbf_top/bumps.toml`` keeps the present copy.
+
+Drop budget
+~~~~~~~~~~~
+
+The top's share of the static drop is 2.5% (17.5 mV at the typical 0.70 V at which the power
+is taken). The figures below are from sign-off's drop analysis of the final layout and from
+``make ir-split``, which solves sign-off's case with each layer in turn at almost no
+resistance; run records give the run that made them.
+
+The 44 VDD bumps carry 686 mA in all, 15.6 mA on average and at most 51.1 mA (at
+(85.6, 146.5), over the south macro row); the 47 VSS bumps carry at most 47.0 mA. The table
+gives the fall of the worst drop when each layer group is taken at almost no resistance, and
+the largest current that sign-off's solver put through one segment of that layer (the solver
+splits a wide strap into several segments side by side). The falls rank the layers and do not
+add up. The largest single fall on VDD, 6.6 mV, is 38% of the share, and the worst pin (the
+westmost macro, 15.0 mV) leaves 2.5 mV of it. Figures from the release run and
+``make ir-split`` on its layout (runs/dbf_top_ir.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - VDD fall (mV)
+     - VSS fall (mV)
+     - largest current in one solver segment, VDD / VSS (mA)
+   * - bumps, M9 and V8
+     - 6.6
+     - 2.1
+     - 4.11 / 3.29
+   * - M8
+     - 6.4
+     - 1.7
+     - 4.58 / 4.57
+   * - V7
+     - 0.6
+     - 0.3
+     - 1.46 / 0.95
+   * - M7
+     - 5.5
+     - 2.1
+     - 1.99 / 1.53
+   * - V6
+     - 0.3
+     - 0.3
+     - 4.17 / 3.21
+   * - M6
+     - 6.1
+     - 1.8
+     - 2.52 / 1.86
+   * - V5
+     - 0.5
+     - 0.5
+     - 1.11 / 0.81
+   * - M5
+     - 3.2
+     - 4.6
+     - 1.85 / 1.03
+   * - V4
+     - 0.9
+     - 0.0
+     - 1.02 / 0.53
+   * - M4 (the macros' rails)
+     - 2.6
+     - 0.0
+     - 0.52 / 0.85
+   * - M1 to M3 and their vias
+     - 1.4
+     - 0.0
+     - not read / not read
+   * - whole drop
+     - 15.0 (2.14%)
+     - 12.2 (1.74%)
+     -
 
 Scan
 ----
@@ -223,7 +295,7 @@ Every flop with a scan twin becomes an SDFH after the floorplan, with its enable
 resets and stay plain. After
 a first global placement the chains are stitched by place:
 
-- The 48 tile chains (950 or 951 flops, as traced in the tile's routed netlist) are dealt
+- The 48 tile chains (878 or 879 flops, as traced in the tile's routed netlist) are dealt
   out west to east, three to twelve chains and four to three chains.
 - Each core chain takes 8 of the top's flops for its ends, and the rest of the core domain's
   flops are poured into the chains with fewest stages, in slices from west to east, until they

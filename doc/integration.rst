@@ -1,7 +1,7 @@
 Arborg-DBF integration notes
 ============================
 
-``dbf_top`` is a hard block of 403.056 by 322.38 um on ASAP7 for one polarization of the radio
+``dbf_top`` is a hard block of 397.872 by 318.06 um on ASAP7 for one polarization of the radio
 unit. It contains twelve hardened tiles (``dbf_tile``, instances ``u_tile_0`` to
 ``u_tile_11``) and 24 ``fakeregfile_64x64`` delay-line macros. Signals route on M1 to M7, and
 M8 and M9 carry only supply. These notes give the chip team what it needs to place, power,
@@ -305,7 +305,7 @@ the chip's bumps must land on them.
 Keep-out
 --------
 
-The square from (333.056, 252.38) to (403.056, 322.38) um, 70 by 70 um at the north-east
+The square from (327.872, 248.06) to (397.872, 318.06) um, 70 by 70 um at the north-east
 corner, is kept for the chip's process and thermal monitor. It holds no rows and no cells,
 and routing blockages bar M1 to M5, M8 and M9 there. Only M6 and M7 may cross it, and the
 block's M6 and M7 supply straps do.
@@ -319,43 +319,50 @@ the block in that square.
 IR drop
 -------
 
-The 3% static drop is shared out as 1.0% for the tile and 2.0% for the top. The estimate
-(``make check-ir``) solves the routed tile from the top's feed vias and the routed top from the
-bump pads of ``flow/dbf_top/bumps.toml``, at 0.63 V, and adds the tile's drop to the top's at
-the worst tile. It assumes 3 mW for each macro, the figure that the sign-off limits give for
-drop analysis (``signoff/dbf_top.limits.toml``), and 14.57 mW for each tile, the tile's power
-on the testbench workload at TT in its sign-off run. The result is an estimate.
+The 3% static drop is shared out as 0.5% for the tile and 2.5% for the top, as the
+specification's limits give it. Both levels meet their shares in sign-off. Sign-off takes the
+power at TT (0.70 V) on the testbench workload and feeds the top's grid at the bump points of
+``flow/dbf_top/bumps.toml``. It gives each macro the 3 mW that the specification sets for drop
+analysis on top of the 7.7 mW that the SRAM's typical view gives, so it draws 10.7 mW a macro,
+and it draws each macro's and each tile's current at one line through its centre. The
+result is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - level and rail
-     - own estimate
      - sign-off
+     - own estimate
      - share
-   * - tile, VDD and VSS
-     - 0.35% and 0.42%
-     - 0.19% (its own run)
-     - 1.0%
+   * - tile, VDD
+     - 0.21% (1.5 mV)
+     - 0.25% (1.7 mV)
+     - 0.5%
+   * - tile, VSS
+     - 0.23% (1.6 mV)
+     - 0.27% (1.9 mV)
+     - 0.5%
    * - top, VDD
-     - 2.55% (16.1 mV at the westmost macro)
-     - 5.54% (38.8 mV at the same macro)
-     - 2.0%
+     - 2.14% (15.0 mV at the westmost macro)
+     - 0.91% (6.4 mV, each macro at 3 mW)
+     - 2.5%
    * - top, VSS
-     - 1.57%
-     - 3.64%
-     - 2.0%
+     - 1.74% (12.2 mV at ``u_tile_2``)
+     - 0.76% (5.3 mV)
+     - 2.5%
    * - tile and top added, VDD and VSS
-     - 1.95% and 1.56%
      - not added
+     - 0.40% and 0.47%
      - 3%
 
-The own figures come from ``make check-ir`` on the final layout, the sign-off figures from the
-top's fifth whole sign-off run (``build/signoff/dbf_top.full5``, runs/dbf_top_signoff_2.rst).
-The top misses its share in both. Sign-off reads 0.70 V, feeds each macro's 3 mW at one point
-of its M4 rails and takes the top's cells at the workload's activity (490 mW for the whole
-top), where the own estimate spreads the macros' current over their rails and takes the top's
-cells at the default activity (53 mW). The IR drop is open (signoff/pending).
+The sign-off figures are from the release run (``build/signoff/dbf_tile`` and
+``build/signoff/dbf_top`` of ``make signoff`` on commit b40b6e2, runs/release_1.0.rst). The own estimate
+(``make check-ir``) reads each instance's power from those runs' power reports, takes each
+macro at the specification's 3 mW alone, solves the routed tile from the top's feed vias and
+the routed top from the bump points, and adds the tile's drop to the top's at the worst tile.
+It reads the top's drop at a tile with the tile's own M5 straps left to the tile level. With
+the macro figure added as sign-off adds it, the estimate gave sign-off's 38.8 mV on the fifth
+whole run's layout (runs/dbf_top_ir.rst).
 
 SRAM model
 ----------

@@ -323,3 +323,11 @@ its RTL. The top has sixteen. Chains 0 to 14 carry the core domain, each with
 its share of tile chains and top registers, balanced within 10%. Chain 15
 carries the ``pclk`` domain alone. No chain ends on a synchronizer's first
 stage. ASAP7's scan flop has only QN, so every chain inverts at each stage.
+
+Supply
+------
+
+The block has one supply, VDD and VSS, fed from the chip's bumps on M9 at the
+top. The 3% of static drop allowed per rail is shared out as 0.5% for the
+tile and 2.5% for the top, because the two add at the tile's pins. Drop analysis takes 3 mW for each SRAM macro. The top's grid and
+its budget are in the top floorplan notes.
