@@ -158,3 +158,53 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - 3,477
      - dbf_tile_constant_registers.rst
+   * - ``dbf_top``
+     - grid trial G2: M8 and M9 dense, M6 and M7 over the macros, M6 over the tiles
+     - global route, stopped
+     - -106.4 (GR)
+     - not read
+     - +5.1 (GR)
+     - 222 edges by three tracks
+     - not routed
+     - not read
+     - dbf_top_ir.rst
+   * - ``dbf_top``
+     - grid trial G5: M8 and M9 dense, wide M5 and M7 over the macros, M6 over the tiles
+     - final GDS, sign-off slack, electrical, power and IR (old tile)
+     - +25.2
+     - 0
+     - +0.3
+     - 41 edges by one track
+     - 0
+     - not read
+     - dbf_top_ir.rst
+   * - ``dbf_top``
+     - G5 grid with the new tile, the sign-off port reference and the hold ECO at 6 ps
+     - final GDS, flat timing
+     - +21.1 (flat)
+     - 0
+     - +5.4 (flat)
+     - 45 edges by two tracks
+     - 0
+     - not read
+     - dbf_top_ir.rst
+   * - ``dbf_tile``
+     - release 1.0: ``make signoff`` from a clean clone of b40b6e2, whole sign-off run
+     - SIGNOFF PASS
+     - +27.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 3,477
+     - release_1.0.rst
+   * - ``dbf_top``
+     - release 1.0: ``make signoff`` from a clean clone of b40b6e2, whole sign-off run
+     - SIGNOFF PASS
+     - +16.1
+     - 0
+     - +3.2
+     - 45 edges by two tracks
+     - 0
+     - 7,634
+     - release_1.0.rst, dbf_top_ir.rst
