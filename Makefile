@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/dbf_tile/tile.mk
 include flow/dbf_top/top.mk
+include flow/dbf_top_eco/eco.mk
 include flow/common/equiv.mk
 
 # OWN CHECKS
