@@ -227,6 +227,12 @@ reached through the bridge, so its access has wait states.
      - RW
      - 8b+2..8b shift of beam b, 0 to 4
      - 0x00000000
+   * - 0x014
+     - CLIP
+     - core
+     - RW1C
+     - b clip flag of beam b, added in release 1.1
+     - 0x00000000
    * - 0x100 + 4i
      - DELAY_i
      - core
@@ -240,10 +246,40 @@ reached through the bridge, so its access has wait states.
      - 9:0 code of subarray i, beam b, coefficient k (0 a, 1 a2, 2 a4)
      - 0x00000000
 
-Reads return the shadow copies. Bits that no field names read as zero, and so
-do the fields of beams at or above ``NUM_BEAMS``, whose writes are ignored.
-Writes honour ``pstrb`` byte by byte. The legality checks below apply to the
-value that the register would hold after the write. ``pprot`` is ignored.
+Reads of a setting return its shadow copy. Bits that no field names read as
+zero, and so do the fields of beams at or above ``NUM_BEAMS``, whose writes
+are ignored. Writes honour ``pstrb`` byte by byte. The legality checks below
+apply to the value that the register would hold after the write. ``pprot`` is
+ignored.
+
+Clip status
+~~~~~~~~~~~
+
+CLIP holds one sticky flag per beam, set when the combiner saturates either
+sample of a valid egress pair of that beam. A sample saturates when its value
+after the shift and rounding is above 32767 or below -32768. A value of
+exactly 32767 or -32768 is not a clip, and a pair whose valid is low sets no
+flag.
+
+A clipped pair sets its flag on the edge that puts it on ``egress_data`` with
+``egress_valid`` high, and the flag reads 1 from that edge on. The older pair
+of output group g reaches egress on edge R + 24 + 2g on beams 0 and 2 and on
+edge R + 25 + 2g on beams 1 and 3 (Arborg-DBF design plan, Pipeline and
+latency), and the newer pair one edge later. A read samples the flags on the
+core edge at which the core side serves it, and returns them as they stood
+before that edge, as every core-side read does.
+
+A write with ``pstrb[0]`` set clears, on the edge at which the core side
+serves it, every flag whose bit in ``pwdata`` is 1 (write 1 to clear), and
+leaves the others. A write with ``pstrb[0]`` low changes nothing. Every value
+is legal, so a CLIP write ends OKAY unless the APB side sees the core in
+reset (Errors). Software is expected to write back the value that it read, so
+that it clears only the flags that it saw.
+
+The core reset alone clears every flag, together with the clip bits in the
+combiner. The APB reset alone leaves the flags as they are. After a core
+reset in mid-traffic the flags read 0 until a pair that reaches egress after
+the units leave reset clips.
 
 Errors
 ~~~~~~
@@ -252,7 +288,7 @@ An access ends with PSLVERR, changes nothing and reads as zero in these
 cases:
 
 - the address is not in the table, including COEF with k = 3 or b at or
-  above ``NUM_BEAMS``
+  above ``NUM_BEAMS``, and CLIP (0x014) in release 1.0
 - a write to ID, STATUS or SWAP_COUNT
 - any access to a core-side register while the APB side sees the core in
   reset, which ends without wait states
@@ -285,6 +321,21 @@ Where requests meet
 - An APB reset alone does not change any core-side register. A transfer in
   flight across it is abandoned by the APB side. The core side completes it,
   so an abandoned write may still land.
+- A pair that sets a flag on the edge at which a clear of that flag is
+  served leaves the flag set, so no clip is lost. The clear takes only the
+  clips of pairs that reached egress before its edge. A beam that clips again
+  between the read and the write-back, with its flag already read as 1, is
+  cleared with it.
+- A read while a flag is being set returns the flag either set or clear, and
+  the order is free. A flag that the read misses stays set, and the next read
+  returns it.
+- A clear while LOCKED is set is taken, ends OKAY and clears. CLIP is status
+  and has no shadow, so the lock does not apply to it.
+- A clear in flight across an APB reset alone is abandoned by the APB side.
+  The core side may still complete it, so an abandoned clear may still land.
+- A core reset across a CLIP access ends it as any core-side access ends
+  (Errors). The flags are 0 after the reset whichever way the access ends,
+  and a read that ends OKAY returns the flags from before the reset.
 - SRAM slots: each macro writes on the edges R + 7 + 2k and reads on every
   edge, for beams 0 and 2 on R + 8 + 2g and for beams 1 and 3 on R + 9 + 2g.
   The read and write addresses differ in every write cycle at every legal

@@ -8,9 +8,10 @@ coarse and a fractional amount per beam, and sums the twelve delayed streams
 into ``NUM_BEAMS`` beams (planned 4, accepted 2 to 4). It is built on ASAP7 and
 closed at the slow corner (SS, 0.63 V, 100 C).
 
-This note is the specification. Ports and registers are in the interface
-notes (Arborg-DBF interface), and the findings of the plan review in the
-review table (Arborg-DBF design review).
+This note is the specification. It covers both releases, and its last
+section says what release 1.1 adds to release 1.0. Ports and registers are in
+the interface notes (Arborg-DBF interface), and the findings of the plan
+review in the review table (Arborg-DBF design review).
 
 Data flow
 ---------
@@ -41,12 +42,13 @@ leave on the east edge.
    * - combiner
      - top
      - per beam and phase, the sum of the twelve tiles, a right shift of 0 to
-       4, round half-up and saturation to 16 bits
+       4, round half-up and saturation to 16 bits. From release 1.1 also a
+       clip bit per beam
    * - control
      - top
      - APB4 register file on ``pclk``, request and acknowledge bridge to
        ``clk``, configuration bus to the tiles, strobe capture, reset
-       synchronizers
+       synchronizers. From release 1.1 also the clip flags
 
 Throughput is two samples per beam every cycle. There is no back-pressure
 anywhere, and every unit advances on every core cycle.
@@ -107,7 +109,8 @@ be written.
 
 The combiner forms, per beam and sample, S = t_0 + ... + t_11 (exact in 20
 bits) and the egress sample sat_16(floor((S + h) / 2^s)), where s is the
-beam's shift (0 to 4) and h is 2^(s-1), or 0 when s = 0.
+beam's shift (0 to 4) and h is 2^(s-1), or 0 when s = 0. In release 1.1 a
+valid pair in which sat_16 changes either sample sets the beam's clip flag.
 
 Delay line
 ----------
@@ -243,8 +246,8 @@ newer pair enters one edge later and leaves one edge later.
      - saturation to 16 bits
    * - combiner
      - 5
-     - capture, two adder levels, two adder levels, shift and saturation,
-       egress register
+     - capture, two adder levels, two adder levels, shift and saturation
+       (with the clip bit in release 1.1), egress register
    * - total
      - 21
      - 22 for beams 1 and 3
@@ -253,6 +256,12 @@ Measured as edges from the port to the port, a pair sampled at edge E leaves
 on edge E + 20 (beams 0 and 2) or E + 21 (beams 1 and 3). The limit is 25.
 Group g of beam 0 leaves egress with its older pair on edge R + 24 + 2g, and
 its newer pair on the edge after.
+
+In release 1.1 the shift and saturation stage registers one clip bit per
+beam beside the shifted pair, high when the pair is valid and either sample
+saturated. The clip flags in the control unit take the bit on the edge that
+moves the pair into the egress register, so a flag is set on the edge that
+its pair leaves on. The egress path itself is unchanged.
 
 Tile pipeline
 ~~~~~~~~~~~~~
@@ -295,10 +304,12 @@ it accepts one.
      - minimum length
    * - ``rst_n`` alone
      - the datapath, the fill counters and frame, every core-side setting,
-       commit, lock and swap counter, the bridge's core side
+       commit, lock and swap counter, the bridge's core side, and in release
+       1.1 the clip flags and the combiner's clip bits
      - 20 ns (two ``pclk`` periods)
    * - ``presetn`` alone
-     - the APB side of the register file and bridge
+     - the APB side of the register file and bridge. No core-side register
+       changes, the clip flags included
      - 30 ns (three ``pclk`` periods)
 
 Both resets assert asynchronously and release through their own two-flop
@@ -331,3 +342,22 @@ The block has one supply, VDD and VSS, fed from the chip's bumps on M9 at the
 top. The 3% of static drop allowed per rail is shared out as 0.5% for the
 tile and 2.5% for the top, because the two add at the tile's pins. Drop analysis takes 3 mW for each SRAM macro. The top's grid and
 its budget are in the top floorplan notes.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one core-side status register, CLIP at 0x014, with a sticky
+flag per beam that the combiner's own saturation sets (Arborg-DBF interface,
+Clip status), so that software can see which beams clip and raise their
+shift. Nothing else in the function changes, and ID reads the same in both
+releases.
+
+- Only the top changes. The combiner registers the clip bits, and the control
+  unit holds the flags and decodes the new address on both sides of the
+  bridge.
+- The tile, its RTL and its ports are unchanged, and so are the top's ports.
+- Release 1.0 stays buildable as it is. Release 1.1 is built as an ECO on the
+  routed release 1.0 top. Make applies the RTL patch in eco/ to a copy of the
+  sources, and the ECO stage works on the routed release 1.0 database.
+- The ECO top has its own sign-off configuration with the same limits as the
+  release 1.0 top.
