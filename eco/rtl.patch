@@ -108,7 +108,15 @@
    logic       select_shift;
    logic       select_delay;
    logic       select_coef;
-@@ -137,13 +139,14 @@
+@@ -103,6 +105,7 @@
+   logic [1:0] coef_beam;
+   logic [1:0] coef_index;
+   logic [9:0] coef_old;
++  logic [NUM_BEAMS-1:0] clip_flags;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -137,13 +140,14 @@
    end
  
    // DECODE
@@ -125,7 +133,7 @@
        select_delay <= (access_word[9:4] == 6'h04) & (access_word[3:0] < 4'd12);
        select_coef <= (access_word[9:4] >= 6'h08) & (access_word[9:4] < 6'h14) & (32'(access_word[3:2]) < NUM_BEAMS) & (access_word[1:0] != 2'd3);
        subarray <= (access_word[9:4] == 6'h04) ? access_word[3:0] : 4'(access_word[9:4] - 6'h08);
-@@ -231,7 +234,7 @@
+@@ -231,7 +235,7 @@
          access_done <= 1'b1;
          access_rdata <= '0;
          access_error <= 1'b0;
@@ -134,7 +142,7 @@
            access_error <= 1'b1;
          end else if (access_write) begin
            access_error <= (select_delay & delay_illegal) | (select_shift & shift_illegal) | select_swap_count;
-@@ -239,6 +242,8 @@
+@@ -239,6 +243,8 @@
            access_rdata <= {30'd0, locked, commit_pending};
          end else if (select_swap_count) begin
            access_rdata <= {16'd0, swap_count};
@@ -143,14 +151,13 @@
          end else if (select_shift) begin
            access_rdata <= shift_read;
          end else begin
-@@ -253,6 +258,22 @@
+@@ -253,6 +259,21 @@
      end
    end
  
 +  // CLIP FLAGS
 +  // A flag is status, not a shadow, so its clear is taken while LOCKED. A clip in the
 +  // clearing cycle sets the flag again, so no clip is lost.
-+  logic [NUM_BEAMS-1:0] clip_flags;
 +  logic [NUM_BEAMS-1:0] clip_clear;
 +
 +  assign clip_clear = (execute & access_write & select_clip & access_strobe[0]) ? access_wdata[NUM_BEAMS-1:0] : '0;
