@@ -262,7 +262,7 @@ exactly 32767 or -32768 is not a clip, and a pair whose valid is low sets no
 flag.
 
 A clipped pair sets its flag on the edge that puts it on ``egress_data`` with
-``egress_valid`` high, and the flag reads 1 from that edge on. The older pair
+``egress_valid`` high, so every read served on a later edge returns it. The older pair
 of output group g reaches egress on edge R + 24 + 2g on beams 0 and 2 and on
 edge R + 25 + 2g on beams 1 and 3 (Arborg-DBF design plan, Pipeline and
 latency), and the newer pair one edge later. A read samples the flags on the
@@ -291,7 +291,9 @@ cases:
   above ``NUM_BEAMS``, and CLIP (0x014) in release 1.0
 - a write to ID, STATUS or SWAP_COUNT
 - any access to a core-side register while the APB side sees the core in
-  reset, which ends without wait states
+  reset, which ends without wait states. The APB side sees the core leave reset a few
+  ``pclk`` cycles after ``rst_n`` rises, so an access that starts in that
+  window may end either way, and STATUS.CORE_RESET tells which
 - a write to SHIFT, DELAY_i, COEF or CTRL while LOCKED is set, including
   one with no byte enabled
 - a write that would leave a delay above 240, a shift above 4, code 0x200
@@ -326,6 +328,10 @@ Where requests meet
   clips of pairs that reached egress before its edge. A beam that clips again
   between the read and the write-back, with its flag already read as 1, is
   cleared with it.
+- A clip that reaches egress while a clear of its flag is in flight, after
+  the clear's setup phase and before its ``pready``, may or may not be
+  cleared, and the order is free. A clip that reaches egress before the setup
+  phase is cleared, and one after ``pready`` leaves the flag set.
 - A read while a flag is being set returns the flag either set or clear, and
   the order is free. A flag that the read misses stays set, and the next read
   returns it.

@@ -350,12 +350,16 @@ Release 1.1 adds one core-side status register, CLIP at 0x014, with a sticky
 flag per beam that the combiner's own saturation sets (Arborg-DBF interface,
 Clip status), so that software can see which beams clip and raise their
 shift. Nothing else in the function changes, and ID reads the same in both
-releases.
+releases. Software tells them apart by CLIP itself, whose read ends with
+PSLVERR on release 1.0, because the change asks for no new identity.
 
 - Only the top changes. The combiner registers the clip bits, and the control
   unit holds the flags and decodes the new address on both sides of the
   bridge.
 - The tile, its RTL and its ports are unchanged, and so are the top's ports.
+- The nine new registers (four clip bits, four flags and the address decode)
+  are scan flops. Each is stitched into the core chain nearest to it, and
+  chains 0 to 14 stay within 10% of each other.
 - Release 1.0 stays buildable as it is. Release 1.1 is built as an ECO on the
   routed release 1.0 top. Make applies the RTL patch in eco/ to a copy of the
   sources, and the ECO stage works on the routed release 1.0 database.

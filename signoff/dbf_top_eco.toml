@@ -95,3 +95,10 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.29]
 output_ns = [0.0, 0.36]
+
+# FROZEN
+# The ECO starts from the routed release 1.0 top. Ports, pins, their order, the outline and the
+# place of every start cell stay; the clock tree gains the new registers as sinks.
+[frozen]
+start = "build/dbf_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
