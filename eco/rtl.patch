@@ -35,39 +35,54 @@
  );
  
    localparam int TILES = 12;
-@@ -111,6 +114,7 @@
-     logic [1:0][15:0] shifted;
-     logic             shifted_valid;
-     logic [1:0][15:0] shifted_next;
-+    logic [1:0]       saturated;
- 
-     always_comb begin
-       for (int phase = 0; phase < 2; phase++) begin
-@@ -121,6 +125,7 @@
-           rounded = rounded + (21'sd1 <<< (shift_active - 3'd1));
-         end
-         scaled = rounded >>> shift_active;
-+        saturated[phase] = (scaled > 21'sd32767) | (scaled < -21'sd32768);
-         if (scaled > 21'sd32767) begin
-           shifted_next[phase] = 16'h7FFF;
-         end else if (scaled < -21'sd32768) begin
-@@ -143,6 +148,20 @@
+@@ -143,6 +146,51 @@
        end
      end
  
 +    // CLIP DETECTION
-+    // Set beside the shifted pair, so it marks the pair that leaves on the next edge.
-+    logic clip_detect;
++    // The sum is compared with the limits of the active shift, ahead of the rounding adder:
++    // S + h overflows the egress word after the shift exactly when S is at or above
++    // 2^(15+s) - h or below -2^(15+s) - h. This keeps the clip bit off the adder path. The
++    // compare is registered beside the shifted pair, without a reset as the pair has none,
++    // and a clip counts only with the pair's valid.
++    logic signed [20:0] upper_limit;
++    logic signed [20:0] lower_limit;
++    logic [1:0]         saturated;
++    logic [1:0]         saturated_pair;
 +
-+    always_ff @(posedge clk) begin
-+      if (!rst_n) begin
-+        clip_detect <= 1'b0;
-+      end else begin
-+        clip_detect <= total_valid & (|saturated);
++    always_comb begin
++      case (shift_active)
++        3'd0: begin
++          upper_limit = 21'sd32768;
++          lower_limit = -21'sd32768;
++        end
++        3'd1: begin
++          upper_limit = 21'sd65535;
++          lower_limit = -21'sd65537;
++        end
++        3'd2: begin
++          upper_limit = 21'sd131070;
++          lower_limit = -21'sd131074;
++        end
++        3'd3: begin
++          upper_limit = 21'sd262140;
++          lower_limit = -21'sd262148;
++        end
++        default: begin
++          upper_limit = 21'sd524280;
++          lower_limit = -21'sd524296;
++        end
++      endcase
++      for (int phase = 0; phase < 2; phase++) begin
++        saturated[phase] = (21'(signed'(total_sum[phase])) >= upper_limit) | (21'(signed'(total_sum[phase])) < lower_limit);
 +      end
 +    end
 +
-+    assign clip[beam] = clip_detect;
++    always_ff @(posedge clk) begin
++      saturated_pair <= saturated;
++    end
++
++    assign clip[beam] = shifted_valid & (|saturated_pair);
 +
      // EGRESS
      logic [31:0] beam_egress_data;

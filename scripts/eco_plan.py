@@ -15,6 +15,8 @@
 # brackets are escaped (gen_beam\[0\].clip_detect$_DFF_P_). Bus bits of a pin are PIN[i].
 
 import argparse
+import copy
+import fnmatch
 import gzip
 import json
 import math
@@ -39,6 +41,8 @@ FLIP = 1 / 8
 ROUNDS = 3
 PLAN_SEED = "plan"
 CHECK_SEED = "check"
+REUSE_SEED = "reuse"
+PLAN_ATTEMPTS = 3
 CLOCK_PORTS = ("clk", "pclk")
 SCAN_ENABLE_PORT = "scan_en"
 TILE_MASTER = "dbf_tile"
@@ -1046,15 +1050,20 @@ def register_family(old, layout, library):
 
 
 class Planner:
-    def __init__(self, old, new, layout, library, values_new, values_layout, stimulus):
+    def __init__(self, old, new, layout, library, values_new, values_layout, stimulus, second_new, second_layout,
+                 barred=frozenset()):
         self.old, self.new, self.layout, self.library = old, new, layout, library
+        self.barred = barred
         self.netlist = layout.netlist
         self.values_new = values_new
+        self.second_new = second_new
         self.count = stimulus.count
+        # A net is reused only where it agrees on a second, independent pattern set too: one
+        # pattern set alone let a compare that differs in rare cases pass for the new one.
         self.index = defaultdict(list)
         for net, value in values_layout.items():
             if layout.reusable(net):
-                self.index[value].append(net)
+                self.index[(value, second_layout.get(net))].append(net)
         self.taken = set(self.netlist.cells) | set(self.netlist.driver) | set(self.netlist.loads)
         self.resolution = {}
         self.cells = {}
@@ -1077,8 +1086,11 @@ class Planner:
     def same_function(self, net, direct=None):
         found = [direct] if direct else []
         value = self.values_new.get(net)
+        if net in self.barred and not direct:
+            return found
         if value is not None and (direct or self.rich(value)):
-            found.extend(other for other in self.index.get(value, ()) if other != direct)
+            key = (value, self.second_new.get(net))
+            found.extend(other for other in self.index.get(key, ()) if other != direct)
         return found
 
     # NEW REGISTERS
@@ -1706,6 +1718,59 @@ def load(arguments, log):
             "simulators": simulators}
 
 
+def write_plan(planner, changed, new_registers, chains, layout, library, arguments, log):
+    plan = planner.build(changed, new_registers, chains)
+    kept, problems = apply_plan(layout.netlist, library, dict(plan, expected_dead=[]), remove=False)
+    if problems:
+        raise PlanError("; ".join(problems[:5]))
+    plan["expected_dead"] = sorted(dead_cells(kept, library) - dead_cells(layout.netlist, library))
+    plan["touched_nets"] = touched(plan, layout)
+    attached = {net for cell in plan["cells"] for pin, net in cell["pins"].items()
+                if cell["name"] in plan["registers"] and pin in ("CLK", "SE", "SI")}
+    reused = {net for cell in plan["cells"] for pin, net in cell["pins"].items()
+              if net in layout.netlist.driver and not (cell["name"] in plan["registers"] and pin in ("CLK", "SE", "SI"))}
+    reused |= {move["net"] for move in plan["reconnect"] if move["net"] in layout.netlist.driver and move["pin"] != "SI"}
+    plan["figures"] = {
+        "changed_endpoints": len(plan["changed_endpoints"]),
+        "registers_added": len(plan["registers"]),
+        "cells_added": len(plan["cells"]),
+        "cells_added_by_master": dict(sorted(Counter(cell["master"] for cell in plan["cells"]).items())),
+        "reused_nets": len(reused),
+        "clock_and_scan_nets": len(attached),
+        "new_nets": len(plan["nets"]),
+        "reconnected_pins": len(plan["reconnect"]),
+        "touched_nets": len(plan["touched_nets"]),
+        "expected_dead": len(plan["expected_dead"]),
+        "reuse_distance_median_um": round(sorted(planner.reach)[len(planner.reach) // 2], 1) if planner.reach else 0,
+        "reuse_distance_max_um": round(max(planner.reach), 1) if planner.reach else 0,
+        "chain_lengths_before": {str(index): length for index, length in sorted(planner.lengths_before.items())},
+        "chain_lengths_after": {str(index): length for index, length in sorted(planner.lengths_after.items())},
+    }
+    Path(arguments.out).write_text(json.dumps(plan, indent=1) + "\n")
+    log(f"plan: {len(plan['cells'])} cells, {len(plan['reconnect'])} reconnections, written to {arguments.out}")
+    plan = json.loads(Path(arguments.out).read_text())
+
+    return plan
+
+
+def cone_nets(netlist, library, roots):
+    nets, pending = set(), list(roots)
+    while pending:
+        net = pending.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        source = netlist.driver.get(net)
+        if source is None or source[0] is None:
+            continue
+        cell = netlist.cells[source[0]]
+        master = library[cell.master]
+        if master.box or is_register(master) or is_clock_gate(master):
+            continue
+        pending.extend(cell.pins[pin] for pin in master.inputs if pin in cell.pins)
+    return nets
+
+
 def main():
     parser = argparse.ArgumentParser(description="Plan a functional ECO from two synthesized netlists and a routed one.")
     parser.add_argument("--old", required=True, help="synthesized netlist of the routed release")
@@ -1715,6 +1780,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty of every master, macros and blocks too")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files for cell sizes")
     parser.add_argument("--tile-chains", help="scan trace of the hardened block, for chain lengths")
+    parser.add_argument("--copy-cones", nargs="*", default=[],
+                        help="ends (cell name patterns) whose cones reuse no gate of the layout, only its registers")
     parser.add_argument("--out", help="plan to write")
     parser.add_argument("--check", help="check this plan only")
     parser.add_argument("--report", help="report to write")
@@ -1767,47 +1834,36 @@ def main():
         chains = trace_chains(layout.netlist, library, layout, context["tile_flops"])
         chains_before = [(chain["index"], chain["domains"], chain["flops"], chain["tiles"], chain["length"]) for chain in chains]
 
-        if arguments.check:
-            plan = json.loads(Path(arguments.check).read_text())
-            planner = None
-        else:
-            planner = Planner(old, new, layout, library, values_new, values_layout, stimulus)
-            plan = planner.build(changed, new_registers, chains)
-            kept, problems = apply_plan(layout.netlist, library, dict(plan, expected_dead=[]), remove=False)
-            if problems:
-                raise PlanError("; ".join(problems[:5]))
-            plan["expected_dead"] = sorted(dead_cells(kept, library) - dead_cells(layout.netlist, library))
-            plan["touched_nets"] = touched(plan, layout)
-            attached = {net for cell in plan["cells"] for pin, net in cell["pins"].items()
-                        if cell["name"] in plan["registers"] and pin in ("CLK", "SE", "SI")}
-            reused = {net for cell in plan["cells"] for pin, net in cell["pins"].items()
-                      if net in layout.netlist.driver and not (cell["name"] in plan["registers"] and pin in ("CLK", "SE", "SI"))}
-            reused |= {move["net"] for move in plan["reconnect"] if move["net"] in layout.netlist.driver and move["pin"] != "SI"}
-            plan["figures"] = {
-                "changed_endpoints": len(plan["changed_endpoints"]),
-                "registers_added": len(plan["registers"]),
-                "cells_added": len(plan["cells"]),
-                "cells_added_by_master": dict(sorted(Counter(cell["master"] for cell in plan["cells"]).items())),
-                "reused_nets": len(reused),
-                "clock_and_scan_nets": len(attached),
-                "new_nets": len(plan["nets"]),
-                "reconnected_pins": len(plan["reconnect"]),
-                "touched_nets": len(plan["touched_nets"]),
-                "expected_dead": len(plan["expected_dead"]),
-                "reuse_distance_median_um": round(sorted(planner.reach)[len(planner.reach) // 2], 1) if planner.reach else 0,
-                "reuse_distance_max_um": round(max(planner.reach), 1) if planner.reach else 0,
-                "chain_lengths_before": {str(index): length for index, length in sorted(planner.lengths_before.items())},
-                "chain_lengths_after": {str(index): length for index, length in sorted(planner.lengths_after.items())},
-            }
-            Path(arguments.out).write_text(json.dumps(plan, indent=1) + "\n")
-            log(f"plan: {len(plan['cells'])} cells, {len(plan['reconnect'])} reconnections, written to {arguments.out}")
-            plan = json.loads(Path(arguments.out).read_text())
-
-        # SELF-CHECK
         check_stimulus, check_counts = prepared_stimulus(CHECK_SEED, simulators["new"], simulators["old"])
         context["runs"] = [("plan patterns", stimulus, values_new),
                            ("check patterns", check_stimulus, simulators["new"].run(check_stimulus))]
-        problems, results, chains_after = check_plan(plan, context)
+        if arguments.check:
+            plan = json.loads(Path(arguments.check).read_text())
+            planner = None
+            problems, results, chains_after = check_plan(plan, context)
+        else:
+            # Where the check patterns show an end that differs, its cone is planned again with
+            # every gate copied from the new netlist, up to the cone's leaves.
+            second, _ = prepared_stimulus(REUSE_SEED, simulators["new"], simulators["old"])
+            second_new, second_layout = simulators["new"].run(second), simulators["layout"].run(second)
+            barred = set()
+            for pattern in arguments.copy_cones:
+                roots = [net for key, (inst, pin, net) in ends_new.items() if inst and fnmatch.fnmatchcase(inst, pattern)]
+                cone = cone_nets(new, library, roots)
+                log(f"cones copied whole: {pattern}, {len(roots)} ends, {len(cone)} nets")
+                barred |= cone
+            for attempt in range(1, PLAN_ATTEMPTS + 1):
+                planner = Planner(old, new, layout, library, values_new, values_layout, stimulus,
+                                  second_new, second_layout, frozenset(barred))
+                plan = write_plan(planner, changed, new_registers, copy.deepcopy(chains), layout, library, arguments, log)
+                problems, results, chains_after = check_plan(plan, context)
+                differing = sorted({key for _, _, _, differ, _ in results for key in differ})
+                if not problems or not differing or attempt == PLAN_ATTEMPTS:
+                    break
+                cone = cone_nets(new, library, [ends_new[key][2] for key in differing if key in ends_new])
+                log(f"attempt {attempt}: {len(differing)} ends differ on the check patterns, "
+                    f"{len(cone)} nets of their cones barred from reuse")
+                barred |= cone
         log(f"check: {'pass' if not problems else 'FAIL'}")
         for problem in problems:
             log(f"  {problem}")

@@ -5,8 +5,9 @@ import sys
 
 def braced(text):
     text = str(text)
-    if "{" in text or "}" in text or "\\" in text:
-        raise SystemExit(f"plan_to_tcl: name with a brace or backslash: {text}")
+    # Braces keep the database's bracket escapes as they are.
+    if "{" in text or "}" in text or text.endswith("\\"):
+        raise SystemExit(f"plan_to_tcl: name with a brace or a trailing backslash: {text}")
     return "{" + text + "}"
 
 

@@ -50,16 +50,21 @@ $(ECO_SYNTH_STAMP): $(ECO_SOURCE_STAMP) $(TILE_ABSTRACT_STAMP)
 ECO_START_DB  := $(TOP_BUILD)/6_final.odb
 ECO_PLAN      := $(ECO_BUILD)/plan.json
 ECO_PLAN_TCL  := $(ECO_BUILD)/plan.tcl
-ECO_KEY_PLAN  := $(call top_key,$(ECO_KEY_SYNTH) $(TOP_KEY_FINAL),scripts/eco_plan.py scripts/plan_to_tcl.py)
+# The clip compare would load the shift decode of the combiner's critical paths, so its cone
+# takes only the registers of the layout and copies every gate.
+ECO_COPY_CONES := 'u_combiner.gen_beam*saturated_pair*'
+ECO_KEY_PLAN  := $(call top_key,$(ECO_KEY_SYNTH) $(TOP_KEY_FINAL) $(ECO_COPY_CONES),scripts/eco_plan.py scripts/plan_to_tcl.py)
 ECO_PLAN_STAMP := $(ECO_STAMPS)/plan.$(ECO_KEY_PLAN)
 
 .PHONY: eco-plan eco-route eco-repair eco-final
 
 eco-plan: $(ECO_PLAN_STAMP)
 
-$(ECO_PLAN_STAMP): $(ECO_SYNTH_STAMP) $(TOP_FINAL_STAMP)
+$(ECO_PLAN_STAMP): $(ECO_SYNTH_STAMP) $(TOP_FINAL_STAMP) | $(TOP_TILE_TRACE)
 	$(TOP_PIN) python3 scripts/eco_plan.py --old $(TOP_BUILD)/synth.v --new $(ECO_BUILD)/synth.v \
-		--layout $(TOP_BUILD)/final.v --def $(TOP_BUILD)/final.def --liberty $(TOP_SS_LIBERTY) \
+		--layout $(TOP_BUILD)/final.v --def $(TOP_BUILD)/final.def --liberty $(TOP_SS_LIBERTY) $(TOP_SRAM_LIB) $(TOP_TILE_LIB) \
+		--lef $(filter-out %tech_1x_201209.lef,$(TOP_GDS_LEF)) --tile-chains $(TOP_TILE_TRACE) \
+		--copy-cones $(ECO_COPY_CONES) \
 		--out $(ECO_PLAN) --report $(ECO_BUILD)/reports/plan.txt > $(ECO_LOGS)/plan.log 2>&1
 	python3 scripts/plan_to_tcl.py $(ECO_PLAN) $(ECO_PLAN_TCL)
 	rm -f $(ECO_STAMPS)/plan.* && touch $@
@@ -85,12 +90,17 @@ $(ECO_ROUTE_STAMP): $(ECO_PLAN_STAMP)
 	rm -f $(ECO_STAMPS)/route.* && touch $@
 
 $(ECO_REPAIR_STAMP): $(ECO_ROUTE_STAMP)
-	$(ECO_PNR_ENV) $(TOP_PIN) $(PNR_RUN) $(ECO_FLOW)/repair.tcl > $(ECO_LOGS)/repair.log 2>&1
+	$(ECO_PNR_ENV) ECO_REPAIR_FROM=2_route ECO_REPAIR_TO=3_repair \
+		ECO_CHANGES=$(ECO_BUILD)/eco_changes.tsv $(TOP_PIN) $(PNR_RUN) $(ECO_FLOW)/repair.tcl \
+		> $(ECO_LOGS)/repair.log 2>&1
+	$(ECO_PNR_ENV) ECO_REPAIR_FROM=3_repair ECO_REPAIR_TO=4_repair \
+		ECO_CHANGES="$(ECO_BUILD)/eco_changes.tsv $(ECO_BUILD)/eco_3_repair_changes.tsv" \
+		$(TOP_PIN) $(PNR_RUN) $(ECO_FLOW)/repair.tcl > $(ECO_LOGS)/repair_2.log 2>&1
 	rm -f $(ECO_STAMPS)/repair.* && touch $@
 
 # The release's final stage writes the views of the repaired database.
 $(ECO_FINAL_STAMP): $(ECO_REPAIR_STAMP)
-	$(ECO_PNR_ENV) FINAL_FROM=3_repair $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(ECO_LOGS)/final.log 2>&1
+	$(ECO_PNR_ENV) FINAL_FROM=4_repair $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(ECO_LOGS)/final.log 2>&1
 	$(TOP_PIN) $(TOP_PYTHON) flow/common/gds.py --def $(ECO_BUILD)/final.def --top dbf_top \
 		--tech $(TOP_PLATFORM)/KLayout/asap7.lyt --lef $(TOP_GDS_LEF) --cells $(TOP_CELL_GDS) $(TOP_TILE_GDS) \
 		--out $(ECO_BUILD)/final.gds > $(ECO_LOGS)/gds.log 2>&1

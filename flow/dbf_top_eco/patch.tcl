@@ -26,6 +26,17 @@ proc plan_net {name} {
     return $net
 }
 
+# The release's hold round left its rerouted nets untouchable for the router's repairs. Such a
+# net is freed for the edit and marked again at the end.
+set held_nets {}
+proc eco_connect {iterm net} {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend ::held_nets [$net getName]
+    }
+    $iterm connect $net
+}
+
 # START
 set start_places [eco_places]
 set start_fill [eco_fill_lift]
@@ -52,7 +63,7 @@ foreach cell $plan_cells {
     dict for {pin net_name} $pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} { error "ECO: $name has no pin $pin" }
-        $iterm connect [plan_net $net_name]
+        eco_connect $iterm [plan_net $net_name]
         dict set touched $net_name 1
     }
     lappend new_cells $inst
@@ -70,11 +81,15 @@ foreach move $plan_moves {
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     if {$old eq "NULL" || [$old getName] ne $old_name} { error "ECO: $cell_name/$pin is not on $old_name" }
+    if {[$old isDoNotTouch]} {
+        $old setDoNotTouch 0
+        lappend held_nets $old_name
+    }
     $iterm disconnect
-    $iterm connect [plan_net $new_name]
+    eco_connect $iterm [plan_net $new_name]
     dict set touched $old_name 1
     dict set touched $new_name 1
-    lappend sweep $old
+    lappend sweep $old_name
 }
 
 # DEAD CELLS
@@ -90,9 +105,9 @@ proc net_has_loads {net} {
 
 set removed {}
 while {[llength $sweep]} {
-    set net [lindex $sweep 0]
+    set net [$block findNet [lindex $sweep 0]]
     set sweep [lrange $sweep 1 end]
-    if {[net_has_loads $net]} continue
+    if {$net eq "NULL" || [net_has_loads $net]} continue
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -109,12 +124,21 @@ while {[llength $sweep]} {
             set input [$iterm getNet]
             if {[$iterm isInputSignal] && $input ne "NULL"} {
                 dict set touched [$input getName] 1
-                lappend sweep $input
+                lappend sweep [$input getName]
             }
         }
         lappend removed [list [$driver getName] [$master getName]]
+        foreach iterm [$driver getITerms] {
+            set pin_net [$iterm getNet]
+            if {$pin_net ne "NULL" && ![$pin_net isSpecial] && [$pin_net isDoNotTouch]} {
+                $pin_net setDoNotTouch 0
+                lappend held_nets [$pin_net getName]
+            }
+        }
+        $driver setDoNotTouch 0
         odb::dbInst_destroy $driver
     }
+    $net setDoNotTouch 0
     dict unset touched [$net getName]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     odb::dbNet_destroy $net
@@ -126,6 +150,10 @@ eco_legalise $start_places
 set displaced [eco_fill_return $start_fill $new_cells ECO_FILLER_]
 puts "ECO: [llength $displaced] fill cells displaced by new cells"
 eco_route [dict keys $touched] eco_route
+foreach name [lsort -unique $held_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { $net setDoNotTouch 1 }
+}
 stage_save 2_route
 
 # RECORD
