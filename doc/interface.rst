@@ -276,8 +276,8 @@ is legal, so a CLIP write ends OKAY unless the APB side sees the core in
 reset (Errors). Software is expected to write back the value that it read, so
 that it clears only the flags that it saw.
 
-The core reset alone clears every flag, together with the clip bits in the
-combiner. The APB reset alone leaves the flags as they are. After a core
+The core reset alone clears every flag. The combiner's saturation bits count
+only with a valid pair, which the core reset clears. The APB reset alone leaves the flags as they are. After a core
 reset in mid-traffic the flags read 0 until a pair that reaches egress after
 the units leave reset clips.
 

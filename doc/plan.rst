@@ -43,7 +43,7 @@ leave on the east edge.
      - top
      - per beam and phase, the sum of the twelve tiles, a right shift of 0 to
        4, round half-up and saturation to 16 bits. From release 1.1 also a
-       clip bit per beam
+       saturation bit per beam and phase for the clip flags
    * - control
      - top
      - APB4 register file on ``pclk``, request and acknowledge bridge to
@@ -257,11 +257,15 @@ on edge E + 20 (beams 0 and 2) or E + 21 (beams 1 and 3). The limit is 25.
 Group g of beam 0 leaves egress with its older pair on edge R + 24 + 2g, and
 its newer pair on the edge after.
 
-In release 1.1 the shift and saturation stage registers one clip bit per
-beam beside the shifted pair, high when the pair is valid and either sample
-saturated. The clip flags in the control unit take the bit on the edge that
-moves the pair into the egress register, so a flag is set on the edge that
-its pair leaves on. The egress path itself is unchanged.
+In release 1.1 the shift and saturation stage registers one saturation bit
+per phase beside the shifted pair. The bit compares the sum S, ahead of the
+rounding adder, with the limits of the active shift s. The rounded and
+shifted sample overflows 16 bits exactly when S >= 2^(15+s) - h or
+S < -2^(15+s) - h, so the bit is the combiner's saturation without the
+adder's delay. The clip flags in the control unit take the bits, with the
+pair's valid, on the edge that moves the pair into the egress register, so a
+flag is set on the edge that its pair leaves on. The egress path itself is
+unchanged.
 
 Tile pipeline
 ~~~~~~~~~~~~~
@@ -305,7 +309,7 @@ it accepts one.
    * - ``rst_n`` alone
      - the datapath, the fill counters and frame, every core-side setting,
        commit, lock and swap counter, the bridge's core side, and in release
-       1.1 the clip flags and the combiner's clip bits
+       1.1 the clip flags
      - 20 ns (two ``pclk`` periods)
    * - ``presetn`` alone
      - the APB side of the register file and bridge. No core-side register
@@ -353,13 +357,13 @@ shift. Nothing else in the function changes, and ID reads the same in both
 releases. Software tells them apart by CLIP itself, whose read ends with
 PSLVERR on release 1.0, because the change asks for no new identity.
 
-- Only the top changes. The combiner registers the clip bits, and the control
-  unit holds the flags and decodes the new address on both sides of the
-  bridge.
+- Only the top changes. The combiner registers the saturation bits, and the
+  control unit holds the flags and decodes the new address on both sides of
+  the bridge.
 - The tile, its RTL and its ports are unchanged, and so are the top's ports.
-- The nine new registers (four clip bits, four flags and the address decode)
-  are scan flops. Each is stitched into the core chain nearest to it, and
-  chains 0 to 14 stay within 10% of each other.
+- The thirteen new registers (two saturation bits per beam, four flags and
+  the address decode) are scan flops. Each is stitched into the core chain
+  nearest to it, and chains 0 to 14 stay within 10% of each other.
 - Release 1.0 stays buildable as it is. Release 1.1 is built as an ECO on the
   routed release 1.0 top. Make applies the RTL patch in eco/ to a copy of the
   sources, and the ECO stage works on the routed release 1.0 database.
