@@ -8,9 +8,10 @@ include flow/dbf_top_eco/eco.mk
 include flow/common/equiv.mk
 
 # OWN CHECKS
-# Each fragment adds its check to OWN_CHECKS and its failing case to OWN_CHECK_CASES.
-OWN_CHECKS :=
-OWN_CHECK_CASES :=
+# Each fragment adds its check to OWN_CHECKS and its failing case to OWN_CHECK_CASES. The
+# slice check and its case stand in the tile's fragment.
+OWN_CHECKS := tile-slices
+OWN_CHECK_CASES := tile-slices-test
 include $(sort $(wildcard checks/*.mk))
 
 # HAND-OFF VIEWS

@@ -134,14 +134,20 @@ $(TILE_ABSTRACT_STAMP): $(TILE_FINAL_STAMP)
 
 # SLICE CHECK
 # Every register of the slice plan lies within 2 um of its site in the routed tile. The test
-# moves one register 3 um and expects the check to fail.
-tile-slices: $(TILE_FINAL_STAMP)
-	python3 scripts/check_slices.py $(TILE_BUILD)/final.def $(TILE_BUILD)/slice_plan.csv
+# moves one register 3 um and expects the check to fail. With TILE_SLICE_READY emptied, both
+# read the routed tile in TILE_SLICE_BUILD as it stands and never start a layout run.
+TILE_SLICE_BUILD ?= $(TILE_BUILD)
+TILE_SLICE_READY ?= $(TILE_FINAL_STAMP)
+TILE_SLICE_OUT   ?= build/checks/slices
 
-tile-slices-test: $(TILE_FINAL_STAMP)
-	python3 tests/cases/slice_move_register.py $(TILE_BUILD)/final.def $(TILE_BUILD)/slice_moved.def
-	! python3 scripts/check_slices.py $(TILE_BUILD)/slice_moved.def $(TILE_BUILD)/slice_plan.csv
-	python3 scripts/check_slices.py $(TILE_BUILD)/final.def $(TILE_BUILD)/slice_plan.csv
+tile-slices: $(TILE_SLICE_READY)
+	python3 scripts/check_slices.py $(TILE_SLICE_BUILD)/final.def $(TILE_SLICE_BUILD)/slice_plan.csv
+
+tile-slices-test: $(TILE_SLICE_READY)
+	@mkdir -p $(TILE_SLICE_OUT)
+	python3 tests/cases/slice_move_register.py $(TILE_SLICE_BUILD)/final.def $(TILE_SLICE_OUT)/slice_moved.def
+	! python3 scripts/check_slices.py $(TILE_SLICE_OUT)/slice_moved.def $(TILE_SLICE_BUILD)/slice_plan.csv
+	python3 scripts/check_slices.py $(TILE_SLICE_BUILD)/final.def $(TILE_SLICE_BUILD)/slice_plan.csv
 
 # EARLY SIGN-OFF
 TILE_EARLY_OUT ?= build/signoff/dbf_tile.early
