@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/dbf_tile/tile.mk
 include flow/dbf_top/top.mk
 include flow/dbf_top_eco/eco.mk
+include flow/dbf_top_eco/checks.mk
 include flow/common/equiv.mk
 
 # OWN CHECKS
@@ -43,7 +44,7 @@ floorplan-check: floorplan-check-tile floorplan-check-top floorplan-check-case
 # EQUIVALENCE OF THE LAST NETLISTS
 # The bad case runs on the netlist that the tile's proof read last, so it comes after it.
 equiv:
-	$(MAKE) tile-equiv top-equiv
+	$(MAKE) tile-equiv top-equiv eco-equiv
 	$(MAKE) equiv-case
 
 # CONTINUOUS INTEGRATION

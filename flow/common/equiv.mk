@@ -2,11 +2,11 @@ include tools/equiv.mk
 
 EQUIV_BUILD := build/equiv
 
-# Without a netlist named, the proof takes the stage that the layout saved last, from the
-# placement on.
-equiv_latest = $$(ls -t $(1)/[3-9]_*.odb 2>/dev/null | head -n 1)
+# Without a netlist named, the proof takes the database that the layout saved last among
+# the stages that match $(2).
+equiv_latest = $$(ls -t $(1)/$(2) 2>/dev/null | head -n 1)
 
-.PHONY: tile-equiv top-equiv equiv-case
+.PHONY: tile-equiv top-equiv eco-equiv equiv-case
 
 # TILE
 # Scan enable is held low and the scan outputs are left out, because the chains are stitched
@@ -18,7 +18,7 @@ TILE_EQUIV_ENV = EQUIV_TOP=dbf_tile EQUIV_RTL="$(TILE_RTL)" EQUIV_LIBERTY="$(TIL
 	EQUIV_STAGES=$(TILE_BUILD)/synth_stages
 
 tile-equiv: $(TILE_PLACE_STAMP)
-	$(TILE_EQUIV_ENV) EQUIV_NETLIST=$(or $(TILE_EQUIV_NETLIST),$(call equiv_latest,$(TILE_BUILD))) \
+	$(TILE_EQUIV_ENV) EQUIV_NETLIST=$(or $(TILE_EQUIV_NETLIST),$(call equiv_latest,$(TILE_BUILD),[3-9]_*.odb)) \
 		EQUIV_DIR=$(TILE_EQUIV_DIR) $(EQUIV_PROVE)
 
 # TOP
@@ -27,14 +27,26 @@ tile-equiv: $(TILE_PLACE_STAMP)
 # chains would differ there. The tile's own proof covers these pins with scan enable low.
 TOP_EQUIV_NETLIST ?=
 TOP_EQUIV_DIR     ?= $(EQUIV_BUILD)/dbf_top
-TOP_EQUIV_ENV = EQUIV_TOP=dbf_top EQUIV_RTL="$(TOP_RTL)" EQUIV_LIBERTY="$(TOP_SS_LIBERTY) $(TOP_SRAM_LIB)" \
+TOP_EQUIV_SETTINGS = EQUIV_TOP=dbf_top EQUIV_LIBERTY="$(TOP_SS_LIBERTY) $(TOP_SRAM_LIB)" \
 	EQUIV_BLACKBOXES=dbf_tile EQUIV_CLOCKS="clk pclk" EQUIV_CONSTANTS=scan_en=0 \
-	EQUIV_REMOVE_PORTS=scan_out EQUIV_TIES="dbf_tile.scan_in=4'b0000" \
-	EQUIV_STAGES=$(TOP_BUILD)/synth_stages
+	EQUIV_REMOVE_PORTS=scan_out EQUIV_TIES="dbf_tile.scan_in=4'b0000"
+TOP_EQUIV_ENV = $(TOP_EQUIV_SETTINGS) EQUIV_RTL="$(TOP_RTL)" EQUIV_STAGES=$(TOP_BUILD)/synth_stages
 
 top-equiv: $(TOP_PLACE_STAMP)
-	$(TOP_EQUIV_ENV) EQUIV_NETLIST=$(or $(TOP_EQUIV_NETLIST),$(call equiv_latest,$(TOP_BUILD))) \
+	$(TOP_EQUIV_ENV) EQUIV_NETLIST=$(or $(TOP_EQUIV_NETLIST),$(call equiv_latest,$(TOP_BUILD),[3-9]_*.odb)) \
 		EQUIV_DIR=$(TOP_EQUIV_DIR) $(EQUIV_PROVE)
+
+# ECO TOP
+# The release 1.1 top against the patched RTL, with the top's boxes, constants and ties. The
+# ECO numbers its stages anew (its routed one is 2_route), so any numbered stage may be last.
+ECO_EQUIV_NETLIST ?=
+ECO_EQUIV_DIR     ?= $(EQUIV_BUILD)/dbf_top_eco
+ECO_EQUIV_RTL     ?= $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+ECO_EQUIV_ENV = $(TOP_EQUIV_SETTINGS) EQUIV_RTL="$(ECO_EQUIV_RTL)" EQUIV_STAGES=$(ECO_TOP_BUILD)/synth_stages
+
+eco-equiv: $(ECO_SOURCE_STAMP) $(ECO_ROUTE_STAMP)
+	$(ECO_EQUIV_ENV) EQUIV_NETLIST=$(or $(ECO_EQUIV_NETLIST),$(call equiv_latest,$(ECO_TOP_BUILD),[0-9]_*.odb)) \
+		EQUIV_DIR=$(ECO_EQUIV_DIR) $(EQUIV_PROVE)
 
 # BAD INPUT
 # One AND gate of the tile's output path becomes an OR in a copy of the netlist that
