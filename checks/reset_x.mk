@@ -1,3 +1,7 @@
+ifndef GATE_SIM_ARGS
+include tools/gate_sim.mk
+endif
+
 # FOUR-STATE RESET CHECK
 # The top runs from unknown registers through power-on, core, APB and joint resets, and
 # fails on any unknown control output after the first release.
@@ -12,7 +16,8 @@ RESET_X_TIMEOUT  ?= 600
 # The clock gate wrapper instantiates the kit's ICG cell, so the kit's model of it is read.
 RESET_X_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-RESET_X_SIM = timeout $(RESET_X_TIMEOUT) taskset -c $(RESET_X_CPUS) $(SIM_RUN)
+RESET_X_SIM_ARGS ?=
+RESET_X_SIM = timeout $(RESET_X_TIMEOUT) taskset -c $(RESET_X_CPUS) $(SIM_RUN) $(RESET_X_SIM_ARGS)
 
 OWN_CHECKS += check-reset-x
 OWN_CHECK_CASES += check-reset-x-case
@@ -35,6 +40,29 @@ check-reset-x:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "check-reset-x: FAIL"; exit 1; fi; \
 	echo "check-reset-x: PASS"
+
+# ECO TOP
+# The same runs on the release 1.1 top's routed netlist on the kit's cell models. The tiles,
+# which that netlist holds as boxes, are filled by their RTL from the patched copy.
+RESET_X_ECO_OUT     := $(ECO_CHECKS)/reset_x
+RESET_X_ECO_NETLIST ?= $(ECO_TOP_BUILD)/final.v
+RESET_X_ECO_CELLS   := $(RESET_X_ECO_OUT)/cells/list
+RESET_X_ECO_SOURCES  = $(addprefix $(ECO_SOURCE)/,$(TILE_RTL)) models/fakeregfile_64x64.sv \
+	$(RESET_X_ECO_NETLIST) $(ECO_SOURCE)/tb/dbf_reset_x_tb.sv
+
+OWN_CHECKS += check-reset-x-eco
+
+.PHONY: check-reset-x-eco
+
+$(RESET_X_ECO_CELLS): checks/scan_shift.py
+	python3 checks/scan_shift.py cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(@D) $@
+
+check-reset-x-eco: $(ECO_SOURCE_STAMP) $(RESET_X_ECO_CELLS)
+	@test -f $(RESET_X_ECO_NETLIST) || { echo "check-reset-x-eco: no netlist $(RESET_X_ECO_NETLIST)" >&2; exit 1; }
+	{ sed 's|^|$(GATE_SIM_LIBRARY) |' $(RESET_X_ECO_CELLS); printf '%s\n' $(RESET_X_ECO_SOURCES); } \
+		> $(RESET_X_ECO_OUT)/files.f
+	$(MAKE) --no-print-directory check-reset-x RESET_X_OUT=$(RESET_X_ECO_OUT) RESET_X_FILES=$(RESET_X_ECO_OUT)/files.f \
+		RESET_X_CELLS= RESET_X_SIM_ARGS="$(GATE_SIM_ARGS)"
 
 # BAD CASE
 # A copy of the all-pass without the reset of its valid pipeline. The check must fail on
