@@ -20,7 +20,7 @@ include $(wildcard flow/handoff.mk)
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all views function early floorplan-check equiv ci signoff own-checks
+.PHONY: all views function early floorplan-check equiv ci ci-layout signoff own-checks
 
 # RESULTS
 all: tile-abstract top-place
@@ -28,15 +28,26 @@ all: tile-abstract top-place
 views: tile-abstract
 
 # FUNCTION
-# The tile is tested where it stands, by the top's testbench.
+# The tile is tested where it stands, by the top's testbench. The ECO top is tested on the
+# patched copy of the sources.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-function:
+.PHONY: tile-function top-function eco-function
+
+function: tile-function top-function eco-function
+
+tile-function:
 	signoff run signoff/dbf_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_tile.function
+
+top-function:
 	signoff run signoff/dbf_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_top.function
 
+eco-function: eco-source
+	signoff run signoff/dbf_top_eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_top_eco.function
+
 # CONSTRAINTS AND TAPS BEFORE ROUTING
-early: tile-early top-early
+# The ECO top is judged on its routed DEF, since the ECO places and routes in one stage.
+early: tile-early top-early eco-early
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: floorplan-check-tile floorplan-check-top floorplan-check-case
@@ -48,10 +59,35 @@ equiv:
 	$(MAKE) equiv-case
 
 # CONTINUOUS INTEGRATION
-# Each step stops the run on its first failure.
+# Three groups run side by side, each on cores of its own: the function checks of the tile and
+# the top, those of the ECO top, and the layout with its early sign-off, checks and proofs,
+# which CI_LAYOUT_ARGS pins to the layout group's cores. The function checks read no layout, so
+# they need not wait for it. The layout group keeps six cores, as many threads as the layout
+# tools run. A group stops on its first failure, and the target fails if any did. The ECO's
+# sources are patched first, because every group reads them.
+CI_LOGS              ?= build/ci
+CI_FUNCTION_CPUS     ?= 0-4
+CI_ECO_FUNCTION_CPUS ?= 5-8
+CI_LAYOUT_CPUS       ?= 9-14
+CI_LAYOUT_ARGS = TILE_CPUS=$(CI_LAYOUT_CPUS) TOP_CPUS=$(CI_LAYOUT_CPUS) EQUIV_CPUS=$(CI_LAYOUT_CPUS)
+
 ci:
-	$(MAKE) function
-	$(MAKE) tile-abstract top-final
+	$(MAKE) eco-source
+	@echo "ci: function checks on cores $(CI_FUNCTION_CPUS) and $(CI_ECO_FUNCTION_CPUS), logs in $(CI_LOGS)"
+	@mkdir -p $(CI_LOGS); \
+	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) --no-print-directory tile-function top-function \
+		> $(CI_LOGS)/function.log 2>&1 & release=$$!; \
+	taskset -c $(CI_ECO_FUNCTION_CPUS) $(MAKE) --no-print-directory eco-function \
+		> $(CI_LOGS)/eco_function.log 2>&1 & eco=$$!; \
+	status=0; \
+	taskset -c $(CI_LAYOUT_CPUS) $(MAKE) --no-print-directory ci-layout $(CI_LAYOUT_ARGS) || status=1; \
+	wait $$release || { echo "ci: function checks failed"; status=1; }; \
+	wait $$eco || { echo "ci: ECO function checks failed"; status=1; }; \
+	cat $(CI_LOGS)/function.log $(CI_LOGS)/eco_function.log; \
+	exit $$status
+
+ci-layout:
+	$(MAKE) tile-abstract top-final eco-route
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) tile-slices-test
