@@ -94,9 +94,11 @@ ci-layout:
 	$(MAKE) equiv
 
 # SIGN-OFF
-# Both levels to GDS, a whole sign-off run at each, then the project's own checks and their
-# failing cases. Every step runs even after a failure, and the target fails if any did.
+# The tile, the release top and the ECO top to GDS, a whole sign-off run of each level one
+# after another, then the project's own checks and their failing cases. Every step runs even
+# after a failure, and the target fails if any did.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS := dbf_tile dbf_top dbf_top_eco
 
 own-checks:
 	@failed=; \
@@ -106,11 +108,16 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS) $(OWN_CHECK_CASES)"
 
+# Each step is a recipe line of its own that notes its failure and lets the next one run, so
+# that make -n only prints the sign-off runs.
+SIGNOFF_FAILED := $(SIGNOFF_OUT)/make_signoff.failed
+
 signoff:
-	$(MAKE) tile-abstract top-final
-	@failed=; \
-	signoff run signoff/dbf_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dbf_tile || failed="$$failed dbf_tile"; \
-	signoff run signoff/dbf_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dbf_top || failed="$$failed dbf_top"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every level and every own check passed"
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) -k tile-abstract top-final eco-final || echo layout >> $(SIGNOFF_FAILED)
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || echo $$level >> $(SIGNOFF_FAILED); \
+	done
+	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "make signoff: every level and every own check passed"
