@@ -355,8 +355,9 @@ result is an estimate.
      - 0.40% and 0.47%
      - 3%
 
-The sign-off figures are from the release run (``build/signoff/dbf_tile`` and
-``build/signoff/dbf_top`` of ``make signoff`` on commit b40b6e2, runs/release_1.0.rst). The own estimate
+The sign-off figures are from the recorded run of release 1.0 (``build/signoff/dbf_tile`` and
+``build/signoff/dbf_top`` of ``make signoff SIGNOFF_FLAGS=--record`` on commit b40b6e2), which the
+run on the release commit 4d7a8fb repeated (runs/release_1.0.rst). The own estimate
 (``make check-ir``) reads each instance's power from those runs' power reports, takes each
 macro at the specification's 3 mW alone, solves the routed tile from the top's feed vias and
 the routed top from the bump points, and adds the tile's drop to the top's at the worst tile.

@@ -248,8 +248,8 @@ work tree had not built) read 2.28% on VDD (16 mV at the westmost macro) and pas
 Result
 ------
 
-The release run (``make signoff`` from a clean clone of commit b40b6e2, runs/release_1.0.rst)
-read, with the new tile in place. The first run towards the release, on commit 9a799eb, gave
+The recorded run of release 1.0 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit b40b6e2, runs/release_1.0.rst) read, with the new tile in place. The first run towards the release, on commit 9a799eb, gave
 the same layout (the same DEF, by SHA-256) and the same figures; the drop maps, the bump
 currents and the layer split below were taken from that first run's files.
 

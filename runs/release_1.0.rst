@@ -1,21 +1,32 @@
 Release 1.0: make signoff from a clean clone
 ============================================
 
-We cloned the release commit into a new folder beside the working checkout, with ``build/``
-a link to an empty folder under /var/cache and an empty HOME, and ran
-``make signoff SIGNOFF_FLAGS=--record`` as one command. It builds the tile and the top to GDS,
+Release 1.0 is commit 4d7a8fb. Each run below cloned the commit under test into a new folder
+beside the working checkout, with ``build/`` a link to an empty folder under /var/cache and an
+empty HOME, and ran ``make signoff`` as one command. It builds the tile and the top to GDS,
 runs a whole sign-off run of each, then every own check and its failing case.
 
-- The first run, on commit 9a799eb, started at 22:58 and ended after 66 minutes: the flows
-  took 4 minutes, the tile's sign-off run 7 and the top's 28. Both levels gave SIGNOFF PASS,
-  and every own check passed, but one failing case did not run: the scan shift's broken
-  scan enable looked for a tie-low cell in the tile's netlist to tie the pin to, and the tile
-  holds none since its constant registers went (``scan_shift_break: no tie-low cell``). So
-  ``make signoff`` failed on ``check-scan-shift-case``.
-- The case now ties the pin to a constant (commit b40b6e2). The second run, on b40b6e2, is the
-  release run. It started at 00:07 and ended after 63 minutes with
+- The first run, with ``SIGNOFF_FLAGS=--record`` on commit 9a799eb, started at 22:58 and
+  ended after 66 minutes: the flows took 4 minutes, the tile's sign-off run 7 and the top's
+  28. Both levels gave SIGNOFF PASS, and every own check passed, but one failing case did not
+  run: the scan shift's broken scan enable looked for a tie-low cell in the tile's netlist to
+  tie the pin to, and the tile holds none since its constant registers went
+  (``scan_shift_break: no tie-low cell``). So ``make signoff`` failed on
+  ``check-scan-shift-case``.
+- The case now ties the pin to a constant (commit b40b6e2). The second run, with
+  ``--record`` on b40b6e2, started at 00:07 and ended after 63 minutes with
   ``make signoff: every level and every own check passed``. Its figures equal the first
-  run's, and its top DEF is the same file by SHA-256.
+  run's, and its top DEF is the same file by SHA-256. It wrote runs/signoff.csv, which commit
+  2583b0f carries.
+- b40b6e2 is not the release. The runs/signoff.csv that it holds predates the second run, so
+  ``make signoff`` without ``--record`` on a clean clone of b40b6e2 fails at the tile on
+  ``record``. The third run, without ``--record`` on commit 4d7a8fb (2583b0f and a README
+  change), gave SIGNOFF PASS at both levels, with the record check comparing each level's
+  figures against runs/signoff.csv, and ended after 58 minutes with
+  ``make signoff: every level and every own check passed``. Its figures are the ones below.
+  This run names the release (runs/releases.rst gives the procedure).
+
+``make ci`` from a clean clone of 4d7a8fb passed in 17 minutes 37 seconds.
 
 Sign-off
 --------
@@ -31,8 +42,9 @@ Sign-off
   PASS  drc          3 of 3 items passed, 1651 s
   N/A   record       15 figures were written to runs/signoff.csv, not compared
 
-The excerpts are from the release run. Both levels compared the lock (``PASS lock``). ``--record`` wrote each level's figures to
-runs/signoff.csv, which this commit carries unchanged from the run.
+The excerpts are from the second run, on b40b6e2. Both levels compared the lock
+(``PASS lock``). ``--record`` wrote each level's figures to runs/signoff.csv, which 2583b0f
+carries unchanged from the run.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +119,8 @@ Not run or changed after the run
 - In the first run, the first own check redid the top's final stage, because that stage's
   key had read the tile's GDS when make started on the empty build, before the tile existed.
   The DEF came out the same and only the GDS merge's time stamps changed. Commit 60d2b7c,
-  part of the release, takes the tile's GDS out of the key, and the release run built each
+  part of the release, takes the tile's GDS out of the key, and the second run built each
   stage once.
-- The slice check was not part of the run; it passed on the routed tile of the same flow
-  (``make tile-slices-test``, runs/dbf_tile_constant_registers.rst).
+- The slice check was not part of these runs; it passed on the routed tile of the same flow
+  (``make tile-slices-test``, runs/dbf_tile_constant_registers.rst). ``make signoff`` now runs
+  it and its failing case among the own checks, and both passed on the release tile.

@@ -189,7 +189,8 @@ router's. The record named in the last column has the paths and the reasons.
      - not read
      - dbf_top_ir.rst
    * - ``dbf_tile``
-     - release 1.0: ``make signoff`` from a clean clone of b40b6e2, whole sign-off run
+     - release 1.0, recorded: ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+       b40b6e2, whole sign-off run
      - SIGNOFF PASS
      - +27.3
      - 0
@@ -199,7 +200,8 @@ router's. The record named in the last column has the paths and the reasons.
      - 3,477
      - release_1.0.rst
    * - ``dbf_top``
-     - release 1.0: ``make signoff`` from a clean clone of b40b6e2, whole sign-off run
+     - release 1.0, recorded: ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+       b40b6e2, whole sign-off run
      - SIGNOFF PASS
      - +16.1
      - 0
@@ -208,3 +210,23 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - 7,634
      - release_1.0.rst, dbf_top_ir.rst
+   * - ``dbf_tile``
+     - release 1.0: ``make signoff`` from a clean clone of 4d7a8fb, whole sign-off run
+     - SIGNOFF PASS
+     - +27.3
+     - 0
+     - +10.6
+     - not read
+     - not read
+     - 3,477
+     - release_1.0.rst
+   * - ``dbf_top``
+     - release 1.0: ``make signoff`` from a clean clone of 4d7a8fb, whole sign-off run
+     - SIGNOFF PASS
+     - +16.1
+     - 0
+     - +3.2
+     - not read
+     - not read
+     - 7,634
+     - release_1.0.rst

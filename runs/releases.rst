@@ -1,0 +1,44 @@
+Releases
+========
+
+A release of Arborg-DBF is one commit of this repository, named by its hash. The repository
+carries no tags. Each release below was signed off by a ``make signoff`` run from a clean
+clone of that commit, whose record names the runs and their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - what changed
+     - runs that signed it off
+   * - 1.0
+     - 4d7a8fb
+     - First release: the tile and the top signed off, with the hand-off views of both levels
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of b40b6e2 wrote
+       runs/signoff.csv (committed in 2583b0f), then ``make signoff`` from a clean clone of
+       4d7a8fb gave SIGNOFF PASS at both levels and every own check passed, in 58 minutes
+       (runs/release_1.0.rst)
+   * - 1.1
+     - in progress
+     - The CLIP status register, as a functional ECO on the routed top of release 1.0 (eco/,
+       signoff/dbf_top_eco.toml); the tile is unchanged
+     - in progress, not signed off
+
+Release procedure
+-----------------
+
+A release is made in two runs of ``make signoff``, each from a clean clone with an empty
+``build/``:
+
+1. ``make signoff SIGNOFF_FLAGS=--record`` writes every level's figures to runs/signoff.csv,
+   since the record check cannot compare figures that the file does not hold yet.
+2. The new runs/signoff.csv is committed, with the run record and the README's figures.
+3. ``make signoff`` runs again, without ``--record``, from a clean clone of that commit. Its
+   record check now compares the run's figures with the committed file.
+
+The commit of the second run names the release, and only if that run gives SIGNOFF PASS at
+every level and ends with ``make signoff: every level and every own check passed``. The
+commit of the first run is not a release. The runs/signoff.csv that it holds is the one from
+before its run, so ``make signoff`` without ``--record`` can fail on it at a record check, as
+it does on b40b6e2 at the tile. Notes committed after the second run do not move the release.
