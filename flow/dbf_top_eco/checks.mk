@@ -1,6 +1,8 @@
 # CHECKS OF THE ECO TOP
-# The own checks and CI read the ECO's layout from ECO_TOP_BUILD. Pointed at another routed
-# top, they run on that one and start no layout run (make check-ir-eco ECO_TOP_BUILD=...).
+# The own checks and CI read the ECO's layout from ECO_TOP_BUILD. The own checks build none of
+# it, so pointed at another routed top they run on that one (make check-ir-eco
+# ECO_TOP_BUILD=...). The hand-off views do so with HANDOFF_ECO_READY= as well, while eco-equiv
+# and eco-early bring the ECO's routed stage up to date first.
 ECO_TOP_BUILD ?= build/dbf_top_eco
 ECO_CHECKS    ?= build/checks/eco
 
