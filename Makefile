@@ -5,12 +5,14 @@ include tools/tools.mk
 include flow/dbf_tile/tile.mk
 include flow/dbf_top/top.mk
 include flow/dbf_top_eco/eco.mk
+include flow/dbf_top_eco/checks.mk
 include flow/common/equiv.mk
 
 # OWN CHECKS
-# Each fragment adds its check to OWN_CHECKS and its failing case to OWN_CHECK_CASES.
-OWN_CHECKS :=
-OWN_CHECK_CASES :=
+# Each fragment adds its check to OWN_CHECKS and its failing case to OWN_CHECK_CASES. The
+# slice check and its case stand in the tile's fragment.
+OWN_CHECKS := tile-slices
+OWN_CHECK_CASES := tile-slices-test
 include $(sort $(wildcard checks/*.mk))
 
 # HAND-OFF VIEWS
@@ -18,7 +20,7 @@ include $(wildcard flow/handoff.mk)
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all views function early floorplan-check equiv ci signoff own-checks
+.PHONY: all views function early floorplan-check equiv ci ci-layout signoff own-checks
 
 # RESULTS
 all: tile-abstract top-place
@@ -26,15 +28,26 @@ all: tile-abstract top-place
 views: tile-abstract
 
 # FUNCTION
-# The tile is tested where it stands, by the top's testbench.
+# The tile is tested where it stands, by the top's testbench. The ECO top is tested on the
+# patched copy of the sources.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-function:
+.PHONY: tile-function top-function eco-function
+
+function: tile-function top-function eco-function
+
+tile-function:
 	signoff run signoff/dbf_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_tile.function
+
+top-function:
 	signoff run signoff/dbf_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_top.function
 
+eco-function: eco-source
+	signoff run signoff/dbf_top_eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_top_eco.function
+
 # CONSTRAINTS AND TAPS BEFORE ROUTING
-early: tile-early top-early
+# The ECO top is judged on its routed DEF, since the ECO places and routes in one stage.
+early: tile-early top-early eco-early
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: floorplan-check-tile floorplan-check-top floorplan-check-case
@@ -42,23 +55,50 @@ floorplan-check: floorplan-check-tile floorplan-check-top floorplan-check-case
 # EQUIVALENCE OF THE LAST NETLISTS
 # The bad case runs on the netlist that the tile's proof read last, so it comes after it.
 equiv:
-	$(MAKE) tile-equiv top-equiv
+	$(MAKE) tile-equiv top-equiv eco-equiv
 	$(MAKE) equiv-case
 
 # CONTINUOUS INTEGRATION
-# Each step stops the run on its first failure.
+# Three groups run side by side, each on cores of its own: the function checks of the tile and
+# the top, those of the ECO top, and the layout with its early sign-off, checks and proofs,
+# which CI_LAYOUT_ARGS pins to the layout group's cores. The function checks read no layout, so
+# they need not wait for it. The layout group keeps six cores, as many threads as the layout
+# tools run. A group stops on its first failure, and the target fails if any did. The ECO's
+# sources are patched first, because every group reads them.
+CI_LOGS              ?= build/ci
+CI_FUNCTION_CPUS     ?= 0-4
+CI_ECO_FUNCTION_CPUS ?= 5-8
+CI_LAYOUT_CPUS       ?= 9-14
+CI_LAYOUT_ARGS = TILE_CPUS=$(CI_LAYOUT_CPUS) TOP_CPUS=$(CI_LAYOUT_CPUS) EQUIV_CPUS=$(CI_LAYOUT_CPUS)
+
 ci:
-	$(MAKE) function
-	$(MAKE) tile-abstract top-final
+	$(MAKE) eco-source
+	@echo "ci: function checks on cores $(CI_FUNCTION_CPUS) and $(CI_ECO_FUNCTION_CPUS), logs in $(CI_LOGS)"
+	@mkdir -p $(CI_LOGS); \
+	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) --no-print-directory tile-function top-function \
+		> $(CI_LOGS)/function.log 2>&1 & release=$$!; \
+	taskset -c $(CI_ECO_FUNCTION_CPUS) $(MAKE) --no-print-directory eco-function \
+		> $(CI_LOGS)/eco_function.log 2>&1 & eco=$$!; \
+	status=0; \
+	taskset -c $(CI_LAYOUT_CPUS) $(MAKE) --no-print-directory ci-layout $(CI_LAYOUT_ARGS) || status=1; \
+	wait $$release || { echo "ci: function checks failed"; status=1; }; \
+	wait $$eco || { echo "ci: ECO function checks failed"; status=1; }; \
+	cat $(CI_LOGS)/function.log $(CI_LOGS)/eco_function.log; \
+	exit $$status
+
+ci-layout:
+	$(MAKE) tile-abstract top-final eco-route
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) tile-slices-test
 	$(MAKE) equiv
 
 # SIGN-OFF
-# Both levels to GDS, a whole sign-off run at each, then the project's own checks and their
-# failing cases. Every step runs even after a failure, and the target fails if any did.
+# The tile, the release top and the ECO top to GDS, a whole sign-off run of each level one
+# after another, then the project's own checks and their failing cases. Every step runs even
+# after a failure, and the target fails if any did.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS := dbf_tile dbf_top dbf_top_eco
 
 own-checks:
 	@failed=; \
@@ -68,11 +108,16 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS) $(OWN_CHECK_CASES)"
 
+# Each step is a recipe line of its own that notes its failure and lets the next one run, so
+# that make -n only prints the sign-off runs.
+SIGNOFF_FAILED := $(SIGNOFF_OUT)/make_signoff.failed
+
 signoff:
-	$(MAKE) tile-abstract top-final
-	@failed=; \
-	signoff run signoff/dbf_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dbf_tile || failed="$$failed dbf_tile"; \
-	signoff run signoff/dbf_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dbf_top || failed="$$failed dbf_top"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every level and every own check passed"
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) -k tile-abstract top-final eco-final || echo layout >> $(SIGNOFF_FAILED)
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || echo $$level >> $(SIGNOFF_FAILED); \
+	done
+	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "make signoff: every level and every own check passed"
