@@ -111,3 +111,63 @@ the testbench run (``+test=NAME``) or the layout run that covers it.
        flagged pair, one cycle before its recursion sum.
      - ``swap_a4`` (a4 from 0 to 500 and back on live data, at both frame
        phases)
+
+Release 1.1
+-----------
+
+The CLIP change was read by one reviewer who had no part in it and got only
+the requirements, the plan, the interface notes and the RTL patch, before the
+ECO layout was built. The reviewer worked cases through the text and the
+patched RTL, and ran small simulations of the changed units. No functional
+fault was found in the RTL. The findings below were fixed in the documents
+and the ECO configuration. After the review the clip compare was moved ahead
+of the rounding adder for timing (Arborg-DBF design plan, Pipeline and
+latency), a change of structure with the same function that the review did
+not see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - A clip that reaches egress during a clear's access phase is cleared
+       or kept depending on the core edge that serves the clear, which the
+       text did not relate to the APB signals. "Reads 1 from that edge on"
+       disagreed with a read served on the setting edge.
+     - low
+     - The order is free for a clip between the clear's setup phase and its
+       ``pready``. Before it the clip is cleared, after it the flag stays.
+       Reads on later edges see a new flag.
+     - ``clip_clear_cycle`` (clip 2 and 1 edges before the clear's execute
+       edge, on it and after it, the edge calibrated at the ports),
+       ``clip_latency``
+   * - CR-2
+     - A CLIP read 12.5 ns after ``rst_n`` rises ended with PSLVERR, one at
+       13.0 ns ended OKAY, and the text bounded neither.
+     - low
+     - The Errors section names the window after the core reset, in which
+       an access may end either way and STATUS.CORE_RESET tells which.
+     - ``clip_resets`` (an access in the first cycle after each reset),
+       ``reset_access``
+   * - CR-3
+     - ID reads the same in both releases, so software finds CLIP only by
+       the PSLVERR that release 1.0 gives at 0x014.
+     - low
+     - None in the RTL, because the change asks for no new identity. The
+       plan says that CLIP's PSLVERR tells release 1.0.
+     - ``registers`` on release 1.0 (0x014 ends with PSLVERR) and on
+       release 1.1 (0x014 answers)
+   * - CR-4
+     - The plan did not say whether the new registers join the scan chains,
+       and the ECO configuration had no frozen table or targets.
+     - low
+     - The plan places each new register in its nearest core chain within
+       the 10% balance. The ECO configuration has a frozen table and goals
+       for cells added, cells moved and nets rerouted.
+     - the ECO's scan shift check and the frozen and goals checks of its
+       sign-off run

@@ -1,4 +1,4 @@
-include = ["signoff/dbf_top.limits.toml", "flow/dbf_top/bumps.toml"]
+include = ["signoff/dbf_top.limits.toml", "flow/dbf_top/bumps.toml", "flow/dbf_top_eco/frozen.toml"]
 design = "build/eco/dbf_top.json"
 patience = 4
 
@@ -87,6 +87,10 @@ reason = "APB4 protection attributes are accepted and ignored, as the register f
 committed = "flow/dbf_top/bumps.toml"
 built = "build/dbf_top/bumps.toml"
 
+[[rebuilt]]
+committed = "flow/dbf_top_eco/frozen.toml"
+built = "build/dbf_top_eco/frozen.toml"
+
 # PORT BUDGETS IN SHIFT
 # In shift every port keeps at least its functional budget.
 
@@ -98,7 +102,9 @@ output_ns = [0.0, 0.36]
 
 # FROZEN
 # The ECO starts from the routed release 1.0 top. Ports, pins, their order, the outline and the
-# place of every start cell stay; the clock tree gains the new registers as sinks.
+# place of every start cell stay. The exceptions, with their reason, are written from the ECO
+# stages' records into flow/dbf_top_eco/frozen.toml: the gates of the replaced cones, which
+# are removed, and the new registers, which the clock tree gains as sinks.
 [frozen]
 start = "build/dbf_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

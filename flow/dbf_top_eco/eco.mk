@@ -76,7 +76,7 @@ ECO_PNR_ENV := $(subst RESULTS_DIR=$(TOP_BUILD),RESULTS_DIR=$(ECO_BUILD),$(TOP_P
 
 ECO_KEY_ROUTE  := $(call top_key,$(ECO_KEY_PLAN),$(TOP_COMMON) $(ECO_FLOW)/patch.tcl)
 ECO_KEY_REPAIR := $(call top_key,$(ECO_KEY_ROUTE),$(TOP_COMMON) $(ECO_FLOW)/repair.tcl)
-ECO_KEY_FINAL  := $(call top_key,$(ECO_KEY_REPAIR),$(TOP_COMMON) $(TOP_FLOW)/final.tcl flow/common/gds.py)
+ECO_KEY_FINAL  := $(call top_key,$(ECO_KEY_REPAIR),$(TOP_COMMON) $(TOP_FLOW)/final.tcl flow/common/gds.py scripts/frozen_except.py)
 ECO_ROUTE_STAMP  := $(ECO_STAMPS)/route.$(ECO_KEY_ROUTE)
 ECO_REPAIR_STAMP := $(ECO_STAMPS)/repair.$(ECO_KEY_REPAIR)
 ECO_FINAL_STAMP  := $(ECO_STAMPS)/final.$(ECO_KEY_FINAL)
@@ -104,4 +104,6 @@ $(ECO_FINAL_STAMP): $(ECO_REPAIR_STAMP)
 	$(TOP_PIN) $(TOP_PYTHON) flow/common/gds.py --def $(ECO_BUILD)/final.def --top dbf_top \
 		--tech $(TOP_PLATFORM)/KLayout/asap7.lyt --lef $(TOP_GDS_LEF) --cells $(TOP_CELL_GDS) $(TOP_TILE_GDS) \
 		--out $(ECO_BUILD)/final.gds > $(ECO_LOGS)/gds.log 2>&1
+	python3 scripts/frozen_except.py $(ECO_BUILD)/frozen.toml $(ECO_BUILD)/eco_changes.tsv \
+		$(ECO_BUILD)/eco_3_repair_changes.tsv $(ECO_BUILD)/eco_4_repair_changes.tsv
 	rm -f $(ECO_STAMPS)/final.* && touch $@

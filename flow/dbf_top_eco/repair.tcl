@@ -51,7 +51,7 @@ puts [format "ECO repair: before, setup WNS %.1f ps, hold WNS %.1f ps" [sta::wor
 # Every start cell and every net outside the cone is held.
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set fill [eco_fill_lift]
 global_route -start_incremental
@@ -145,11 +145,17 @@ foreach net $held_nets { $net setDoNotTouch 0 }
 # PLACEMENT AND ROUTING
 # Start cells stay locked. Cells that are new, resized or moved lose the wires of all their
 # nets.
+# Repair may shift a start cell to make room; it goes back to its place.
 set locked [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && ![dict exists $added $name]} {
-        dict set locked $name [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+        lassign [dict get $before $name] master x y orient
+        if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+            puts "ECO repair: start cell $name put back from [$inst getLocation] to $x $y"
+            $inst setLocation $x $y
+        }
+        dict set locked $name [list $x $y $orient [$inst getPlacementStatus]]
     }
 }
 eco_legalise $locked
@@ -157,7 +163,7 @@ set changed {}
 set rerouted {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     if {[string match FILLER* [lindex $now 0]]} continue
     lappend changed $inst
