@@ -108,3 +108,25 @@ output_ns = [0.0, 0.36]
 [frozen]
 start = "build/dbf_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# GOALS
+# Derived from the patch's synthesis (runs/dbf_top_eco.rst): the plan adds 581 cells, 13 of
+# them registers, removes the 132 gates of the replaced cones and touches 1,303 nets. The
+# repair of the touched cone may add a quarter more cells, and repair and the router's
+# neighbours half as many nets again. No start cell moves.
+
+[[goal]]
+figure = "cells_added"
+max = 730
+
+[[goal]]
+figure = "cells_removed"
+max = 132
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1950
