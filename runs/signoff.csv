@@ -28,3 +28,18 @@ dbf_top,setup_slack_ns,0.016076
 dbf_top,synth_cells,37524
 dbf_top,timed_endpoints,49508
 dbf_top,wire_length_um,592436
+dbf_top_eco,bench_latency_cycles,22
+dbf_top_eco,bench_samples_per_beam_cycle,2
+dbf_top_eco,cell_area_um2,7688.87
+dbf_top_eco,core_area_um2,97653.8
+dbf_top_eco,die_area_um2,126547
+dbf_top_eco,excepted_endpoints,348
+dbf_top_eco,exceptions,18
+dbf_top_eco,hold_slack_ns,0.003196
+dbf_top_eco,max_delays_ns,0.714
+dbf_top_eco,period_ns,0.714
+dbf_top_eco,power_mw,480.684
+dbf_top_eco,setup_slack_ns,0.015369
+dbf_top_eco,synth_cells,37785
+dbf_top_eco,timed_endpoints,49560
+dbf_top_eco,wire_length_um,597898
