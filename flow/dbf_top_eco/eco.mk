@@ -107,3 +107,14 @@ $(ECO_FINAL_STAMP): $(ECO_REPAIR_STAMP)
 	python3 scripts/frozen_except.py $(ECO_BUILD)/frozen.toml $(ECO_BUILD)/eco_changes.tsv \
 		$(ECO_BUILD)/eco_3_repair_changes.tsv $(ECO_BUILD)/eco_4_repair_changes.tsv
 	rm -f $(ECO_STAMPS)/final.* && touch $@
+
+# PICTURE
+# The ECO's cells in red over the start cells of the spine and the east strip.
+.PHONY: eco-image
+
+eco-image: $(ECO_FINAL_STAMP)
+	cat $(ECO_BUILD)/eco_changes.tsv $(ECO_BUILD)/eco_3_repair_changes.tsv $(ECO_BUILD)/eco_4_repair_changes.tsv \
+		> $(ECO_BUILD)/eco_all_changes.tsv
+	python3 scripts/eco_picture.py $(ECO_BUILD)/final.def $(ECO_BUILD)/eco_all_changes.tsv 180,80,397.872,240 \
+		$(ECO_BUILD)/eco_cells.svg $(filter-out %tech_1x_201209.lef,$(TOP_GDS_LEF))
+	convert $(ECO_BUILD)/eco_cells.svg -resize 900x -colors 16 runs/dbf_top_eco_cells.png
