@@ -87,6 +87,7 @@ ci:
 	exit $$status
 
 ci-layout:
+	$(MAKE) check-clip-limits check-clip-limits-case
 	$(MAKE) tile-abstract top-final eco-route
 	$(MAKE) early
 	$(MAKE) floorplan-check
