@@ -230,3 +230,44 @@ router's. The record named in the last column has the paths and the reasons.
      - not read
      - 7,634
      - release_1.0.rst
+   * - ``dbf_top_eco``
+     - release 1.1 ECO, try 1: clip bit from the saturation of the shifted value
+     - detailed routing, extracted
+     - -156.8
+     - not read
+     - +6.1
+     - not read
+     - 0
+     - not read
+     - dbf_top_eco.rst
+   * - ``dbf_top_eco``
+     - release 1.1 ECO, try 2: saturation registered per phase, one repair round
+     - repair, extracted
+     - -61.0
+     - not read
+     - +6.1
+     - not read
+     - 0
+     - not read
+     - dbf_top_eco.rst
+   * - ``dbf_top_eco``
+     - release 1.1 ECO, try 3: compare of the sum ahead of the rounding adder, two repair
+       rounds (the flow's own timing)
+     - final views
+     - +10.3
+     - 0
+     - +6.1
+     - 36 edges by 38 tracks, incremental
+     - 0
+     - 7,689
+     - dbf_top_eco.rst
+   * - ``dbf_top_eco``
+     - release 1.1 ECO, recorded: whole sign-off run with ``--record`` on the layout of try 3
+     - SIGNOFF PASS
+     - +15.4
+     - 0
+     - +3.2
+     - not read
+     - 0
+     - 7,689
+     - dbf_top_eco.rst
