@@ -89,3 +89,63 @@ cell has moved. No end came within 6 ps of hold, so the ECO added no delay cells
   ECO repair: after, setup WNS 3.6 ps, hold WNS 6.1 ps
   ECO repair: before, setup WNS 3.6 ps, hold WNS 6.1 ps
   ECO repair: after, setup WNS 10.3 ps, hold WNS 6.1 ps
+
+Sign-off of the ECO top
+-----------------------
+
+A whole sign-off run of signoff/dbf_top_eco.toml with ``--record`` on this layout wrote the ECO
+top's rows of runs/signoff.csv (commit 8b45336):
+
+::
+
+  PASS  equiv        6 of 6 items passed, 174 s
+  PASS  frozen       7 of 7 items passed, 352 s
+  PASS  slack        48 of 48 items passed, 528 s
+  PASS  ir           2 of 2 items passed, 945 s
+  PASS  drc          3 of 3 items passed, 1551 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS dbf_top_eco: 31 passed; not applicable: antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 top
+     - ECO top
+   * - setup, function, SS
+     - +16.1 ps
+     - +15.4 ps (``ingress_valid[1]`` to ``u_ingress.edge_data[34]``, a path that the ECO does
+       not touch)
+   * - hold, FF
+     - +3.2 ps
+     - +3.2 ps
+   * - static drop
+     - 2.14% VDD (15.0 mV), 1.74% VSS
+     - 2.14% VDD (15.0 mV), 1.74% VSS
+   * - cells added, removed, resized, moved
+     -
+     - 686, 132, 0, 0
+   * - nets rerouted
+     -
+     - 1,679
+   * - placed cells, cell area
+     - 52,959, 7,634 um2
+     - 53,513, 7,689 um2
+   * - flat timing with the tiles (own check)
+     - +21.1 ps setup, +5.4 ps hold
+     - +10.2 ps setup, +5.6 ps hold
+   * - own IR estimate, top and sum
+     - 0.91% and 0.76%, 0.40% and 0.47%
+     - 0.91% and 0.76%, 0.40% and 0.47%
+
+Goals and their derivation: the patch's synthesis gives 581 cells (13 registers), 132 dead
+gates and 1,303 touched nets. The goals allow a quarter more cells for the repair (730) and
+half as many nets again for the repair's nets and the router's neighbours (1,950); no start
+cell may move. The global router's incremental pass left 96 of overflow on 1,171 nets and
+rerouted them with their neighbours, which is where the 1,679 nets come from.
+
+What was not checked or stays open: the frozen check took the fill as it found it (2,592 start
+fill cells were displaced by new cells and the rows got new fill). The flat timing's setup
+margin fell from +21.1 to +10.2 ps: its worst end is now the new compare itself
+(``u_combiner.gen_beam[2].saturated_pair[1]``, +10.3 ps), which sign-off times at more than
+its worst +15.4 ps.

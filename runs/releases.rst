@@ -20,10 +20,14 @@ clone of that commit, whose record names the runs and their figures.
        4d7a8fb gave SIGNOFF PASS at both levels and every own check passed, in 58 minutes
        (runs/release_1.0.rst)
    * - 1.1
-     - in progress
+     - 8b45336
      - The CLIP status register, as a functional ECO on the routed top of release 1.0 (eco/,
-       signoff/dbf_top_eco.toml); the tile is unchanged
-     - in progress, not signed off
+       flow/dbf_top_eco/, signoff/dbf_top_eco.toml); the tile and the release 1.0 top are
+       unchanged
+     - a whole sign-off run of the ECO top with ``--record`` wrote its rows of
+       runs/signoff.csv (committed in 8b45336), then ``make signoff`` from a clean clone of
+       8b45336 gave SIGNOFF PASS at the tile, the 1.0 top and the ECO top and every own check
+       passed, in 87 minutes (runs/release_1.1.rst)
 
 Release procedure
 -----------------
@@ -32,7 +36,9 @@ A release is made in two runs of ``make signoff``, each from a clean clone with 
 ``build/``:
 
 1. ``make signoff SIGNOFF_FLAGS=--record`` writes every level's figures to runs/signoff.csv,
-   since the record check cannot compare figures that the file does not hold yet.
+   since the record check cannot compare figures that the file does not hold yet. Where only a
+   new level needs rows, as the ECO top did in release 1.1, a whole sign-off run of that level
+   with ``--record`` serves.
 2. The new runs/signoff.csv is committed, with the run record and the README's figures.
 3. ``make signoff`` runs again, without ``--record``, from a clean clone of that commit. Its
    record check now compares the run's figures with the committed file.

@@ -271,3 +271,13 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - 7,689
      - dbf_top_eco.rst
+   * - ``dbf_tile``, ``dbf_top``, ``dbf_top_eco``
+     - release 1.1: ``make signoff`` from a clean clone of 8b45336, whole sign-off runs
+     - SIGNOFF PASS at each
+     - +27.3, +16.1, +15.4
+     - 0
+     - +10.6, +3.2, +3.2
+     - not read
+     - 0
+     - 3,477, 7,634, 7,689
+     - release_1.1.rst
