@@ -4,8 +4,6 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/dbf_tile/tile.mk
 include flow/dbf_top/top.mk
-include flow/dbf_top_eco/eco.mk
-include flow/dbf_top_eco/checks.mk
 include flow/common/equiv.mk
 
 # OWN CHECKS
@@ -28,13 +26,12 @@ all: tile-abstract top-place
 views: tile-abstract
 
 # FUNCTION
-# The tile is tested where it stands, by the top's testbench. The ECO top is tested on the
-# patched copy of the sources.
+# The tile is tested where it stands, by the top's testbench.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: tile-function top-function eco-function
+.PHONY: tile-function top-function
 
-function: tile-function top-function eco-function
+function: tile-function top-function
 
 tile-function:
 	signoff run signoff/dbf_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_tile.function
@@ -42,12 +39,8 @@ tile-function:
 top-function:
 	signoff run signoff/dbf_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_top.function
 
-eco-function: eco-source
-	signoff run signoff/dbf_top_eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_top_eco.function
-
 # CONSTRAINTS AND TAPS BEFORE ROUTING
-# The ECO top is judged on its routed DEF, since the ECO places and routes in one stage.
-early: tile-early top-early eco-early
+early: tile-early top-early
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: floorplan-check-tile floorplan-check-top floorplan-check-case
@@ -55,51 +48,49 @@ floorplan-check: floorplan-check-tile floorplan-check-top floorplan-check-case
 # EQUIVALENCE OF THE LAST NETLISTS
 # The bad case runs on the netlist that the tile's proof read last, so it comes after it.
 equiv:
-	$(MAKE) tile-equiv top-equiv eco-equiv
+	$(MAKE) tile-equiv top-equiv
 	$(MAKE) equiv-case
 
 # CONTINUOUS INTEGRATION
-# Three groups run side by side, each on cores of its own: the function checks of the tile and
-# the top, those of the ECO top, and the layout with its early sign-off, checks and proofs,
-# which CI_LAYOUT_ARGS pins to the layout group's cores. The function checks read no layout, so
-# they need not wait for it. The layout group keeps six cores, as many threads as the layout
-# tools run. A group stops on its first failure, and the target fails if any did. The ECO's
-# sources are patched first, because every group reads them.
-CI_LOGS              ?= build/ci
-CI_FUNCTION_CPUS     ?= 0-4
-CI_ECO_FUNCTION_CPUS ?= 5-8
-CI_LAYOUT_CPUS       ?= 9-14
+# Three groups run side by side, each on cores of its own: the function checks of the tile,
+# those of the top, and the layout with its early sign-off, checks and proofs, which
+# CI_LAYOUT_ARGS pins to the layout group's cores. The function checks read no layout, so they
+# need not wait for it. The layout group keeps six cores, as many threads as the layout tools
+# run. A group stops on its first failure, and the target fails if any did.
+CI_LOGS                ?= build/ci
+CI_TILE_FUNCTION_CPUS  ?= 0-3
+CI_TOP_FUNCTION_CPUS   ?= 4-8
+CI_LAYOUT_CPUS         ?= 9-14
 CI_LAYOUT_ARGS = TILE_CPUS=$(CI_LAYOUT_CPUS) TOP_CPUS=$(CI_LAYOUT_CPUS) EQUIV_CPUS=$(CI_LAYOUT_CPUS)
 
 ci:
-	$(MAKE) eco-source
-	@echo "ci: function checks on cores $(CI_FUNCTION_CPUS) and $(CI_ECO_FUNCTION_CPUS), logs in $(CI_LOGS)"
+	@echo "ci: function checks on cores $(CI_TILE_FUNCTION_CPUS) and $(CI_TOP_FUNCTION_CPUS), logs in $(CI_LOGS)"
 	@mkdir -p $(CI_LOGS); \
-	taskset -c $(CI_FUNCTION_CPUS) $(MAKE) --no-print-directory tile-function top-function \
-		> $(CI_LOGS)/function.log 2>&1 & release=$$!; \
-	taskset -c $(CI_ECO_FUNCTION_CPUS) $(MAKE) --no-print-directory eco-function \
-		> $(CI_LOGS)/eco_function.log 2>&1 & eco=$$!; \
+	taskset -c $(CI_TILE_FUNCTION_CPUS) $(MAKE) --no-print-directory tile-function \
+		> $(CI_LOGS)/tile_function.log 2>&1 & tile=$$!; \
+	taskset -c $(CI_TOP_FUNCTION_CPUS) $(MAKE) --no-print-directory top-function \
+		> $(CI_LOGS)/top_function.log 2>&1 & top=$$!; \
 	status=0; \
 	taskset -c $(CI_LAYOUT_CPUS) $(MAKE) --no-print-directory ci-layout $(CI_LAYOUT_ARGS) || status=1; \
-	wait $$release || { echo "ci: function checks failed"; status=1; }; \
-	wait $$eco || { echo "ci: ECO function checks failed"; status=1; }; \
-	cat $(CI_LOGS)/function.log $(CI_LOGS)/eco_function.log; \
+	wait $$tile || { echo "ci: tile function checks failed"; status=1; }; \
+	wait $$top || { echo "ci: top function checks failed"; status=1; }; \
+	cat $(CI_LOGS)/tile_function.log $(CI_LOGS)/top_function.log; \
 	exit $$status
 
 ci-layout:
 	$(MAKE) check-clip-limits check-clip-limits-case
-	$(MAKE) tile-abstract top-final eco-route
+	$(MAKE) tile-abstract top-final
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) tile-slices-test
 	$(MAKE) equiv
 
 # SIGN-OFF
-# The tile, the release top and the ECO top to GDS, a whole sign-off run of each level one
-# after another, then the project's own checks and their failing cases. Every step runs even
-# after a failure, and the target fails if any did.
+# The tile and the top to GDS, a whole sign-off run of each level one after another, then the
+# project's own checks and their failing cases. Every step runs even after a failure, and the
+# target fails if any did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := dbf_tile dbf_top dbf_top_eco
+SIGNOFF_LEVELS := dbf_tile dbf_top
 
 own-checks:
 	@failed=; \
@@ -115,7 +106,7 @@ SIGNOFF_FAILED := $(SIGNOFF_OUT)/make_signoff.failed
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) -k tile-abstract top-final eco-final || echo layout >> $(SIGNOFF_FAILED)
+	$(MAKE) -k tile-abstract top-final || echo layout >> $(SIGNOFF_FAILED)
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || echo $$level >> $(SIGNOFF_FAILED); \
 	done

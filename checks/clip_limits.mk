@@ -1,5 +1,5 @@
 # CLIP LIMITS
-# The combiner's clip limits in the patched RTL against saturation after the shift and
+# The combiner's clip limits in the RTL against saturation after the shift and
 # rounding, for every sum and shift. The case moves the upper limit of shift 3 by one code and
 # must fail.
 CLIP_LIMITS_OUT := build/checks/clip_limits
@@ -9,12 +9,12 @@ CLIP_LIMITS_OUT := build/checks/clip_limits
 OWN_CHECKS += check-clip-limits
 OWN_CHECK_CASES += check-clip-limits-case
 
-check-clip-limits: $(ECO_SOURCE_STAMP)
+check-clip-limits: rtl/dbf_combiner.sv
 	@mkdir -p $(CLIP_LIMITS_OUT)
-	python3 scripts/check_clip_limits.py $(ECO_SOURCE)/rtl/dbf_combiner.sv
+	python3 scripts/check_clip_limits.py rtl/dbf_combiner.sv
 
-check-clip-limits-case: $(ECO_SOURCE_STAMP)
+check-clip-limits-case: rtl/dbf_combiner.sv
 	@mkdir -p $(CLIP_LIMITS_OUT)
-	sed "s/21'sd262140/21'sd262141/" $(ECO_SOURCE)/rtl/dbf_combiner.sv > $(CLIP_LIMITS_OUT)/shift_3_off_by_one.sv
+	sed "s/21'sd262140/21'sd262141/" rtl/dbf_combiner.sv > $(CLIP_LIMITS_OUT)/shift_3_off_by_one.sv
 	! python3 scripts/check_clip_limits.py $(CLIP_LIMITS_OUT)/shift_3_off_by_one.sv > $(CLIP_LIMITS_OUT)/case.txt
 	grep -E '^FAIL shift 3: limits 262141 and -262148, 1 sums differ' $(CLIP_LIMITS_OUT)/case.txt

@@ -69,11 +69,3 @@ check-flat-timing-case:
 	@! $(call flat_timing_summary,slow,func,$(FLAT_TIMING_CASE)) > /dev/null
 	@grep -E '^FAIL slow func setup: negative slack' $(FLAT_TIMING_CASE)/summary.txt
 	@! grep -E '^FAIL' $(FLAT_TIMING_CASE)/summary.txt | grep -v -E '^FAIL slow func (setup|hold): negative slack'
-
-# ECO TOP
-# The same sessions on the release 1.1 top, which holds the same tiles.
-.PHONY: check-flat-timing-eco
-OWN_CHECKS += check-flat-timing-eco
-
-check-flat-timing-eco:
-	$(MAKE) --no-print-directory check-flat-timing FLAT_TIMING_TOP=$(ECO_TOP_BUILD) FLAT_TIMING_OUT=$(ECO_CHECKS)/flat_timing

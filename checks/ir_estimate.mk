@@ -61,18 +61,6 @@ OWN_CHECK_CASES += check-ir-case
 check-ir:
 	$(call ir_estimate,$(IR_RUN),$(IR_BUMPS))
 
-# ECO TOP
-# The release 1.1 top with the power of its own sign-off run, beside the same tile and bumps.
-IR_ECO_POWER_TABLE ?= build/signoff/dbf_top_eco/power/instances.tsv
-
-OWN_CHECKS += check-ir-eco
-
-.PHONY: check-ir-eco
-
-check-ir-eco:
-	$(MAKE) --no-print-directory check-ir IR_RUN=$(ECO_CHECKS)/ir IR_TOP_DEF=$(ECO_TOP_BUILD)/final.def \
-		IR_TOP_POWER_TABLE=$(IR_ECO_POWER_TABLE)
-
 # BAD INPUT
 # Only the bumps of the westmost column of each rail are kept, so most of the die is fed
 # sideways over the M8 straps. The estimate must run through and end over the limit.

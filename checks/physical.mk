@@ -82,19 +82,3 @@ check-clock-report: $(PHYSICAL_TILE)/6_final.odb $(PHYSICAL_TILE)/6_final.spef $
 			sed -n '/^CLOCK REPORT/,/^END CLOCK REPORT/p' $$report; \
 		done; \
 	done
-
-# ECO TOP
-# The SLVT share, the routed floorplan and the clock report again with the release 1.1 top,
-# into a folder of their own. The tile's half of each repeats on the same tile.
-.PHONY: check-slvt-eco check-routed-floorplan-eco check-clock-report-eco
-
-OWN_CHECKS += check-slvt-eco check-routed-floorplan-eco check-clock-report-eco
-
-check-slvt-eco:
-	$(MAKE) --no-print-directory check-slvt PHYSICAL_TOP=$(ECO_TOP_BUILD) PHYSICAL_OUT=$(ECO_CHECKS)/physical
-
-check-routed-floorplan-eco:
-	$(MAKE) --no-print-directory check-routed-floorplan PHYSICAL_TOP=$(ECO_TOP_BUILD) PHYSICAL_OUT=$(ECO_CHECKS)/physical
-
-check-clock-report-eco:
-	$(MAKE) --no-print-directory check-clock-report PHYSICAL_TOP=$(ECO_TOP_BUILD) PHYSICAL_OUT=$(ECO_CHECKS)/physical

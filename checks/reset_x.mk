@@ -41,29 +41,6 @@ check-reset-x:
 	if [ $$failed -ne 0 ]; then echo "check-reset-x: FAIL"; exit 1; fi; \
 	echo "check-reset-x: PASS"
 
-# ECO TOP
-# The same runs on the release 1.1 top's routed netlist on the kit's cell models. The tiles,
-# which that netlist holds as boxes, are filled by their RTL from the patched copy.
-RESET_X_ECO_OUT     := $(ECO_CHECKS)/reset_x
-RESET_X_ECO_NETLIST ?= $(ECO_TOP_BUILD)/final.v
-RESET_X_ECO_CELLS   := $(RESET_X_ECO_OUT)/cells/list
-RESET_X_ECO_SOURCES  = $(addprefix $(ECO_SOURCE)/,$(TILE_RTL)) models/fakeregfile_64x64.sv \
-	$(RESET_X_ECO_NETLIST) $(ECO_SOURCE)/tb/dbf_reset_x_tb.sv
-
-OWN_CHECKS += check-reset-x-eco
-
-.PHONY: check-reset-x-eco
-
-$(RESET_X_ECO_CELLS): checks/scan_shift.py
-	python3 checks/scan_shift.py cells $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(@D) $@
-
-check-reset-x-eco: $(ECO_SOURCE_STAMP) $(RESET_X_ECO_CELLS)
-	@test -f $(RESET_X_ECO_NETLIST) || { echo "check-reset-x-eco: no netlist $(RESET_X_ECO_NETLIST)" >&2; exit 1; }
-	{ sed 's|^|$(GATE_SIM_LIBRARY) |' $(RESET_X_ECO_CELLS); printf '%s\n' $(RESET_X_ECO_SOURCES); } \
-		> $(RESET_X_ECO_OUT)/files.f
-	$(MAKE) --no-print-directory check-reset-x RESET_X_OUT=$(RESET_X_ECO_OUT) RESET_X_FILES=$(RESET_X_ECO_OUT)/files.f \
-		RESET_X_CELLS= RESET_X_SIM_ARGS="$(GATE_SIM_ARGS)"
-
 # BAD CASE
 # A copy of the all-pass without the reset of its valid pipeline. The check must fail on
 # it, and on an unknown tile valid flag rather than anything else.

@@ -62,12 +62,3 @@ check-scan-shift-case: $(SCAN_SHIFT_CELL_LIST)
 	! $(SCAN_SHIFT_ENV) checks/scan_shift.sh $(SCAN_SHIFT_CASES)/enable $(SCAN_SHIFT_CASES)/enable.v
 	grep -q '^FAIL chain 2: ' $(SCAN_SHIFT_CASES)/enable/report.txt
 	! grep -q 'netlist trace stops' $(SCAN_SHIFT_CASES)/enable/report.txt
-
-# ECO TOP
-# Every chain of the release 1.1 top through its tiles. The tile's own run is not repeated,
-# because the ECO leaves the tile's netlist as it is.
-.PHONY: check-scan-shift-eco
-OWN_CHECKS += check-scan-shift-eco
-
-check-scan-shift-eco:
-	$(MAKE) --no-print-directory check-scan-shift-top SCAN_SHIFT_TOP=$(ECO_TOP_BUILD)/final.v SCAN_SHIFT_OUT=$(ECO_CHECKS)/scan_shift

@@ -99,7 +99,6 @@ HANDOFF_TOP_EQUIV       ?= top-equiv
 HANDOFF_TOP_EQUIV_STAMP ?= $(TOP_PLACE_STAMP)
 HANDOFF_EQUIV_ARGS = EQUIV_BUILD=$(HANDOFF_CHECKS)/equiv EQUIV_CPUS=$(HANDOFF_CPUS) EQUIV_THREADS=$(HANDOFF_THREADS) \
 	TILE_EQUIV_NETLIST=$(HANDOFF)/dbf_tile/dbf_tile.v TOP_EQUIV_NETLIST=$(HANDOFF)/dbf_top/dbf_top.v \
-	ECO_EQUIV_NETLIST=$(HANDOFF)/dbf_top/dbf_top.v \
 	$(if $(HANDOFF_TILE_READY),,-o $(TILE_PLACE_STAMP)) $(if $(HANDOFF_TOP_READY),,$(addprefix -o ,$(HANDOFF_TOP_EQUIV_STAMP)))
 
 handoff-check-netlist: handoff
@@ -139,23 +138,3 @@ handoff-check-case: handoff
 
 OWN_CHECKS += handoff-check
 OWN_CHECK_CASES += handoff-check-case
-
-# RELEASE 1.1 ECO
-# The same views and checks with the ECO top in the release top's place, into folders of their
-# own. The top's netlist is proved against the patched RTL. HANDOFF_ECO_READY= takes the ECO
-# top in ECO_TOP_BUILD as it stands.
-HANDOFF_ECO        ?= build/handoff/eco
-HANDOFF_ECO_CHECKS ?= $(ECO_CHECKS)/handoff
-HANDOFF_ECO_READY  ?= $(ECO_FINAL_STAMP)
-HANDOFF_ECO_ARGS = HANDOFF=$(HANDOFF_ECO) HANDOFF_CHECKS=$(HANDOFF_ECO_CHECKS) HANDOFF_TOP_BUILD=$(ECO_TOP_BUILD) \
-	HANDOFF_TOP_READY=$(HANDOFF_ECO_READY) HANDOFF_TOP_EQUIV=eco-equiv HANDOFF_TOP_EQUIV_STAMP="$(ECO_ROUTE_STAMP)"
-
-.PHONY: handoff-eco handoff-check-eco
-
-handoff-eco:
-	$(MAKE) --no-print-directory handoff $(HANDOFF_ECO_ARGS)
-
-handoff-check-eco:
-	$(MAKE) --no-print-directory handoff-check $(HANDOFF_ECO_ARGS)
-
-OWN_CHECKS += handoff-check-eco

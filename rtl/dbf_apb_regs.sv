@@ -57,6 +57,7 @@ module dbf_apb_regs
   logic       select_ctrl;
   logic       select_swap_count;
   logic       select_shift;
+  logic       select_clip;
   logic       select_delay;
   logic       select_coef;
   logic       select_local;
@@ -71,10 +72,11 @@ module dbf_apb_regs
   assign select_ctrl = aligned & (word == 10'h002);
   assign select_swap_count = aligned & (word == 10'h003);
   assign select_shift = aligned & (word == 10'h004);
+  assign select_clip = aligned & (word == 10'h005);
   assign select_delay = aligned & (word[9:4] == 6'h04) & (word[3:0] < 4'd12);
   assign select_coef = aligned & (word[9:4] >= 6'h08) & (word[9:4] < 6'h14) & (32'(word[3:2]) < NUM_BEAMS) & (word[1:0] != 2'd3);
   assign select_local = select_id | select_status;
-  assign select_core = select_ctrl | select_swap_count | select_shift | select_delay | select_coef;
+  assign select_core = select_ctrl | select_swap_count | select_shift | select_clip | select_delay | select_coef;
   assign write_refused = pwrite & (select_id | select_status | select_swap_count);
   assign local_error = ~(select_local | select_core) | write_refused;
 

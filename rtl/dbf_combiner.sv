@@ -15,7 +15,10 @@ module dbf_combiner
 
   // EGRESS
   output logic [32*NUM_BEAMS-1:0]          egress_data,
-  output logic [NUM_BEAMS-1:0]             egress_valid
+  output logic [NUM_BEAMS-1:0]             egress_valid,
+
+  // CLIP STATUS
+  output logic [NUM_BEAMS-1:0]             clip
 );
 
   localparam int TILES = 12;
@@ -142,6 +145,51 @@ module dbf_combiner
         shifted_valid <= total_valid;
       end
     end
+
+    // CLIP DETECTION
+    // The sum is compared with the limits of the active shift, ahead of the rounding adder:
+    // S + h overflows the egress word after the shift exactly when S is at or above
+    // 2^(15+s) - h or below -2^(15+s) - h. This keeps the clip bit off the adder path. The
+    // compare is registered beside the shifted pair, without a reset as the pair has none,
+    // and a clip counts only with the pair's valid.
+    logic signed [20:0] upper_limit;
+    logic signed [20:0] lower_limit;
+    logic [1:0]         saturated;
+    logic [1:0]         saturated_pair;
+
+    always_comb begin
+      case (shift_active)
+        3'd0: begin
+          upper_limit = 21'sd32768;
+          lower_limit = -21'sd32768;
+        end
+        3'd1: begin
+          upper_limit = 21'sd65535;
+          lower_limit = -21'sd65537;
+        end
+        3'd2: begin
+          upper_limit = 21'sd131070;
+          lower_limit = -21'sd131074;
+        end
+        3'd3: begin
+          upper_limit = 21'sd262140;
+          lower_limit = -21'sd262148;
+        end
+        default: begin
+          upper_limit = 21'sd524280;
+          lower_limit = -21'sd524296;
+        end
+      endcase
+      for (int phase = 0; phase < 2; phase++) begin
+        saturated[phase] = (21'(signed'(total_sum[phase])) >= upper_limit) | (21'(signed'(total_sum[phase])) < lower_limit);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      saturated_pair <= saturated;
+    end
+
+    assign clip[beam] = shifted_valid & (|saturated_pair);
 
     // EGRESS
     logic [31:0] beam_egress_data;

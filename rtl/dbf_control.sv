@@ -8,6 +8,7 @@ module dbf_control
   input  logic                       presetn,
   input  logic                       scan_en,
   input  logic                       sym_strobe,
+  input  logic [NUM_BEAMS-1:0]       clip,
 
   // APB4
   input  logic [11:0]                paddr,
@@ -157,6 +158,7 @@ module dbf_control
     .rst_n               (control_rst_n),
     .scan_en             (scan_en),
     .sym_strobe          (sym_strobe),
+    .clip                (clip),
     .access_start        (access_start),
     .access_word         (access_word),
     .access_write        (access_write),

@@ -6,6 +6,7 @@ module dbf_core_regs
   input  logic                           rst_n,
   input  logic                           scan_en,
   input  logic                           sym_strobe,
+  input  logic [NUM_BEAMS-1:0]           clip,
 
   // REGISTER ACCESS
   input  logic                           access_start,
@@ -95,6 +96,7 @@ module dbf_core_regs
   state_t     state;
   logic       select_ctrl;
   logic       select_swap_count;
+  logic       select_clip;
   logic       select_shift;
   logic       select_delay;
   logic       select_coef;
@@ -103,6 +105,7 @@ module dbf_core_regs
   logic [1:0] coef_beam;
   logic [1:0] coef_index;
   logic [9:0] coef_old;
+  logic [NUM_BEAMS-1:0] clip_flags;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,13 +140,14 @@ module dbf_core_regs
   end
 
   // DECODE
-  // Word addresses: CTRL 0x002, SWAP_COUNT 0x003, SHIFT 0x004, DELAY 0x040 + i and
-  // COEF 0x080 + 16i + 4b + k.
+  // Word addresses: CTRL 0x002, SWAP_COUNT 0x003, SHIFT 0x004, CLIP 0x005, DELAY 0x040 + i
+  // and COEF 0x080 + 16i + 4b + k.
   always_ff @(posedge clk) begin
     if (state == STATE_DECODE) begin
       select_ctrl <= (access_word == 10'h002);
       select_swap_count <= (access_word == 10'h003);
       select_shift <= (access_word == 10'h004);
+      select_clip <= (access_word == 10'h005);
       select_delay <= (access_word[9:4] == 6'h04) & (access_word[3:0] < 4'd12);
       select_coef <= (access_word[9:4] >= 6'h08) & (access_word[9:4] < 6'h14) & (32'(access_word[3:2]) < NUM_BEAMS) & (access_word[1:0] != 2'd3);
       subarray <= (access_word[9:4] == 6'h04) ? access_word[3:0] : 4'(access_word[9:4] - 6'h08);
@@ -231,7 +235,7 @@ module dbf_core_regs
         access_done <= 1'b1;
         access_rdata <= '0;
         access_error <= 1'b0;
-        if (write_refused || !(select_setting || select_swap_count)) begin
+        if (write_refused || !(select_setting || select_swap_count || select_clip)) begin
           access_error <= 1'b1;
         end else if (access_write) begin
           access_error <= (select_delay & delay_illegal) | (select_shift & shift_illegal) | select_swap_count;
@@ -239,6 +243,8 @@ module dbf_core_regs
           access_rdata <= {30'd0, locked, commit_pending};
         end else if (select_swap_count) begin
           access_rdata <= {16'd0, swap_count};
+        end else if (select_clip) begin
+          access_rdata <= 32'(clip_flags);
         end else if (select_shift) begin
           access_rdata <= shift_read;
         end else begin
@@ -250,6 +256,21 @@ module dbf_core_regs
         access_rdata <= access_write ? '0 : {22'd0, coef_old};
         access_error <= access_write & coef_illegal;
       end
+    end
+  end
+
+  // CLIP FLAGS
+  // A flag is status, not a shadow, so its clear is taken while LOCKED. A clip in the
+  // clearing cycle sets the flag again, so no clip is lost.
+  logic [NUM_BEAMS-1:0] clip_clear;
+
+  assign clip_clear = (execute & access_write & select_clip & access_strobe[0]) ? access_wdata[NUM_BEAMS-1:0] : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clip_flags <= '0;
+    end else begin
+      clip_flags <= (clip_flags & ~clip_clear) | clip;
     end
   end
 

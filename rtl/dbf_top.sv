@@ -43,6 +43,7 @@ module dbf_top
   logic [11:0]               delay_rst_n;
   logic [11:0]               tile_rst_n;
   logic                      combiner_rst_n;
+  logic [NUM_BEAMS-1:0]      clip;
   logic [12*8*NUM_BEAMS-1:0] delay_shadow;
   logic [3*NUM_BEAMS-1:0]    shift_shadow;
   logic                      swap_pulse;
@@ -59,6 +60,7 @@ module dbf_top
     .presetn        (presetn),
     .scan_en        (scan_en),
     .sym_strobe     (sym_strobe),
+    .clip           (clip),
     .paddr          (paddr),
     .psel           (psel),
     .penable        (penable),
@@ -358,7 +360,8 @@ module dbf_top
     .tile_swap    (tile_swap),
     .shift_shadow (shift_shadow),
     .egress_data  (egress_data),
-    .egress_valid (egress_valid)
+    .egress_valid (egress_valid),
+    .clip         (clip)
   );
 
   // SCAN

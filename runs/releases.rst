@@ -29,6 +29,11 @@ clone of that commit, whose record names the runs and their figures.
        8b45336 gave SIGNOFF PASS at the tile, the 1.0 top and the ECO top and every own check
        passed, in 87 minutes (runs/release_1.1.rst)
 
+The ECO of release 1.1 (the patches in eco/, the ECO stage and planner in flow/dbf_top_eco/
+and scripts/, and signoff/dbf_top_eco.toml with its make and CI targets) stays in release
+1.1's commit 8b45336. The commit that applied the patches to rtl/, tb/ and designs/ took the
+ECO out of the tree, so that HEAD builds one design.
+
 Release procedure
 -----------------
 

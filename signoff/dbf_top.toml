@@ -17,6 +17,17 @@ sdc = ["constraints/dbf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/dbf_top.shift.sdc"]
 
+# CLIP RUNS
+# The bench allows twelve runs, so the main bench runs the clip tests in two lists. This bench
+# runs each clip test alone, with the seed that it takes in its list, and counts in coverage
+# and mutants.
+[[extra_bench]]
+top = "dbf_tb"
+files = ["tb/dbf_model_pkg.sv", "tb/dbf_tb.sv"]
+plusargs = ["+test=clip_beams +seed=13", "+test=clip_near +seed=14", "+test=clip_clear +seed=15",
+            "+test=clip_resets +seed=16", "+test=clip_latency +seed=17", "+test=clip_clear_cycle +seed=18",
+            "+test=clip_locked +seed=19"]
+
 # MACROS
 
 [[macro]]

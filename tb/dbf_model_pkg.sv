@@ -25,6 +25,7 @@ package dbf_model_pkg;
   localparam logic [11:0] ADDR_CTRL = 12'h008;
   localparam logic [11:0] ADDR_SWAP_COUNT = 12'h00C;
   localparam logic [11:0] ADDR_SHIFT = 12'h010;
+  localparam logic [11:0] ADDR_CLIP = 12'h014;
   localparam logic [11:0] ADDR_DELAY = 12'h100;
   localparam logic [11:0] ADDR_COEF = 12'h200;
 
@@ -66,14 +67,22 @@ package dbf_model_pkg;
     return int'(value & ~mask);
   endfunction
 
-  function automatic int combine(int sum, int shift);
+  function automatic int scale(int sum, int shift);
     int half;
     half = (shift == 0) ? 0 : (1 << (shift - 1));
-    return saturate(longint'((sum + half) >>> shift), 16);
+    return (sum + half) >>> shift;
+  endfunction
+
+  function automatic int combine(int sum, int shift);
+    return saturate(longint'(scale(sum, shift)), 16);
+  endfunction
+
+  function automatic bit clips(int sum, int shift);
+    return scale(sum, shift) != combine(sum, shift);
   endfunction
 
   // ADDRESS DECODE
-  typedef enum int {REG_NONE, REG_ID, REG_STATUS, REG_CTRL, REG_SWAP_COUNT, REG_SHIFT, REG_DELAY, REG_COEF} register_kind_t;
+  typedef enum int {REG_NONE, REG_ID, REG_STATUS, REG_CTRL, REG_SWAP_COUNT, REG_SHIFT, REG_CLIP, REG_DELAY, REG_COEF} register_kind_t;
 
   function automatic register_kind_t decode(logic [11:0] address, output int subarray, output int beam, output int coef);
     int offset;
@@ -88,6 +97,7 @@ package dbf_model_pkg;
       ADDR_CTRL: return REG_CTRL;
       ADDR_SWAP_COUNT: return REG_SWAP_COUNT;
       ADDR_SHIFT: return REG_SHIFT;
+      ADDR_CLIP: return REG_CLIP;
       default: ;
     endcase
     if (address >= ADDR_DELAY && address < ADDR_DELAY + 4 * NUM_SUBARRAYS) begin
@@ -106,7 +116,7 @@ package dbf_model_pkg;
   endfunction
 
   function automatic bit is_core_register(register_kind_t kind);
-    return kind inside {REG_CTRL, REG_SWAP_COUNT, REG_SHIFT, REG_DELAY, REG_COEF};
+    return kind inside {REG_CTRL, REG_SWAP_COUNT, REG_SHIFT, REG_CLIP, REG_DELAY, REG_COEF};
   endfunction
 
   // INGRESS HISTORY
@@ -149,6 +159,7 @@ package dbf_model_pkg;
     int lock_release;
     int count_edge;
     int swap_count;
+    logic [NUM_BEAMS-1:0] clip_flags;
 
     // active and next settings
     int delay_active[NUM_SUBARRAYS][NUM_BEAMS];
@@ -172,6 +183,7 @@ package dbf_model_pkg;
     // expected egress, by output pair
     logic [31:0] expect_data[NUM_BEAMS][EXPECT_DEPTH];
     bit expect_valid[NUM_BEAMS][EXPECT_DEPTH];
+    bit expect_clip[NUM_BEAMS][EXPECT_DEPTH];
     int groups_done;
 
     // what this candidate did with the open register access
@@ -227,7 +239,9 @@ package dbf_model_pkg;
       foreach (expect_data[b, p]) begin
         expect_data[b][p] = '0;
         expect_valid[b][p] = 1'b0;
+        expect_clip[b][p] = 1'b0;
       end
+      clip_flags = '0;
       commit = 1'b0;
       locked = 1'b0;
       lock_release = 0;
@@ -252,6 +266,7 @@ package dbf_model_pkg;
       other.lock_release = lock_release;
       other.count_edge = count_edge;
       other.swap_count = swap_count;
+      other.clip_flags = clip_flags;
       other.delay_active = delay_active;
       other.coef_active = coef_active;
       other.shift_active = shift_active;
@@ -269,6 +284,7 @@ package dbf_model_pkg;
       other.window_valid_history = window_valid_history;
       other.expect_data = expect_data;
       other.expect_valid = expect_valid;
+      other.expect_clip = expect_clip;
       other.groups_done = groups_done;
       other.access_applied = access_applied;
       other.access_error = access_error;
@@ -284,6 +300,8 @@ package dbf_model_pkg;
       if (signature != other.signature || running != other.running || release_edge != other.release_edge)
         return 1'b0;
       if (commit != other.commit || locked != other.locked || swap_count != other.swap_count)
+        return 1'b0;
+      if (clip_flags != other.clip_flags)
         return 1'b0;
       if (locked && lock_release != other.lock_release)
         return 1'b0;
@@ -319,6 +337,7 @@ package dbf_model_pkg;
       case (kind)
         REG_CTRL: value = {30'd0, locked, commit};
         REG_SWAP_COUNT: value = 32'(swap_count & 16'hFFFF);
+        REG_CLIP: value = 32'(clip_flags);
         REG_SHIFT:
           for (int b = 0; b < NUM_BEAMS; b++)
             value[8*b +: 3] = 3'(shift_shadow[b]);
@@ -340,6 +359,13 @@ package dbf_model_pkg;
         mask[8*byte_index +: 8] = {8{strobe[byte_index]}};
       if (kind == REG_SWAP_COUNT || !is_core_register(kind))
         return 1'b1;
+
+      // CLIP is status, so it takes its clear while locked
+      if (kind == REG_CLIP) begin
+        if (strobe[0])
+          clip_flags = clip_flags & ~wdata[NUM_BEAMS-1:0];
+        return 1'b0;
+      end
       if (locked)
         return 1'b1;
       value = (read_register(kind, subarray, beam, coef) & ~mask) | (wdata & mask);
@@ -423,6 +449,14 @@ package dbf_model_pkg;
 
       if (t >= GROUP_READY_EDGE && ((t - GROUP_READY_EDGE) % 2) == 0)
         compute_group((t - GROUP_READY_EDGE) / 2);
+
+      // A clear applied after the previous edge loses to a clip on this one.
+      for (int b = 0; b < NUM_BEAMS; b++) begin
+        int pair;
+        pair = egress_pair(edge_number, b);
+        if (pair >= 0 && pair < 2 * groups_done && expect_clip[b][pair % EXPECT_DEPTH])
+          clip_flags[b] = 1'b1;
+      end
     endfunction
 
     // DATAPATH FOR ONE GROUP
@@ -534,6 +568,7 @@ package dbf_model_pkg;
           slot = (2 * group + h) % EXPECT_DEPTH;
           expect_valid[b][slot] = beam_valid[h];
           expect_data[b][slot] = beam_valid[h] ? {16'(egress[2*h+1]), 16'(egress[2*h])} : 32'd0;
+          expect_clip[b][slot] = beam_valid[h] && (clips(sum[2*h], shift_active[b]) || clips(sum[2*h+1], shift_active[b]));
         end
       end
       groups_done = group + 1;
@@ -544,10 +579,15 @@ package dbf_model_pkg;
       return release_edge + EGRESS_EDGE + pair + ((beam % 2) ? ODD_BEAM_LAG : 0);
     endfunction
 
+    // Output pair of beam b that leaves egress on the given edge, negative before the first.
+    function int egress_pair(int edge_number, int beam);
+      return edge_number - release_edge - EGRESS_EDGE - ((beam % 2) ? ODD_BEAM_LAG : 0);
+    endfunction
+
     // Expected egress after the given edge. Returns 0 when no pair is due yet.
     function bit expected(int edge_number, int beam, output logic [31:0] data, output bit valid);
       int pair;
-      pair = edge_number - release_edge - EGRESS_EDGE - ((beam % 2) ? ODD_BEAM_LAG : 0);
+      pair = egress_pair(edge_number, beam);
       data = '0;
       valid = 1'b0;
       if (!running || pair < 0)

@@ -6,7 +6,7 @@ EQUIV_BUILD := build/equiv
 # the stages that match $(2).
 equiv_latest = $$(ls -t $(1)/$(2) 2>/dev/null | head -n 1)
 
-.PHONY: tile-equiv top-equiv eco-equiv equiv-case
+.PHONY: tile-equiv top-equiv equiv-case
 
 # TILE
 # Scan enable is held low and the scan outputs are left out, because the chains are stitched
@@ -35,18 +35,6 @@ TOP_EQUIV_ENV = $(TOP_EQUIV_SETTINGS) EQUIV_RTL="$(TOP_RTL)" EQUIV_STAGES=$(TOP_
 top-equiv: $(TOP_PLACE_STAMP)
 	$(TOP_EQUIV_ENV) EQUIV_NETLIST=$(or $(TOP_EQUIV_NETLIST),$(call equiv_latest,$(TOP_BUILD),[3-9]_*.odb)) \
 		EQUIV_DIR=$(TOP_EQUIV_DIR) $(EQUIV_PROVE)
-
-# ECO TOP
-# The release 1.1 top against the patched RTL, with the top's boxes, constants and ties. The
-# ECO numbers its stages anew (its routed one is 2_route), so any numbered stage may be last.
-ECO_EQUIV_NETLIST ?=
-ECO_EQUIV_DIR     ?= $(EQUIV_BUILD)/dbf_top_eco
-ECO_EQUIV_RTL     ?= $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
-ECO_EQUIV_ENV = $(TOP_EQUIV_SETTINGS) EQUIV_RTL="$(ECO_EQUIV_RTL)" EQUIV_STAGES=$(ECO_TOP_BUILD)/synth_stages
-
-eco-equiv: $(ECO_SOURCE_STAMP) $(ECO_ROUTE_STAMP)
-	$(ECO_EQUIV_ENV) EQUIV_NETLIST=$(or $(ECO_EQUIV_NETLIST),$(call equiv_latest,$(ECO_TOP_BUILD),[0-9]_*.odb)) \
-		EQUIV_DIR=$(ECO_EQUIV_DIR) $(EQUIV_PROVE)
 
 # BAD INPUT
 # One AND gate of the tile's output path becomes an OR in a copy of the netlist that
