@@ -171,3 +171,82 @@ not see.
        for cells added, cells moved and nets rerouted.
      - the ECO's scan shift check and the frozen and goals checks of its
        sign-off run
+
+Release 2.0
+-----------
+
+The clock gating of release 2.0 was read by one reviewer who had no part in
+it and got only the requirements, the plan and the change to the plan, before
+the RTL was written. The reviewer worked cases through the text cycle by
+cycle: the write and read gates against the write frame and the fill, scan
+shift, each reset alone, swaps to and from a zero coefficient at both frame
+phases, and the budgets. Six findings came back, none of them high. The write
+gate, the read gate at the end of the fill, the hold register, the window
+loads, the product gate on a swap in both directions and after reset, the
+frame phases, both resets and scan shift held as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CG-1
+     - The four beams' active delays share one gate, and the text did not
+       say on which edge each beam loads. Had beams 1 and 3 loaded one edge
+       after beams 0 and 2, a shared gate would have given beam 1 its new
+       offset one group early (x[n - 1] for x[n] on a change from 0 to 1).
+     - medium
+     - The plan states that all four beams load on the one edge of the
+       delay load, as in release 1.1, and the gate passes that edge.
+     - ``delays``, ``swap_phase`` (new delays on all beams at both frame
+       phases)
+   * - CG-2
+     - The macro's lead over the registers that launch its inputs is three
+       buffers less the gate. It equals the two buffers of release 1.1 only
+       if the gate is as fast as the buffer it replaces, and the hold of the
+       write pins at FF rests on that lead.
+     - medium
+     - The gate takes the place of the macro's clock buffer at the same tree
+       level. Hold at the macro pins and setup of the read path are read
+       from the routed top at FF and SS.
+     - sign-off ``slack`` and ``clocks`` of the top
+   * - CG-3
+     - A gate on the recursion's product registers splits the clock of the
+       two-register loop, which the architecture fixes, below its tap, and
+       the 5% derate then takes about 10 ps from each loop path for every
+       100 ps of clock path below the split.
+     - medium
+     - The recursion's product registers stay on the free clock. Only the
+       u, v and w sections are gated.
+     - sign-off ``slack`` of the tile
+   * - CG-4
+     - From the end of the fill each read port reads on every edge, so the
+       read gates stop the clock only in reset and during the fill.
+     - low
+     - Kept, because the gate replaces the macro's clock buffer. The plan
+       says that the saving covers only reset and the fill.
+     - the power run record of release 2.0
+   * - CG-5
+     - The cost counted the gates alone. Each register gate also has its
+       reset OR, each product gate a zero detect, and the new flags are scan
+       flops that the text did not place in a chain.
+     - low
+     - The plan counts gates, enable logic and flags. The flags are stitched
+       into the tile's chains by location, like every other flop.
+     - the tile's scan shift check and chain balance
+   * - CG-6
+     - The zero flag was described as a register behind the coefficient's
+       gate, against the rule that enables come from the ungated clock, and
+       its reset was not given. Loaded behind the product gate instead, it
+       would never see a swap from zero to 100.
+     - low
+     - The zero flag is a zero detect of the active Booth code. Only its
+       copy one edge later is a register, on the free clock and cleared by
+       reset.
+     - ``make check-product-gate`` (the gated and ungated section proved
+       equal), ``swap_a4``, ``coefficients``
+

@@ -8,8 +8,9 @@ coarse and a fractional amount per beam, and sums the twelve delayed streams
 into ``NUM_BEAMS`` beams (planned 4, accepted 2 to 4). It is built on ASAP7 and
 closed at the slow corner (SS, 0.63 V, 100 C).
 
-This note is the specification. It covers both releases, and its last
-section says what release 1.1 adds to release 1.0. Ports and registers are in
+This note is the specification. It covers releases 1.0 to 2.0, and its last
+two sections say what release 1.1 added to release 1.0 and how release 2.0
+gates the clock to save power. Ports and registers are in
 the interface notes (Arborg-DBF interface), and the findings of the plan
 review in the review table (Arborg-DBF design review).
 
@@ -326,7 +327,8 @@ cycles after ``presetn`` rises waits and then completes normally.
 
 Core registers use synchronous reset, since the ASAP7 scan flop has no
 asynchronous reset. Clock gates sit on the configuration registers in the
-tile and the control unit, each with its test enable on ``scan_en``. The core
+tile and the control unit, and from release 2.0 on the registers and macro
+clocks of the last section, each with its test enable on ``scan_en``. The core
 reset is ORed into every gate's enable, so that the synchronous reset can
 clear what the gate holds.
 
@@ -364,8 +366,96 @@ PSLVERR on release 1.0, because the change asks for no new identity.
 - The thirteen new registers (two saturation bits per beam, four flags and
   the address decode) are scan flops. Each is stitched into the core chain
   nearest to it, and chains 0 to 14 stay within 10% of each other.
-- Release 1.0 stays buildable as it is. Release 1.1 is built as an ECO on the
-  routed release 1.0 top. Make applies the RTL patch in eco/ to a copy of the
-  sources, and the ECO stage works on the routed release 1.0 database.
-- The ECO top has its own sign-off configuration with the same limits as the
-  release 1.0 top.
+- Release 1.1 was built as an ECO on the routed release 1.0 top, with its RTL
+  change as a patch, and signed off with a configuration of its own. From
+  release 2.0 on, the CLIP register is part of the RTL, and both levels are
+  laid out anew.
+
+Release 2.0: clock gating
+-------------------------
+
+Release 2.0 has the function, ports, registers, clock and targets of release
+1.1, and spends less power. Most of the power of release 1.1 went into clock
+pins that toggle on cycles where nothing is loaded: the delay-line macros'
+clocks, the window registers that load every other cycle, the active delays,
+and the tile's product registers while their coefficient is zero. Each of
+these now sits behind a clock gate. The run record of the power of release
+1.1 gives the figures that each gate answers.
+
+Every gate is the wrapped ICG (``dbf_clock_gate``) with its test enable on
+``scan_en``, so that every register and macro is clocked in scan shift. Where
+a gate clocks registers, the core reset is ORed into its enable, as on the
+configuration registers. The enables come from registers of the ungated clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - enable (besides the reset)
+   * - write clock, one a macro, in the SRAM wrapper
+     - the macro's ``wclk``
+     - the write enable of the delay line (edges R + 7 + 2k)
+   * - read clock, one a macro, in the SRAM wrapper
+     - the macro's ``rclk``
+     - the read enable of the port, which is low in reset and for the reads
+       that the fill forces to zero
+   * - hold register, one a delay line
+     - the older pair waiting for the word write
+     - the cycles between writes
+   * - active delays, one a delay line
+     - ``delay_active`` of the four beams, which all load on the one edge of
+       the delay load
+     - the delay load of the swap
+   * - window registers, one a beam
+     - the beam's window, window valid and swap bits and its previous word
+     - the beam's load, every other cycle
+   * - product registers, one a stage and beam in the tile
+     - the sum, carry and low carry product registers of the stage's even
+       and odd sections (u, v and w)
+     - the stage's coefficient is not zero, or was not zero in the cycle
+       before
+
+A product stage with a zero coefficient computes the same product word for
+every operand, because every Booth digit is zero and only the rounding and
+sign constants remain. Each gated stage therefore decodes a zero flag from its
+active Booth code and keeps a copy of that flag one edge later, on the
+ungated clock and cleared by reset. The product registers load while either
+is low, so the first edge with a zero coefficient still loads the constant
+word, and from then on the registers already hold it. A swap to a non-zero
+coefficient opens the gate on the edge after the new code loads, which is
+the edge of the flagged sample's first product. The results of every section
+are unchanged in every cycle. The recursion's product registers stay on the
+free clock, so that both registers of the two-cycle loop hang on one clock
+path.
+
+After the fill each read port reads on every edge, so the read gates stop the
+macro's read clock only in reset and during the fill. The macros still
+receive their write and read enables, so a macro behind a closed gate sees
+its enable low as well. The read data of a macro holds between reads, and the
+window select ignores it while the fill forces a group to zero.
+
+Clock plan
+~~~~~~~~~~
+
+The macro gates sit beside the macro's clock pins and take the place of the
+buffer that fed them in release 1.1, at the same level of the tree: their clock inputs hang on the register
+tree of their delay line, three levels up from the nearest register, so that
+the macro is still clocked ahead of the registers that launch its inputs by
+about the delay of two buffers. The write pins are timed on the gated write
+clock and the read path on the gated read clock. The register gates are
+placed at the centre of their registers, and the tree builder makes a tree
+under each, which the clock step then moves up its column tree to match the
+free registers' arrival, as for the configuration gates.
+
+Costs
+~~~~~
+
+The gates add two cells a macro (48 at the top, which replace 24 clock
+buffers), six a delay line (72), and 12 a tile, each register gate with an OR
+for the reset and each product gate with a zero detect. Each tile gains 12
+flags, which are scan flops stitched into its chains by location like every
+other flop. The tile's outline follows its new synthesis by the 68% rule. A
+product gate saves power only while its coefficient is zero; with every
+coefficient non-zero, the tile spends the gates' own power on top of
+release 1.1's.
