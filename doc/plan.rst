@@ -377,10 +377,10 @@ Release 2.0: clock gating
 Release 2.0 has the function, ports, registers, clock and targets of release
 1.1, and spends less power. Most of the power of release 1.1 went into clock
 pins that toggle on cycles where nothing is loaded: the delay-line macros'
-clocks, the window registers that load every other cycle, the active delays,
-and the tile's product registers while their coefficient is zero. Each of
-these now sits behind a clock gate. The run record of the power of release
-1.1 gives the figures that each gate answers.
+clocks, which the SRAM view charges on every edge, and the tile's product
+registers while their coefficient is zero. Both now sit behind clock gates.
+The run record of the power of release 1.1 gives the figures that each gate
+answers.
 
 Every gate is the wrapped ICG (``dbf_clock_gate``) with its test enable on
 ``scan_en``, so that every register and macro is clocked in scan shift. Where
@@ -400,16 +400,6 @@ configuration registers. The enables come from registers of the ungated clock.
      - the macro's ``rclk``
      - the read enable of the port, which is low in reset and for the reads
        that the fill forces to zero
-   * - hold register, one a delay line
-     - the older pair waiting for the word write
-     - the cycles between writes
-   * - active delays, one a delay line
-     - ``delay_active`` of the four beams, which all load on the one edge of
-       the delay load
-     - the delay load of the swap
-   * - window registers, one a beam
-     - the beam's window, window valid and swap bits and its previous word
-     - the beam's load, every other cycle
    * - product registers, one a stage and beam in the tile
      - the sum, carry and low carry product registers of the stage's even
        and odd sections (u, v and w)
@@ -439,21 +429,26 @@ Clock plan
 ~~~~~~~~~~
 
 The macro gates sit beside the macro's clock pins and take the place of the
-buffer that fed them in release 1.1, at the same level of the tree: their clock inputs hang on the register
-tree of their delay line, three levels up from the nearest register, so that
-the macro is still clocked ahead of the registers that launch its inputs by
-about the delay of two buffers. The write pins are timed on the gated write
-clock and the read path on the gated read clock. The register gates are
-placed at the centre of their registers, and the tree builder makes a tree
-under each, which the clock step then moves up its column tree to match the
-free registers' arrival, as for the configuration gates.
+buffer that fed them in release 1.1, at the same level of the tree. Their
+clock inputs hang on the register tree of their delay line, three levels up
+from the nearest register, so that the macro is still clocked ahead of the
+registers that launch its inputs by about the delay of two buffers. A macro
+clock pin loads 25 fF, so the gates are the kit's ICGx4. The write pins are timed on the gated write
+clock and the read path on the gated read clock.
+
+The window registers, the hold register and the active delays of the delay
+lines load on every other cycle or only at a swap, and were planned behind
+gates of their own as well. On the first layout with them, their branches
+came up to 130 ps after the free registers of their column, and the top
+missed setup by 83 ps at global route. The SRAM gates alone meet the top's
+power goal, so those registers keep their enables on the free clock.
 
 Costs
 ~~~~~
 
 The gates add two cells a macro (48 at the top, which replace 24 clock
-buffers), six a delay line (72), and 12 a tile, each register gate with an OR
-for the reset and each product gate with a zero detect. Each tile gains 12
+buffers) and 12 a tile, each product gate with a zero detect and an OR for
+the reset. Each tile gains 12
 flags, which are scan flops stitched into its chains by location like every
 other flop. The tile's outline follows its new synthesis by the 68% rule. A
 product gate saves power only while its coefficient is zero; with every

@@ -77,41 +77,50 @@ module dbf_allpass
   logic [BOOTH_WIDTH-1:0] booth_v;
   logic [BOOTH_WIDTH-1:0] booth_w;
   logic [BOOTH_WIDTH-1:0] booth_y;
+  logic                   product_clk_u;
+  logic                   product_clk_v;
+  logic                   product_clk_w;
 
-  dbf_stage_coefficient #(.NEGATE(1'b0)) coefficient_u (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .load    (in_swap),
-    .code    (shadow_a),
-    .booth   (booth_u)
+  dbf_stage_coefficient #(.NEGATE(1'b0), .PRODUCT_GATE(1'b1)) coefficient_u (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .load        (in_swap),
+    .code        (shadow_a),
+    .booth       (booth_u),
+    .product_clk (product_clk_u)
   );
 
-  dbf_stage_coefficient #(.NEGATE(1'b1)) coefficient_v (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .load    (swap_stage[1]),
-    .code    (shadow_a),
-    .booth   (booth_v)
+  dbf_stage_coefficient #(.NEGATE(1'b1), .PRODUCT_GATE(1'b1)) coefficient_v (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .load        (swap_stage[1]),
+    .code        (shadow_a),
+    .booth       (booth_v),
+    .product_clk (product_clk_v)
   );
 
-  dbf_stage_coefficient #(.NEGATE(1'b0)) coefficient_w (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .load    (swap_stage[3]),
-    .code    (shadow_a2),
-    .booth   (booth_w)
+  dbf_stage_coefficient #(.NEGATE(1'b0), .PRODUCT_GATE(1'b1)) coefficient_w (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .load        (swap_stage[3]),
+    .code        (shadow_a2),
+    .booth       (booth_w),
+    .product_clk (product_clk_w)
   );
 
+  // The recursion's product registers stay on the free clock, so that both registers of its
+  // two-cycle loop hang on one clock path.
   dbf_stage_coefficient #(.NEGATE(1'b0)) coefficient_y (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .load    (swap_stage[4]),
-    .code    (shadow_a4),
-    .booth   (booth_y)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .load        (swap_stage[4]),
+    .code        (shadow_a4),
+    .booth       (booth_y),
+    .product_clk ()
   );
 
   // SECTION U
@@ -120,6 +129,7 @@ module dbf_allpass
 
   dbf_section #(.SAMPLE_OPERAND(1'b1)) section_u_even (
     .clk         (clk),
+    .product_clk (product_clk_u),
     .rst_n       (rst_n),
     .coefficient (booth_u),
     .operand     (to_state(x_even)),
@@ -129,6 +139,7 @@ module dbf_allpass
 
   dbf_section #(.SAMPLE_OPERAND(1'b1)) section_u_odd (
     .clk         (clk),
+    .product_clk (product_clk_u),
     .rst_n       (rst_n),
     .coefficient (booth_u),
     .operand     (to_state(x_odd)),
@@ -151,6 +162,7 @@ module dbf_allpass
 
   dbf_section section_v_even (
     .clk         (clk),
+    .product_clk (product_clk_v),
     .rst_n       (rst_n),
     .coefficient (booth_v),
     .operand     (u_last),
@@ -160,6 +172,7 @@ module dbf_allpass
 
   dbf_section section_v_odd (
     .clk         (clk),
+    .product_clk (product_clk_v),
     .rst_n       (rst_n),
     .coefficient (booth_v),
     .operand     (u_even),
@@ -185,6 +198,7 @@ module dbf_allpass
 
   dbf_section section_w_even (
     .clk         (clk),
+    .product_clk (product_clk_w),
     .rst_n       (rst_n),
     .coefficient (booth_w),
     .operand     (v_last_even),
@@ -194,6 +208,7 @@ module dbf_allpass
 
   dbf_section section_w_odd (
     .clk         (clk),
+    .product_clk (product_clk_w),
     .rst_n       (rst_n),
     .coefficient (booth_w),
     .operand     (v_last_odd),

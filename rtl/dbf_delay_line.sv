@@ -4,6 +4,7 @@ module dbf_delay_line
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // SPINE
   input  logic [23:0]                 spine_data,
@@ -144,6 +145,7 @@ module dbf_delay_line
       .WIDTH (50)
     ) u_sram (
       .clk           (clk),
+      .test_enable   (scan_en),
       .write_enable  (write_enable),
       .write_address (write_address),
       .write_data    (write_word),

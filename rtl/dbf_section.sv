@@ -5,6 +5,7 @@ module dbf_section
   parameter bit SAMPLE_OPERAND = 1'b0             // operand and addend are input samples, x times 4
 ) (
   input  logic                   clk,
+  input  logic                   product_clk,    // stops while the coefficient is zero
   input  logic                   rst_n,
   input  logic [BOOTH_WIDTH-1:0] coefficient,    // Booth coded
   input  logic [STATE_WIDTH-1:0] operand,
@@ -34,16 +35,22 @@ module dbf_section
     .product_carry (product_carry_next)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (!rst_n) begin
       product_sum <= '0;
       product_carry <= '0;
       product_carry_low <= '0;
-      addend <= '0;
     end else begin
       product_sum <= product_sum_next[PRODUCT_WIDTH-1:3];
       product_carry <= product_carry_next[CARRY_TOP:5];
       product_carry_low <= product_carry_next[3:3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      addend <= '0;
+    end else begin
       addend <= addend_in[STATE_WIDTH-1:ADDEND_LOW];
     end
   end

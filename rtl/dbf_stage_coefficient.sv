@@ -2,14 +2,16 @@
 module dbf_stage_coefficient
   import dbf_pkg::*;
 #(
-  parameter bit NEGATE = 1'b0                     // hold the code of -c
+  parameter bit NEGATE = 1'b0,                    // hold the code of -c
+  parameter bit PRODUCT_GATE = 1'b0               // gate the clock of the stage's product registers
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
   input  logic                   load,
   input  logic [CODE_WIDTH-1:0]  code,
-  output logic [BOOTH_WIDTH-1:0] booth
+  output logic [BOOTH_WIDTH-1:0] booth,
+  output logic                   product_clk
 );
 
   localparam int DIGITS = BOOTH_WIDTH / 3;
@@ -53,6 +55,40 @@ module dbf_stage_coefficient
     end else begin
       booth <= booth_next;
     end
+  end
+
+  // PRODUCT CLOCK
+  // With every Booth digit at zero, the multiplier gives the same product word for every
+  // operand. The product registers then load on the first edge with the zero code and hold
+  // that word until the code changes, so the gate opens when the code is not zero or was not
+  // zero in the cycle before.
+  if (PRODUCT_GATE) begin : gen_product_gate
+    logic zero_code;
+    logic zero_held;
+
+    always_comb begin
+      zero_code = 1'b1;
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        zero_code &= ~booth[3*digit] & ~booth[3*digit+1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        zero_held <= 1'b0;
+      end else begin
+        zero_held <= zero_code;
+      end
+    end
+
+    dbf_clock_gate product_gate (
+      .clk         (clk),
+      .enable      (~zero_code | ~zero_held | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (product_clk)
+    );
+  end else begin : gen_free_product_clock
+    assign product_clk = clk;
   end
 
 endmodule

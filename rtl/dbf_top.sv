@@ -106,6 +106,7 @@ module dbf_top
     dbf_delay_line u_delay_line (
       .clk          (clk),
       .rst_n        (delay_rst_n[subarray]),
+      .scan_en      (scan_en),
       .spine_data   (spine_data[24*subarray +: 24]),
       .spine_valid  (spine_valid[subarray]),
       .delay_shadow (delay_shadow[8*NUM_BEAMS*subarray +: 8*NUM_BEAMS]),

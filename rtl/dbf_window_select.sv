@@ -16,7 +16,7 @@ module dbf_window_select #(
   input  logic [7:0]  odd_delay,
 
   // MACRO
-  output logic        read_enable,
+  output logic        read_enable,      // low for reads that the fill forces to zero
   output logic [5:0]  read_address,
   input  logic [49:0] read_data,
 
@@ -30,6 +30,7 @@ module dbf_window_select #(
 );
 
   // ADDRESS STAGE
+  logic       address_live;
   logic       slot_live;
   logic [7:0] slot_delay;
   logic [1:0] address_offset;
@@ -42,14 +43,14 @@ module dbf_window_select #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_enable <= 1'b0;
+      address_live <= 1'b0;
       read_address <= '0;
       address_offset <= '0;
       address_odd <= 1'b0;
       address_forced <= 1'b1;
       address_swap <= 1'b0;
     end else begin
-      read_enable <= slot_live;
+      address_live <= slot_live;
       read_address <= read_group - slot_delay[7:2];
       address_offset <= slot_delay[1:0];
       address_odd <= ~even_slot;
@@ -57,6 +58,10 @@ module dbf_window_select #(
       address_swap <= even_slot ? even_swap : odd_swap;
     end
   end
+
+  // The macro's read clock stops with its enable, so reads whose data the fill discards
+  // are not made.
+  assign read_enable = address_live & ~address_forced;
 
   // READ STAGE
   // These copy the address stage on the edge that the macro takes the address, so that
@@ -75,7 +80,7 @@ module dbf_window_select #(
       data_forced <= 1'b1;
       data_swap <= 1'b0;
     end else begin
-      data_live <= read_enable;
+      data_live <= address_live;
       data_offset <= address_offset;
       data_odd <= address_odd;
       data_forced <= address_forced;

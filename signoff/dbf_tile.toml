@@ -50,3 +50,11 @@ input_ns = [0.02, 4.0]
 output_ns = [-0.01, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# POWER
+# Release 2.0 draws at least 10% less than release 1.1's 13.79 mW on the same workload
+# (Power of release 1.1, Targets).
+
+[[goal]]
+figure = "power_mw"
+max = 12.4

@@ -106,3 +106,12 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.29]
 output_ns = [0.0, 0.36]
+
+# POWER
+# Release 2.0 takes 12% off the 408.7 mW that release 1.1's design draws on the same workload,
+# with the 72 mW that the drop analysis adds for the macros on top (Power of release 1.1,
+# Targets).
+
+[[goal]]
+figure = "power_mw"
+max = 430

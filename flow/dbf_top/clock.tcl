@@ -28,18 +28,30 @@ proc new_net {name} {
 }
 
 # DELAY-LINE MACRO CLOCKS
-# The tree builder would give the macros a tree of their own, clocked well before the
-# registers. Their clock pins leave the net for the build and join the register tree after it.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    foreach name {rclk wclk} {
-        set pin [$inst findITerm $name]
-        if {[$pin getNet] eq "NULL"} continue
-        $pin disconnect
-        lappend macro_clock_pins $pin
+# Each macro clock pin is fed by a clock gate of its SRAM wrapper. The tree builder would give
+# those gates a tree of their own, clocked well before the registers, so their clock inputs
+# leave the net for the build and join the register tree after it.
+proc sram_gate {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::sram_master} { return 1 }
     }
+    return 0
 }
+
+set macro_clock_pins {}
+set sram_gates {}
+foreach inst [$block getInsts] {
+    if {![sram_gate $inst]} continue
+    lappend sram_gates $inst
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] eq "NULL"} continue
+    $pin disconnect
+    lappend macro_clock_pins $pin
+}
+puts "macro clock gates: [llength $sram_gates], [llength $macro_clock_pins] clock inputs held out of the tree"
 
 # TRUNK PLACES
 # One tap a column, at the centre of its sinks on the spine's centre line, and one for the strip
@@ -134,6 +146,7 @@ detailed_placement
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[lsearch -exact $sram_gates $inst] >= 0} continue
     lappend gated_nets [[$inst findITerm GCLK] getNet]
 }
 set apb_net [$block findNet [get_full_name [get_nets -of_objects [get_ports pclk]]]]
@@ -211,6 +224,7 @@ proc net_arrival {net} {
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[lsearch -exact $sram_gates $inst] >= 0} continue
     set gate [$inst getName]
     set clock_pin [get_pins $gate/CLK]
     set sinks [gate_sinks $gate]
@@ -300,13 +314,15 @@ foreach inst [$block getInsts] {
 }
 
 # MACROS ON THE REGISTER TREE
-# Each macro gets a clock buffer of its own beside its clock pins, fed three levels up the
-# tree from the nearest register of its own delay line. The macro is then clocked about two
-# buffers ahead of the registers that launch its inputs, which covers its 50 ps input hold,
-# with its derate, at the fast corner without delay cells on its 71 inputs, and the writes keep
-# most of the period for setup. Hung on an upper net directly, up to eight macro clock pins
-# loaded one buffer, which then lagged its siblings by 200 ps at the fast corner.
+# The two clock gates of each macro stand beside its clock pins, and their clock inputs hang
+# on the tree three levels up from the nearest register of the macro's own delay line. The
+# gate takes the place of the buffer that fed the macro pins directly before the gates, so the
+# macro is still clocked about two buffers ahead of the registers that launch its inputs. That
+# covers its 50 ps input hold, with its derate, at the fast corner without delay cells on its
+# 71 inputs, and the writes keep most of the period for setup.
 set sram_clock_levels 3
+# A macro clock pin loads 25 fF, which the smallest gate drives with too slow a slew.
+set sram_gate_master ICGx4_ASAP7_75t_R
 set delay_line_registers [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
@@ -315,14 +331,27 @@ foreach inst [$block getInsts] {
     dict lappend delay_line_registers $line [list $inst $x $y]
 }
 set macro_pins [dict create]
-foreach pin $macro_clock_pins { dict lappend macro_pins [[$pin getInst] getName] $pin }
+foreach pin $macro_clock_pins {
+    set gate [$pin getInst]
+    set macro {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $sram_master} { set macro [[$iterm getInst] getName] }
+    }
+    dict lappend macro_pins $macro $pin
+}
 set index 0
 dict for {name pins} $macro_pins {
     regexp {^(gen_delay_line\\\[\d+\\\])\.} $name -> line
-    set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
-    set ys [lmap pin $pins { lindex [$pin getAvgXY] 2 }]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set macro [$block findInst $name]
+    set clock_xs {}
+    set clock_ys {}
+    foreach pin_name {rclk wclk} {
+        lassign [[$macro findITerm $pin_name] getAvgXY] found x y
+        lappend clock_xs $x
+        lappend clock_ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$clock_xs] / [llength $clock_xs]}]
+    set y [expr {[tcl::mathop::+ {*}$clock_ys] / [llength $clock_ys]}]
     set nearest [lindex [lsort -integer -index 0 [lmap register [dict get $delay_line_registers $line] {
         list [expr {abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y)}] [lindex $register 0]
     }]] 0 1]
@@ -333,12 +362,15 @@ dict for {name pins} $macro_pins {
         set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
         set net [[$driver findITerm $input] getNet]
     }
-    set branch [new_net clk_macro_$index]
-    new_buffer $clock_pad_buffer clk_macro_buffer_$index $x $y $net $branch
-    foreach pin $pins { $pin connect $branch }
+    foreach pin $pins {
+        set gate [$pin getInst]
+        $gate setLocation [expr {round($x)}] [expr {round($y)}]
+        $pin connect $net
+        $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+    }
     incr index
 }
-puts "macro clocks: $index buffers, each $sram_clock_levels levels up its column tree"
+puts "macro clocks: $index macros, their gates each $sram_clock_levels levels up its column tree"
 detailed_placement
 
 # REPAIR BEHIND THE TREE

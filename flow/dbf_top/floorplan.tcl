@@ -18,22 +18,27 @@ proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
 
 # OUTLINE
 # Tiles stand on the lowest common step of the cell site and the M3 and M5 tracks, so that
-# their pins land on the top's tracks. The die follows from the tile's own outline.
+# their pins land on the top's tracks. The die is the chip's outline for the block, so the
+# tile columns take the widest pitch on that step that leaves the clearance to the keep-out.
 set tile [$db findMaster $tile_master]
 set tile_width [expr {[$tile getWidth] / double($dbu)}]
 set tile_height [expr {[$tile getHeight] / double($dbu)}]
 set tile_step 0.432
 set row_height 0.27
 
-set column_pitch [snap_up [expr {$tile_width + $channel_target}] $tile_step]
-set channel [expr {$column_pitch - $tile_width}]
 set row_west $edge_margin
+set column_pitch [snap_down [expr {($die_width - $keepout_size - $keepout_clearance - $row_west - $tile_width) / 5}] \
+    $tile_step]
+set channel [expr {$column_pitch - $tile_width}]
 set row_east [expr {$row_west + 6 * $tile_width + 5 * $channel}]
 
-set least_width [expr {$row_east + $keepout_clearance + $keepout_size}]
 set least_height [expr {2 * $tile_height + 2 * $edge_margin + $spine_least}]
-set die_height [snap_up [expr {max($least_width / $aspect, $least_height)}] [expr {2 * $row_height}]]
-set die_width [snap_up [expr {$die_height * $aspect}] $tile_step]
+if {$channel > $channel_most || $channel <= 0} {
+    error [format "floorplan: a channel of %.3f um between tiles of %.3f um" $channel $tile_width]
+}
+if {$least_height > $die_height} {
+    error [format "floorplan: tile rows and spine need %.3f um of height, the die has %.3f um" $least_height $die_height]
+}
 
 set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t \

@@ -9,12 +9,54 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 proc pair_spacing {strap} { expr {[lindex $strap 1] / 2 - [lindex $strap 0]} }
 
+# A core M7 strap that straddles a tile's east or west edge puts the core's M6 to M7 vias next
+# to the tile grid's, closer than the cut spacing. The straps therefore stand in the middle of
+# the widest gap between the tile edges, taken modulo the spacing of the straps.
+proc m7_offset {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set step [expr {[lindex $::m7_strap 1] / 2.0}]
+    set phases {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::tile_master} continue
+        set box [$inst getBBox]
+        foreach x [list [$box xMin] [$box xMax]] { lappend phases [expr {fmod($x / double($dbu), $step)}] }
+    }
+    set phases [lsort -real -unique $phases]
+    lappend phases [expr {[lindex $phases 0] + $step}]
+    set widest 0.0
+    set centre 0.0
+    foreach low [lrange $phases 0 end-1] high [lrange $phases 1 end] {
+        if {$high - $low > $widest} {
+            set widest [expr {$high - $low}]
+            set centre [expr {($low + $high) / 2}]
+        }
+    }
+    if {$widest < [lindex $::m7_strap 0]} { error "power grid: no gap of [lindex $::m7_strap 0] um between the tile edges for M7" }
+    set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+    set offset [expr {fmod($centre - $core_x + 4 * $step, $step)}]
+    puts [format "power grid: M7 straps centred %.3f um into the core, %.3f um clear of the tile edges" \
+        $offset [expr {($widest - [lindex $::m7_strap 0]) / 2}]]
+    return $offset
+}
+
+# The tile's M6 straps are centred on its height, so that neither edge, and so neither row's
+# pins, has a strap at its border.
+proc tile_m6_offset {} {
+    set tile [[ord::get_db] findMaster $::tile_master]
+    set height [expr {[$tile getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set step [expr {[lindex $::tile_m6_strap 1] / 2.0}]
+    set span [expr {$step * floor(($height - 2.0) / $step)}]
+    return [expr {($height - $span) / 2}]
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width [lindex $m5_strap 0] -spacing 0.072 -pitch [lindex $m5_strap 1] -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width [lindex $m6_strap 0] -spacing [pair_spacing $m6_strap] -pitch [lindex $m6_strap 1] -offset 2.0
-add_pdn_stripe -grid core -layer M7 -width [lindex $m7_strap 0] -spacing [pair_spacing $m7_strap] -pitch [lindex $m7_strap 1] -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width [lindex $m7_strap 0] -spacing [pair_spacing $m7_strap] -pitch [lindex $m7_strap 1] \
+    -offset [m7_offset]
 add_pdn_stripe -grid core -layer M8 -width [lindex $m8_strap 0] -spacing [pair_spacing $m8_strap] -pitch [lindex $m8_strap 1] -offset 1.0 \
     -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width [lindex $m9_strap 0] -spacing [pair_spacing $m9_strap] -pitch [lindex $m9_strap 1] -offset 0.5 \
@@ -31,7 +73,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # A tile takes 21 mA through its M5 pins, so M6 crosses them at twice the core's density.
 define_pdn_grid -macro -name tiles -cells $tile_master -voltage_domains CORE
 add_pdn_stripe -grid tiles -layer M6 -width [lindex $tile_m6_strap 0] -spacing [pair_spacing $tile_m6_strap] \
-    -pitch [lindex $tile_m6_strap 1] -offset 1.0
+    -pitch [lindex $tile_m6_strap 1] -offset [tile_m6_offset]
 add_pdn_connect -grid tiles -layers {M5 M6}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 

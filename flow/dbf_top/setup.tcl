@@ -41,9 +41,10 @@ proc set_wires {} {
 }
 
 # FLOORPLAN
-set aspect 1.25                     ;# die width over height
+set die_width 397.872               ;# the chip's outline for the block, 1.25:1, kept since release 1.0
+set die_height 318.06
 set edge_margin 2.16                ;# die edge to the tile rows
-set channel_target 8.0              ;# between tiles, at most 10
+set channel_most 10.0               ;# between tiles
 set keepout_size 70.0               ;# monitor square at the north-east corner
 set keepout_clearance 4.32          ;# tile rows to the keep-out
 set spine_least 72.0                ;# two macro rows and their logic bands
