@@ -183,7 +183,9 @@ shift, each reset alone, swaps to and from a zero coefficient at both frame
 phases, and the budgets. Six findings came back, none of them high. The write
 gate, the read gate at the end of the fill, the hold register, the window
 loads, the product gate on a swap in both directions and after reset, the
-frame phases, both resets and scan shift held as written.
+frame phases, both resets and scan shift held as written. The gates on the
+top's window registers, hold registers and active delays were taken out
+after the first layout, for timing, and the review did not see that change.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +203,8 @@ frame phases, both resets and scan shift held as written.
        offset one group early (x[n - 1] for x[n] on a change from 0 to 1).
      - medium
      - The plan states that all four beams load on the one edge of the
-       delay load, as in release 1.1, and the gate passes that edge.
+       delay load, as in release 1.1. The active delays later kept their
+       enable on the free clock (Arborg-DBF design plan, Clock plan).
      - ``delays``, ``swap_phase`` (new delays on all beams at both frame
        phases)
    * - CG-2
