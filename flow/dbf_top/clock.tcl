@@ -382,7 +382,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $func_sdc
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 # Hold is padded with the kit's delay cells, each worth three or four buffers, so that the
 # pads in front of the macro pins take fewer cells and tracks in the spine's bands.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -93,4 +93,5 @@ set clock_pad_step 17.5             ;# ps, one pad buffer at SS
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
 # At 2 ps, sign-off found macro inputs 2.5 ps short of hold at FF, where the flow read them
 # 2.4 ps over: the macros' typical view times apart in the two.
-set hold_margin 5                   ;# ps
+set hold_margin 8                   ;# ps; flat timing read port ends 3 ps under the flow
+set setup_margin 12                 ;# ps; flat timing on the flow's parasitics reads about 8 ps under sign-off
