@@ -281,3 +281,54 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - 3,477, 7,634, 7,689
      - release_1.1.rst
+   * - ``dbf_tile``
+     - release 2.0: product gates on the u, v and w sections (``--only slack,electrical,power``)
+     - final views
+     - +21.6
+     - 0
+     - +11.6
+     - not read
+     - 0
+     - not read
+     - power_release_2.0.rst
+   * - ``dbf_top``
+     - release 2.0, first layout: SRAM gates and gates on the window, hold and active-delay
+       registers
+     - global route, stopped by the gate
+     - -83.2 (flow)
+     - -4,985 (flow)
+     - +5.1 (flow)
+     - 50 edges by 2 tracks
+     - not routed
+     - not read
+     - power_release_2.0.rst
+   * - ``dbf_top``
+     - release 2.0, SRAM gates alone (``--only slack,electrical,clocks,power``)
+     - final views
+     - +11.3
+     - 0
+     - +3.7
+     - 49 edges by 2 tracks
+     - 0
+     - not read
+     - power_release_2.0.rst
+   * - ``dbf_tile``
+     - release 2.0, power recovery after the tree (``--only slack,electrical,power``); dropped
+     - final views
+     - +25.4
+     - 0
+     - +11.4
+     - not read
+     - 0
+     - not read
+     - power_release_2.0.rst
+   * - ``dbf_top``
+     - release 2.0, repair margins of 12 ps setup and 8 ps hold (``--only slack,electrical``)
+     - final views
+     - +28.9
+     - 0
+     - +5.2
+     - 36 edges by 2 tracks
+     - 0
+     - not read
+     - power_release_2.0.rst
