@@ -38,12 +38,15 @@ Release procedure
 -----------------
 
 A release is made in two runs of ``make signoff``, each from a clean clone with an empty
-``build/``:
+``build/``. The clone stands beside the working checkout, where sign-off finds the locked
+files, so that its ``lock`` check compares them; release 1.1's clone stood elsewhere and gave
+``lock`` as not applicable.
 
 1. ``make signoff SIGNOFF_FLAGS=--record`` writes every level's figures to runs/signoff.csv,
-   since the record check cannot compare figures that the file does not hold yet. Where only a
-   new level needs rows, as the ECO top did in release 1.1, a whole sign-off run of that level
-   with ``--record`` serves.
+   since the record check cannot compare figures that the file does not hold yet. Whole
+   sign-off runs with ``--record`` of the levels that changed, on the layouts that the
+   working build made from the same sources, serve as well, as in releases 1.1 and 2.0,
+   because the clean run of step 3 compares its own figures with them.
 2. The new runs/signoff.csv is committed, with the run record and the README's figures.
 3. ``make signoff`` runs again, without ``--record``, from a clean clone of that commit. Its
    record check now compares the run's figures with the committed file.

@@ -13,6 +13,15 @@ gds = "build/dbf_tile/final.gds"
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# PRODUCT GATE RUNS
+# The top's workload rarely takes a u, v or w coefficient to zero with live data. This bench
+# drives the tile alone through swaps to and from zero on every beam and stage, codes of each
+# Booth class and resets in traffic, against a reference in the bench.
+[[extra_bench]]
+top = "dbf_tile_gate_tb"
+files = ["tb/dbf_model_pkg.sv", "tb/dbf_tile_gate_tb.sv"]
+plusargs = ["+seed=21", "+seed=22"]
+
 # MODES
 
 [[mode]]
