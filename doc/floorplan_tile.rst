@@ -10,30 +10,35 @@ the sizes that the floorplan and placement scripts use.
 Core
 ----
 
-The present synthesis at SS gives 20,086 cells and 3,514 registers in 3,096.6 um2. The first
+The synthesis of release 2.0 at SS gives 20,200 cells and 3,526 registers in 3,119.8 um2.
+Release 1.1 gave 20,086 cells and 3,514 registers, and the product gates added 12 zero flags
+and their gates and decodes. The first
 full-size synthesis gave 20,537 cells and 3,802 registers, of which 288 held product bits that
 never reach a result. They were taken out of the RTL after freeze
 (runs/dbf_tile_constant_registers.rst). Every register becomes a scan flop after the floorplan. An SDFHx1 is 0.3645 um2 against
-0.2916 um2 for the DFFHQNx1 that it replaces, so the cells to place come to 3,352.8 um2.
+0.2916 um2 for the DFFHQNx1 that it replaces, so the cells to place come to
+3,119.8 + 3,526 x 0.0729 = 3,376.9 um2.
 
-- At 68% utilization the core needs 3,352.8 / 0.68 = 4,931 um2.
-- A 1:2.5 core of that area is 44.41 um wide. We round the width up to four sites, 44.496 um.
-- A margin of 1.08 um (4 rows, 20 sites) on every side gives a die 46.656 um wide. The die keeps
-  1:2.5 exactly, so it is 116.64 um high.
-- The rows fill the core's height in pairs: 424 rows of 0.27 um, 114.48 um. The core is then
-  44.496 by 114.48 um at 65.8% utilization.
+- At 68% utilization the core needs 3,376.9 / 0.68 = 4,966 um2.
+- A 1:2.5 core of that area is 44.57 um wide. We round the width up to four sites, 44.712 um.
+- A margin of 1.08 um (4 rows, 20 sites) on every side gives a die 46.872 um wide. The die keeps
+  1:2.5 exactly, so it is 117.18 um high (5,492 um2).
+- The rows fill the core's height in pairs: 426 rows of 0.27 um, 115.02 um. The core is then
+  44.712 by 115.02 um at 65.7% utilization.
+
+Release 1.1's tile was 46.656 by 116.64 um by the same rule.
 
 On the first outline (45.36 um wide), a core 0.648 um narrower came to 68.0%, but it left one
 M2 edge over its adjusted capacity at global route, beside the saturation logic of beam 3 at
 the east edge, so we keep the core that the rounding up gives. Taps, port buffers and repair
-bring the routed tile to 68.3% of the rows. The script computes the core from the netlist each
+bring the routed tile of release 2.0 to 21,628 cells of 3,516.5 um2, 69.0% of the rows. The script computes the core from the netlist each
 time, so a change of the RTL moves the outline with it.
 
 Pins
 ----
 
-The 277 pins are spread evenly over the core's width on the south edge, at
-44.496 / 277 = 0.161 um. Neighbours alternate between M5 and M3, the two vertical layers, so
+The 277 signal pins are spread evenly over the core's width on the south edge, at
+44.712 / 277 = 0.161 um. With the supply pins the abstract has 279. Neighbours alternate between M5 and M3, the two vertical layers, so
 pins on one layer stand 0.33 um apart (9 tracks of M3, 7 of M5). Each pin is snapped to its
 layer's nearest track.
 
@@ -54,7 +59,7 @@ layer's nearest track.
      - ``rst_n``, ``scan_en``, ``cfg_valid``, ``cfg_write``, ``cfg_addr[3:0]``, ``cfg_wdata[9:0]``
      - 18
    * - clock
-     - ``clk``, on M5 at x = 23.76 um, the centre of the die
+     - ``clk``, on M5 at x = 23.436 um, the centre of the die
      - 1
    * - control, east
      - ``cfg_rdata[9:0]``, ``scan_in[3:0]``, ``scan_out[3:0]``
@@ -101,19 +106,19 @@ generator (``flow/dbf_tile/slice_plan.tcl``) reads the register record of synthe
 ``slice_plan.csv`` (instance, beam, word, bit, row, site) into the build folder, and the placement
 script places and locks every listed flop at its site.
 
-- A beam's band is 44.496 / 4 = 11.12 um wide and holds 29 slice columns of 0.384 um, one for
+- A beam's band is 44.712 / 4 = 11.18 um wide and holds 29 slice columns of 0.385 um, one for
   each bit weight from 2^-9 (the lowest product bit) to 2^19. A state word (18 bits) takes
   columns 9 to 26, a carry-save product columns 3 to 28 (the lower bits never reach a result
   and have no register), an input sample columns 11 to 22,
   and a Booth-coded coefficient (15 bits) columns 7 to 21, under the partial product rows that
   it selects.
 - The bits of a word are staggered over six rows by their column across the whole core, so
-  flops in one row stand 2.30 um apart. That leaves room for each to grow to SDFHx3 where it
+  flops in one row stand 2.31 um apart. That leaves room for each to grow to SDFHx3 where it
   stands. A word takes 6 rows (1.62 um).
-- The 42 words of a beam take 252 of the 424 rows. The other 172 rows are shared out as gaps
+- The 42 words of a beam take 252 of the 426 rows. The other 174 rows are shared out as gaps
   between stages by the logic that each gap holds: 1.6 units for a Booth product and its
   compressor tree, 1 unit for a section sum, 2.6 for the recursion's product and sum together,
-  which gives 15.5 rows a unit.
+  which gives 15.7 rows a unit.
 
 .. list-table::
    :header-rows: 1
@@ -128,40 +133,40 @@ script places and locks every listed flop at its site.
      - 0.8
    * - u product
      - ``coefficient_u.booth``, product sum, carry and addend of ``section_u_even`` and ``_odd``
-     - 45
-     - 12.2
+     - 46
+     - 12.4
    * - u sum
      - ``section_u_*.result``, ``u_last``
-     - 102
-     - 27.5
+     - 103
+     - 27.8
    * - v product
      - ``coefficient_v.booth``, ``section_v_*`` product and addend
-     - 144
-     - 38.9
+     - 146
+     - 39.4
    * - v sum
      - ``section_v_*.result``, ``v_last_even``, ``v_last_odd``
-     - 201
-     - 54.3
+     - 203
+     - 54.8
    * - w product
      - ``coefficient_w.booth``, ``section_w_*`` product and addend
-     - 249
-     - 67.2
+     - 252
+     - 68.0
    * - w sum
      - ``section_w_*.result``
-     - 306
-     - 82.6
+     - 309
+     - 83.4
    * - recursion product
      - ``coefficient_y.booth``, ``recursion_*.product_sum``, ``product_carry``
-     - 321
-     - 86.7
+     - 324
+     - 87.5
    * - recursion sum
      - ``recursion_*.y``
-     - 391
-     - 105.6
+     - 394
+     - 106.4
    * - output
      - ``out_even``, ``out_odd``
-     - 407
-     - 109.9
+     - 410
+     - 110.7
 
 The long wire of a beam is its output bus, which runs from the north end of the band to the
 pins, because the port path has the most time to spare. The valid and swap flags and the
@@ -174,7 +179,7 @@ Scan
 Every flop is swapped for its SDFH twin after the floorplan, with the enable on ``scan_en``.
 After a first global placement the flops are split by x into four strips of equal count, one
 per chain. A chain climbs the west half of its strip and comes down the east half, so both of
-its ends are near the scan pins at the centre of the south edge. The chains hold 878 or 879
+its ends are near the scan pins at the centre of the south edge. The chains hold 881 or 882
 flops, and each stage inverts, since the SDFH has only QN. The clock gates stay as the RTL
 instantiates them, with their test enable on ``scan_en``.
 
@@ -184,5 +189,26 @@ paths get hold repair. The function and shift modes of sign-off hold it at 0 and
 Results
 -------
 
-The present figures are in the run record of the first full-size layout (Tile layout, first
-full-size run).
+The figures of the first full-size layout are in its run record (Tile layout, first full-size
+run). Release 2.0's recorded sign-off run of the tile in the working build (commit 141fa25)
+gave these, and the release run from a clean clone repeats them (Power of release 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+   * - die, core
+     - 46.872 x 117.18 um, 44.712 x 115.02 um
+   * - placed cells, cell area, utilization
+     - 21,628, 3,516.5 um2, 69.0%
+   * - setup (SS), hold (FF)
+     - +21.6 ps, +11.6 ps
+   * - power (TT, workload)
+     - 11.57 mW
+   * - static drop, sign-off
+     - 0.18% VDD, 0.20% VSS
+   * - static drop, own estimate
+     - 0.196% VDD (1.37 mV), 0.245% VSS (1.71 mV)
+   * - scan chains
+     - four of 881 to 882 stages

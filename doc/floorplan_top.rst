@@ -8,8 +8,9 @@ subarrays c and c + 6. The spine carries the data from west to east: ingress reg
 west edge, the 24 delay-line macros and their logic under the tile columns, the combiner's
 capture registers beside the tiles, and the later adder levels along the centre line to the
 egress registers. The monitor keep-out takes the north-east corner, and the strip east of the
-tile array, under the keep-out, holds the egress registers and the control unit. These notes
-derive the sizes that ``flow/dbf_top/floorplan.tcl`` computes from the tile's own outline.
+tile array, under the keep-out, holds the egress registers and the control unit. The die is the
+chip's outline for the block, and these notes derive the sizes that ``flow/dbf_top/floorplan.tcl``
+computes from it and from the tile's own outline.
 
 .. image:: ../runs/dbf_top_placed.png
    :width: 600
@@ -17,21 +18,26 @@ derive the sizes that ``flow/dbf_top/floorplan.tcl`` computes from the tile's ow
 Outline
 -------
 
-The tile's LEF gives 46.656 by 116.64 um. Tiles stand on a step of 0.432 um, the least common
+The die was sized in release 1.0 from that release's tile of 46.656 by 116.64 um. Its rows of
+tiles, a clearance of 4.32 um and the 70 um keep-out made a least width of 397.456 um. The
+ratio set the height from it, 397.456 / 1.25 = 317.96 um, rounded up to two rows, 318.06 um,
+and the width is 1.25 x 318.06, rounded up to the tiles' step of 0.432 um, 397.872 um. The chip keeps that
+outline, so ``flow/dbf_top/setup.tcl`` now fixes the die at 397.872 by 318.06 um and the
+columns fit the tile to it.
+
+The tile's LEF gives 46.872 by 117.18 um. Tiles stand on a step of 0.432 um, the least common
 multiple of the cell site (0.054 um) and the M3 and M5 track pitches (0.036 and 0.048 um), so
 that their pins land on the top's tracks.
 
-- Column pitch: 46.656 + 8 um of channel, rounded up to the step, is 54.864 um. The channels
-  are 8.208 um wide, under the 10 um limit. They carry only routing and supply, so they need
-  no more than the tiles' own spacing.
+- Column pitch: the widest on the step that leaves the clearance to the keep-out,
+  (397.872 - 70 - 4.32 - 2.16 - 46.872) / 5 = 54.904 um, rounded down to the step, 54.864 um.
+  The channels are 54.864 - 46.872 = 7.992 um wide, under the 10 um limit. They carry only
+  routing and supply, so they need no more than the tiles' own spacing.
 - Tile rows: 2.16 um of margin at the west edge and six columns end at
-  2.16 + 6 x 46.656 + 5 x 8.208 = 323.136 um.
-- Least width: the rows, a clearance of 4.32 um and the 70 um keep-out make 397.456 um.
+  2.16 + 6 x 46.872 + 5 x 7.992 = 323.352 um, 4.52 um west of the keep-out.
 - Least height: two rows of tiles, a margin of 2.16 um at the north and south edges and a
   spine of at least 72 um (two macros of 28 um, the gap between them and a band of logic on
-  each side) make 309.6 um.
-- The ratio then sets the height from the width: 397.456 / 1.25 = 317.96 um, rounded up to
-  two rows, 318.06 um. The width is 1.25 x 318.06, rounded up to the step, 397.872 um.
+  each side) make 310.68 um, under the die's 318.06 um.
 
 .. list-table::
    :header-rows: 1
@@ -46,24 +52,25 @@ that their pins land on the top's tracks.
      - 1.08 to 396.792
      - 1.08 to 316.98
    * - south tile row (MX)
-     - 2.16 to 323.136
-     - 2.16 to 118.80
+     - 2.16 to 323.352
+     - 2.16 to 119.34
    * - spine
      - 1.08 to 396.792
-     - 118.80 to 199.26 (80.46 um)
+     - 119.34 to 198.72 (79.38 um)
    * - north tile row (R0)
-     - 2.16 to 323.136
-     - 199.26 to 315.90
+     - 2.16 to 323.352
+     - 198.72 to 315.90
    * - keep-out
      - 327.872 to 397.872
      - 248.06 to 318.06
    * - strip east of the tiles
-     - 327.456 to 396.792
+     - 327.672 to 396.792
      - 1.08 to 248.06
 
-The rows end 4.736 um west of the keep-out. The die is 1.2509:1, and the spine came out
-8.46 um taller than its least height, because the keep-out and the tiles set the width. The
-die is 126,547 um2, under the outline goal of 130,000 um2 in the sign-off limits.
+The die is 1.2509:1, and the spine is 79.38 um, 7.38 um taller than its least height. It
+narrowed from 80.46 um when the tile grew taller in release 2.0, and the channels from
+8.208 um. The die is 126,547 um2, under the outline goal of 130,000 um2 in the sign-off
+limits.
 
 The keep-out holds no rows, a hard placement blockage covers it, and routing blockages bar
 M1 to M5. Blockages on M8 and M9 stop the supply straps there at its edge, so only M6 and M7
@@ -77,13 +84,13 @@ Delay-line macros
 Each column's spine holds the four ``fakeregfile_64x64`` macros (8.36 by 28 um, all pins on
 the left edge on M4) of its two subarrays. The pair of the north subarray stands above the
 spine's centre line and the pair of the south subarray below it, 4.34 um apart, which leaves
-a band of about 10 um between each macro row and its tile row for the pair and capture
+a band of about 9.5 um between each macro row and its tile row for the pair and capture
 registers (128.89 to 156.89 um for the south macros, 161.23 to 189.23 um for the north).
 
 In a pair, macro 0 stands 2.16 um inside the column's west edge, mirrored (MY in the north,
 R180 in the south) so that its pins face east, and macro 1 stands 2.16 um inside the east
 edge at R0 (MX in the south) with its pins facing west. The delay-line logic lies in the
-25.62 um between the two pin edges, straight under the tile's pins, so every read pin is
+25.83 um between the two pin edges, straight under the tile's pins, so every read pin is
 within about 26 um of its window register. The macros are found by their instance names
 (``gen_delay_line[i]`` and ``gen_port[p]``) and placed on the M4 track grid. The rows keep
 1.08 um from their pin edges and 0.54 um from their top and bottom.
@@ -110,14 +117,14 @@ Pins
        ``scan_out``
      - 125
      - south
-     - under the strip, x from 333.6 to 402.1 um, on M5 and M7
+     - under the strip, x from 328.7 to 396.8 um, on M5 and M7
    * - ``clk``
      - 1
      - south
-     - x = 165.26 um, on M7
+     - x = 162.77 um, on M7
 
 Pins of one layer stand at least 0.5 um apart, so the ingress pins spread over about 78 um
-of the spine's 86.9 um and the ingress registers can sit in a thin column at the west edge.
+of the spine's 79.4 um and the ingress registers can sit in a thin column at the west edge.
 
 The clock enters at the foot of the channel between columns 2 and 3 and runs north on M7
 over the channel to the root at the centre of the spine, which is also the centre of the
@@ -141,20 +148,29 @@ within half a pad of the latest tap's at SS.
   sink of its column, so every register behind it would land later by the gate and its own
   branch (72 to 78 ps at SS). Each gate's clock input moves up the column tree to the net
   whose arrival plus that branch comes nearest the column's free registers.
-- The delay-line macros leave the net while the tree is built. Each then gets a clock buffer
-  of its own beside its clock pins, fed three levels up the tree from the nearest register of
-  its delay line. It is clocked about two buffers ahead of the registers that write it, which
-  covers most of its 50 ps input hold without delay cells.
+- Each delay-line macro's ``rclk`` and ``wclk`` are driven by two clock gates (ICGx4) of its
+  SRAM wrapper. The write gate is open on write cycles, and the read gate is closed in reset
+  and during the fill. The
+  gates' clock inputs leave the net while the tree is built. Each gate then stands at the
+  macro's clock pins and hangs three levels up the tree from the nearest register of its
+  delay line, where the single macro clock buffer of release 1.1 stood. The macro is clocked
+  about two buffers ahead of the registers that write it, which covers most of its 50 ps input
+  hold without delay cells.
+
+In the routed top of release 2.0 the tree reaches 10,686 registers with a skew of 55.2 ps at
+SS, and hold repair added 1,787 cells.
 
 Power grid
 ----------
 
 Supply comes down from the bumps on M9 and M8, which carry nothing else, through M7 and M6 to
 the tiles' M5 straps (their supply pins) and to the top's own rails. The grid follows where the
-current is drawn. Of the 480 mW that sign-off's workload gives the top, 257 mW is in the 24
-delay-line macros (the SRAM view's 7.7 mW each and the 3 mW that sign-off adds for drop
-analysis), 165 mW in the tiles and 58 mW in the top's cells, nearly all in the spine. So a
-macro draws up to 15.3 mA through its M4 rails and a tile 19.7 mA through its M5 pins.
+current is drawn. Of the 406.6 mW that sign-off's workload gives the top in release 2.0,
+205.5 mW is in the 24 delay-line macros (the SRAM view's 5.6 mW each behind its clock gates,
+132.5 mW of it on the clock pins, and the 3 mW that sign-off adds for drop analysis),
+138.9 mW in the tiles and 62 mW in the top's cells, nearly all in the spine. So a macro draws
+up to 12.2 mA through its M4 rails and a tile 16.5 mA through its M5 pins. The grid was sized
+for release 1.1's 15.3 mA and 19.7 mA and is kept.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +216,12 @@ macro draws up to 15.3 mA through its M4 rails and a tile 19.7 mA through its M5
   south, and M8 is the only layer above M6 that carries it east and west between the bump
   columns, 25 um apart.
 - Over a tile, M6 crosses its M5 pins every 5.4 um for each net, so that a tile's current
-  runs at most 2.7 um along its own straps.
+  runs at most 2.7 um along its own straps. These straps are centred on the tile's height,
+  so no strap sits at a row's pin edge.
+- The core's M7 straps are placed by the script in the widest gap between the tile edges,
+  taken on the strap spacing. They now stand centred 4.104 um into the core, 0.16 um clear of
+  the tile edges. A strap that straddled a tile edge put the core's and the tile grid's M6 to
+  M7 vias too close together, and the first route of release 2.0 left 274 violations there.
 - Over a macro, M5 straps of 0.312 um cross its 18 rails of each net every 1.08 um, and M7
   straps every 2.16 um join M6 to M8. The macros get no M6 of their own: the spine's
   east-west wires cross them on M6, and M6 straps there left 222 edges over capacity.
@@ -220,16 +241,19 @@ Drop budget
 The top's share of the static drop is 2.5% (17.5 mV at the typical 0.70 V at which the power
 is taken). The figures below are from sign-off's drop analysis of the final layout and from
 ``make ir-split``, which solves sign-off's case with each layer in turn at almost no
-resistance; run records give the run that made them.
+resistance. The layer falls are those of release 1.0's layout, because ``make ir-split`` was
+not run on release 2.0's. The whole drop is given for both.
 
-The 44 VDD bumps carry 686 mA in all, 15.6 mA on average and at most 51.1 mA (at
-(85.6, 146.5), over the south macro row); the 47 VSS bumps carry at most 47.0 mA. The table
+In release 1.0 the 44 VDD bumps carried 686 mA in all, 15.6 mA on average and at most 51.1 mA (at
+(85.6, 146.5), over the south macro row), and the 47 VSS bumps at most 47.0 mA. The table
 gives the fall of the worst drop when each layer group is taken at almost no resistance, and
 the largest current that sign-off's solver put through one segment of that layer (the solver
 splits a wide strap into several segments side by side). The falls rank the layers and do not
 add up. The largest single fall on VDD, 6.6 mV, is 38% of the share, and the worst pin (the
-westmost macro, 15.0 mV) leaves 2.5 mV of it. Figures from the release run and
-``make ir-split`` on its layout (runs/dbf_top_ir.rst).
+westmost macro, 15.0 mV) leaves 2.5 mV of it. Figures from release 1.0's release run and
+``make ir-split`` on its layout (runs/dbf_top_ir.rst). In release 2.0's recorded run the same
+macro is the worst VDD pin at 12.4 mV, which leaves 5.1 mV of the share, and the worst VSS
+pin is in ``u_tile_4`` at 10.3 mV.
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +306,13 @@ westmost macro, 15.0 mV) leaves 2.5 mV of it. Figures from the release run and
      - 1.4
      - 0.0
      - not read / not read
-   * - whole drop
+   * - whole drop, release 1.0
      - 15.0 (2.14%)
      - 12.2 (1.74%)
+     -
+   * - whole drop, release 2.0
+     - 12.4 (1.77%)
+     - 10.3 (1.47%)
      -
 
 Scan
@@ -295,7 +323,7 @@ Every flop with a scan twin becomes an SDFH after the floorplan, with its enable
 resets and stay plain. After
 a first global placement the chains are stitched by place:
 
-- The 48 tile chains (878 or 879 flops, as traced in the tile's routed netlist) are dealt
+- The 48 tile chains (881 or 882 flops, as traced in the tile's routed netlist) are dealt
   out west to east, three to twelve chains and four to three chains.
 - Each core chain takes 8 of the top's flops for its ends, and the rest of the core domain's
   flops are poured into the chains with fewest stages, in slices from west to east, until they
@@ -305,7 +333,7 @@ a first global placement the chains are stitched by place:
 - The enable drives a buffer tree of its own, one buffer for each 24 loads by place and two
   levels above, because case analysis holds it in function and repair leaves it alone.
 
-Chains 0 to 14 then hold 3,734 to 3,808 stages, a spread of 2.0%.
+Chains 0 to 14 then hold 3,530 to 3,534 stages in release 2.0, a spread of 0.1%.
 
 Checks
 ------

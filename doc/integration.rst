@@ -69,42 +69,42 @@ Positions are pin centres in the block's own coordinates, read from the routed D
      - ``clk``
      - west
      - M4, M6
-     - y 122.9 to 200.6
+     - y 120.8 to 198.5
    * - ``egress_data``, ``egress_valid``
      - out
      - 128, 4
      - ``clk``
      - east
      - M4, M6
-     - y 146.7 to 180.8
+     - y 145.4 to 180.0
    * - ``clk``
      - in
      - 1
      -
      - south
      - M7
-     - x 165.264
+     - x 162.768
    * - ``pclk``
      - in
      - 1
      -
      - south
-     - M5
-     - x 336.828
+     - M7
+     - x 331.792
    * - ``rst_n``, ``presetn``
      - in
      - 1, 1
      - async
      - south
-     - M5
-     - x 356.364, 345.804
+     - M7
+     - x 351.248, 341.008
    * - ``sym_strobe``
      - in
      - 1
      - ``clk``
      - south
      - M7
-     - x 360.976
+     - x 355.856
    * - APB inputs (``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``,
        ``pprot``)
      - in
@@ -112,35 +112,35 @@ Positions are pin centres in the block's own coordinates, read from the routed D
      - ``pclk``
      - south
      - M5, M7
-     - x 333.7 to 361.6
+     - x 328.7 to 356.9
    * - APB outputs (``prdata``, ``pready``, ``pslverr``)
      - out
      - 32, 1, 1
      - ``pclk``
      - south
      - M5, M7
-     - x 337.4 to 346.3
+     - x 332.3 to 341.5
    * - ``scan_en``
      - in
      - 1
      - ``clk``
      - south
-     - M7
-     - x 356.368
+     - M5
+     - x 351.612
    * - ``scan_in``
      - in
      - 16
      - ``clk``, chain 15 ``pclk``
      - south
      - M5, M7
-     - x 398.1 to 401.9
+     - x 356.9 to 396.8
    * - ``scan_out``
      - out
      - 16
      - ``clk``, chain 15 ``pclk``
      - south
      - M5, M7
-     - x 356.9 to 360.6
+     - x 351.8 to 355.8
    * - ``VDD``, ``VSS``
      - supply
      -
@@ -236,13 +236,13 @@ insertion delays that the top's models state at their smallest input slew are:
      - typical (ps)
      - fast (ps)
    * - ``clk``, latest register
-     - 447.8
-     - 335.5
-     - 272.4
+     - 437.6
+     - 329.3
+     - 269.8
    * - ``pclk``, latest register
-     - 111.3
-     - 85.7
-     - 71.2
+     - 110.5
+     - 87.5
+     - 74.6
 
 Both resets are active low, assert asynchronously and are released through two-flop
 synchronizers of their own. The design plan (Arborg-DBF design plan, Clocks, resets and
@@ -284,8 +284,8 @@ Shift is entered by holding ``scan_en`` high and clocking ``clk`` and ``pclk`` a
 slower. ``scan_en`` selects every flop's scan input and opens every clock gate through its
 test enable. Every stage inverts, since the scan flop has only QN, so a chain of odd length
 inverts the pattern. The last run of the scan shift simulation (``make check-scan-shift``)
-traced and shifted every chain of the routed top. The core chains held 3,736 to 3,810 stages
-(a spread of 2.0%), chain 15 held 88, and chains 2, 3, 7, 8 and 12 invert.
+traced and shifted every chain of the routed top of release 2.0. The core chains held 3,530 to
+3,534 stages (a spread of 0.1%), chain 15 held 88, and chains 2, 3, 7, 8, 12 and 13 invert.
 
 Power
 -----
@@ -323,7 +323,8 @@ The 3% static drop is shared out as 0.5% for the tile and 2.5% for the top, as t
 specification's limits give it. Both levels meet their shares in sign-off. Sign-off takes the
 power at TT (0.70 V) on the testbench workload and feeds the top's grid at the bump points of
 ``flow/dbf_top/bumps.toml``. It gives each macro the 3 mW that the specification sets for drop
-analysis on top of the 7.7 mW that the SRAM's typical view gives, so it draws 10.7 mW a macro,
+analysis on top of the 5.6 mW that the SRAM's typical view gives behind the clock gates of
+release 2.0 (7.7 mW in release 1.1), so it draws 8.6 mW a macro,
 and it draws each macro's and each tile's current at one line through its centre. The
 result is an estimate.
 
@@ -335,35 +336,36 @@ result is an estimate.
      - own estimate
      - share
    * - tile, VDD
-     - 0.21% (1.5 mV)
-     - 0.25% (1.7 mV)
+     - 0.18% (1.2 mV)
+     - 0.196% (1.37 mV)
      - 0.5%
    * - tile, VSS
-     - 0.23% (1.6 mV)
-     - 0.27% (1.9 mV)
+     - 0.20% (1.4 mV)
+     - 0.245% (1.71 mV)
      - 0.5%
    * - top, VDD
-     - 2.14% (15.0 mV at the westmost macro)
-     - 0.91% (6.4 mV, each macro at 3 mW)
+     - 1.77% (12.4 mV at the westmost macro)
+     - 0.812% (5.69 mV, each macro at 3 mW)
      - 2.5%
    * - top, VSS
-     - 1.74% (12.2 mV at ``u_tile_2``)
-     - 0.76% (5.3 mV)
+     - 1.47% (10.3 mV at ``u_tile_4``)
+     - 0.649% (4.54 mV)
      - 2.5%
    * - tile and top added, VDD and VSS
      - not added
-     - 0.40% and 0.47%
+     - 0.354% and 0.375%
      - 3%
 
-The sign-off figures are from the recorded run of release 1.0 (``build/signoff/dbf_tile`` and
-``build/signoff/dbf_top`` of ``make signoff SIGNOFF_FLAGS=--record`` on commit b40b6e2), which the
-run on the release commit 4d7a8fb repeated (runs/release_1.0.rst). The own estimate
+The sign-off figures are from the recorded runs of release 2.0 in the working build
+(``build/signoff/dbf_tile`` and ``build/signoff/dbf_top`` of whole sign-off runs with
+``--record`` on commit 141fa25), and the release run from a clean clone repeats them (Power of
+release 2.0). The own estimate
 (``make check-ir``) reads each instance's power from those runs' power reports, takes each
 macro at the specification's 3 mW alone, solves the routed tile from the top's feed vias and
 the routed top from the bump points, and adds the tile's drop to the top's at the worst tile.
 It reads the top's drop at a tile with the tile's own M5 straps left to the tile level. With
 the macro figure added as sign-off adds it, the estimate gave sign-off's 38.8 mV on the fifth
-whole run's layout (runs/dbf_top_ir.rst).
+whole run's layout of release 1.0 (runs/dbf_top_ir.rst).
 
 SRAM model
 ----------
@@ -392,8 +394,8 @@ Checks of the views
   tile's model lands on every tile, every port of the model has an arc (``scan_en`` aside,
   which function holds low), and every other tile pin lies on a timed path.
 
-The run on the present build passed every check. Its read-back timing (function mode,
-extracted parasitics) gave:
+On the views of release 2.0 every check passed, the equivalence of both hand-off netlists
+among them. Their read-back timing (function mode, extracted parasitics) gave:
 
 .. list-table::
    :header-rows: 1
@@ -402,14 +404,14 @@ extracted parasitics) gave:
      - setup WNS (ps)
      - hold WNS (ps)
    * - slow
-     - +16.0
-     - +21.1
+     - +21.8
+     - +5.9
    * - typical
-     - +124.2
-     - +13.8
+     - +111.3
+     - +8.1
    * - fast
-     - +173.5
-     - +7.1
+     - +155.1
+     - +5.0
 
 ``make handoff-check-case`` shows that each check fails on a bad input: a copy of the tile's
 LEF with ``in_valid[1]`` moved 0.5 um east, a copy of its slow model without the arcs of
