@@ -28,6 +28,15 @@ clone of that commit, whose record names the runs and their figures.
        runs/signoff.csv (committed in 8b45336), then ``make signoff`` from a clean clone of
        8b45336 gave SIGNOFF PASS at the tile, the 1.0 top and the ECO top and every own check
        passed, in 87 minutes (runs/release_1.1.rst)
+   * - 2.0
+     - 05aa127
+     - Power revision: the CLIP patches folded into the RTL, clock gates on the SRAM macros'
+       clocks and on the tile's product registers while their coefficient is zero; tile 11.57
+       mW (13.79 in 1.1), top 406.6 mW (480.7), both levels laid out anew in the same die
+     - whole sign-off runs of both levels with ``--record`` in the working build wrote
+       runs/signoff.csv (committed in 141fa25), then ``make signoff`` from a clean clone of
+       05aa127 beside the working checkout gave SIGNOFF PASS at both levels with ``lock``
+       passed, and every own check passed, in 67 minutes (runs/release_2.0.rst)
 
 The ECO of release 1.1 (the patches in eco/, the ECO stage and planner in flow/dbf_top_eco/
 and scripts/, and signoff/dbf_top_eco.toml with its make and CI targets) stays in release

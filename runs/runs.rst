@@ -332,3 +332,13 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - not read
      - power_release_2.0.rst
+   * - ``dbf_tile``, ``dbf_top``
+     - release 2.0: ``make signoff`` from a clean clone of 05aa127, whole sign-off runs
+     - SIGNOFF PASS at each
+     - +21.6, +28.9
+     - 0
+     - +11.6, +5.2
+     - 36 edges by 2 tracks (top)
+     - 0
+     - 3,517, 7,710
+     - release_2.0.rst
