@@ -184,7 +184,7 @@ Registers
 ---------
 
 The register file is an APB4 completer with a 12-bit byte address. Registers
-are 32 bits wide and word aligned. ID and STATUS live on the APB side and
+are 32 bits wide and word aligned. ID, STATUS and REVISION live on the APB side and
 answer with no wait state. Every other register lives on the core side and is
 reached through the bridge, so its access has wait states.
 
@@ -233,6 +233,12 @@ reached through the bridge, so its access has wait states.
      - RW1C
      - b clip flag of beam b, added in release 1.1
      - 0x00000000
+   * - 0x018
+     - REVISION
+     - APB
+     - RO
+     - 3:0 MINOR and 7:4 MAJOR of the base-layer release, 11:8 METAL, added in release 2.1
+     - 0x00000021
    * - 0x100 + 4i
      - DELAY_i
      - core
@@ -281,6 +287,25 @@ only with a valid pair, which the core reset clears. The APB reset alone leaves 
 reset in mid-traffic the flags read 0 until a pair that reaches egress after
 the units leave reset clips.
 
+Revision
+~~~~~~~~
+
+REVISION tells the releases apart, because ID reads the same in all of them. MAJOR and
+MINOR name the release of the base layers, and METAL counts the metal-only changes made
+on that base, so a metal-only change raises METAL and keeps MAJOR and MINOR. Each of its 12
+bits comes from a tie cell of its own, so a change of metal and via alone can give any
+bit either value. Bits 31:12 read as zero. The value does not depend on any reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - REVISION
+   * - 1.0, 1.1 and 2.0
+     - not in the table: the access ends with PSLVERR and reads as zero
+   * - 2.1
+     - 0x00000021
+
 Errors
 ~~~~~~
 
@@ -288,8 +313,9 @@ An access ends with PSLVERR, changes nothing and reads as zero in these
 cases:
 
 - the address is not in the table, including COEF with k = 3 or b at or
-  above ``NUM_BEAMS``, and CLIP (0x014) in release 1.0
-- a write to ID, STATUS or SWAP_COUNT
+  above ``NUM_BEAMS``, CLIP (0x014) in release 1.0, and REVISION (0x018) before
+  release 2.1
+- a write to ID, STATUS, REVISION or SWAP_COUNT
 - any access to a core-side register while the APB side sees the core in
   reset, which ends without wait states. The APB side sees the core leave reset a few
   ``pclk`` cycles after ``rst_n`` rises, so an access that starts in that

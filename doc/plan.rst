@@ -8,9 +8,10 @@ coarse and a fractional amount per beam, and sums the twelve delayed streams
 into ``NUM_BEAMS`` beams (planned 4, accepted 2 to 4). It is built on ASAP7 and
 closed at the slow corner (SS, 0.63 V, 100 C).
 
-This note is the specification. It covers releases 1.0 to 2.0, and its last
-two sections say what release 1.1 added to release 1.0 and how release 2.0
-gates the clock to save power. Ports and registers are in
+This note is the specification. It covers releases 1.0 to 2.1, and its last
+three sections say what release 1.1 added to release 1.0, how release 2.0
+gates the clock to save power, and what release 2.1 adds for metal-only
+changes. Ports and registers are in
 the interface notes (Arborg-DBF interface), and the findings of the plan
 review in the review table (Arborg-DBF design review).
 
@@ -340,6 +341,8 @@ its RTL. The top has sixteen. Chains 0 to 14 carry the core domain, each with
 its share of tile chains and top registers, balanced within 10%. Chain 15
 carries the ``pclk`` domain alone. No chain ends on a synchronizer's first
 stage. ASAP7's scan flop has only QN, so every chain inverts at each stage.
+From release 2.1 on, the spare registers of both levels are plain flops with
+their clock and data tied low, so they are in no chain and on no clock tree.
 
 Supply
 ------
@@ -454,3 +457,174 @@ other flop. The tile's outline follows its new synthesis by the 68% rule. A
 product gate saves power only while its coefficient is zero; with every
 coefficient non-zero, the tile spends the gates' own power on top of
 release 1.1's.
+
+Release 2.1: spares and a metal revision
+----------------------------------------
+
+Release 2.1 has the function, ports, clocks and targets of release 2.0, and
+adds what a late fix in metal alone needs: spare cells spread over both
+levels and a revision register whose bits metal can change. Its power is
+judged on a steered run, in which every all-pass section of every beam
+works on live data, in place of the workload run.
+
+Steered run
+~~~~~~~~~~~
+
+The workload run writes thirteen random coefficients among the 48 subarray
+and beam pairs, so most sections keep a zero coefficient. The steered run
+points four beams at four directions of a uniform linear array of the twelve
+subarrays, as the radio does in operation.
+
+- The subarrays stand at a spacing of c / 2.8 GHz (107.1 mm), so a plane wave
+  from angle theta reaches subarray i exactly i sin(theta) samples after
+  subarray 0. Beam b points at theta_b, and we write s_b = sin(theta_b).
+- The delay of subarray i and beam b, in samples, is
+  T = 60 b + 1.5 + max_j(j s_b) - i s_b. The common 60 b gives each beam its
+  own range of coarse delays and leaves the beam's direction as it is.
+- T is split into a coarse delay floor(T - 1.5) and a fractional delay D in
+  [1.5, 2.5), and a = (1 - D) / (1 + D), the first-order Thiran all-pass of
+  delay D. The code of a is round(512 a), and a2 and a4 follow from that code
+  as software computes them: round(a^2 / 512) and round(a^4 / 2^27).
+- In that range a lies between -0.43 and -0.2, so the codes of a lie in -219
+  to -102, a2 in 20 to 94 and a4 in 1 to 17. No code is zero, and every
+  section of every beam has a non-zero coefficient.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - beam 0
+     - beam 1
+     - beam 2
+     - beam 3
+   * - first direction (degrees)
+     - -50
+     - -15
+     - 20
+     - 55
+   * - after the swap (degrees)
+     - -44
+     - -9
+     - 26
+     - 61
+   * - coarse delays, first set
+     - 0 to 8
+     - 60 to 62
+     - 120 to 123
+     - 180 to 189
+   * - shift
+     - 2
+     - 2
+     - 2
+     - 2
+
+The input of subarray i is the sum of four tones, tone k arriving from
+beam k's first direction, plus noise:
+
+    x_i[n] = round(sum_k 400 cos(2 pi f_k (n - i s_k) + phi_k)) + e_i[n]
+
+with f_k = 0.07, 0.13, 0.19 and 0.27 of the sample rate, fixed phases phi_k,
+and e_i[n] uniform in -16 to 16. A sample peaks at 1,616, 2.1 dB under full
+scale, and its RMS level of about 566 is 8.2 dB under that of a full-scale
+sine. After the shift of 2, a beam's own tone adds up to 4,800 at the egress,
+and the four tones and the noise together stay under 19,400, so nothing
+saturates.
+
+The run writes the first set, swaps, and runs until every beam carries the
+new settings. It then writes the second set and swaps again, part-way
+through the traffic, and checks every egress pair against the model
+throughout. Once the second swap has reached the egress, it marks a steady
+window of 1,000 cycles with the figures ``steered_from_ns`` and
+``steered_to_ns``, and prints the throughput and latency figures of that
+window as the workload run does. From release 2.1 on, sign-off's power and
+drop are taken over that window at both levels.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed after global placement, in clusters spread over the
+whole placeable area of each level, so that a fix of about 20 gates and 4
+registers finds spares of every kind it needs near the logic that it
+changes. Every cluster holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - DFFHQNx1
+     - 2
+     - registers, two clusters give a fix its four
+   * - NAND2x1, NOR2x1, INVx1
+     - 3 each
+     - general logic and polarity
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1 each
+     - and-or terms
+   * - AO22x1
+     - 1
+     - a two-input multiplexer with one inverter, since the kit has no mux cell
+   * - XOR2x2
+     - 1
+     - comparisons and parity (the kit's XOR2x1 is larger)
+   * - BUFx2
+     - 1
+     - a repeater for a long new net
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - constants for a changed input
+
+A cluster is 17 gates and 2 registers, 2.07 um2, in the LVT flavour, and 2.11 um2 with its tie-off.
+The xp cells stay out of the spares as they stay out of the rest of the layout, so a fix is
+built from cells that the router reaches well. Its
+spares' inputs are tied low by one further TIELOx1 of the cluster, which is
+not a spare, and their outputs are open. The spare registers' clock and data
+are tied too, so they are on no clock tree and in no scan chain, and the tree
+builder and the stitcher never see them. Every spare and tie-off is marked
+dont_touch as soon as it is placed, so repair, the tree, the hold ECO and
+fill keep it, and it is locked after the first legalization, so later
+placement moves other cells round it.
+
+- Tile: 24 clusters, a grid of 4 by 6 with one column at the centre of each
+  beam's band, where the slice columns and their logic lie, and rows 19 um
+  apart from the south edge, whose lowest row sits by the configuration and
+  control logic. A cluster that falls on a locked slice register is
+  legalized into free sites beside it, so no slice register moves. The
+  clusters take 42.4 um2, 1.2% of the 3,516 um2 of the tile's cells.
+- Top: a cluster at the centre of each tile column's spine, between its
+  macro pairs, in the south and north register bands and on the centre
+  line, and the same at each channel's centre, where the column edges'
+  delay-line and window logic lies (33 clusters). The east strip, which
+  holds the combiner's last levels, the egress registers, the control unit
+  and the APB pins, gets a grid of 3 by 9 clusters, 23 um apart. Together 60
+  clusters, 106 um2, 1.5% of the 7,175 um2 of the top's own cells. No cluster stands in a
+  channel between tiles or in the keep-out, whose blockages also bar the
+  legalizer.
+
+The rule that the spare check applies to the routed database is that every
+placed cell other than a spare has at least 4 spare registers and 20 spare
+gates within 20 um in the tile and within 40 um at the top. It also reports
+the largest distance from any placed cell to a spare of each kind. The
+outlines count the spares: the tile's core is sized by the 68% rule with the
+spares' area added to the netlist's, and the top's column pitch follows the
+tile as before.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+REVISION (0x018, on the APB side) holds MAJOR, MINOR and METAL (Arborg-DBF
+interface, Revision). Its 12 bits come from ``dbf_revision``, a wrapper that
+instantiates one kit tie cell for each bit, TIEHIx1 for a 1 and TIELOx1 for a
+0. The register file reads the tie outputs as it reads any other field.
+Synthesis sees the tie cells as instances with unknown function, so it
+propagates no constant through them and the read multiplexer keeps an input
+for every bit.
+
+The layout places each revision tie in the control unit and puts a tie of
+the opposite polarity, marked as a spare, in the next site of the same row.
+A bit is flipped by cutting its net from the one tie and joining it to the
+other, in metal and vias alone. The revision ties and their nets are
+dont_touch through every stage, so no repair merges, buffers or replaces
+them. Release 2.1 reads 0x00000021, and a metal-only change on its base
+raises METAL to 1.
