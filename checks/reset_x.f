@@ -11,6 +11,7 @@ rtl/dbf_config.sv
 rtl/dbf_tile.sv
 rtl/dbf_sync2.sv
 rtl/dbf_reset_sync.sv
+rtl/dbf_revision.sv
 rtl/dbf_apb_regs.sv
 rtl/dbf_bridge_core.sv
 rtl/dbf_config_bus.sv

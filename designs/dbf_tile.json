@@ -31,6 +31,7 @@
     "files": [
       "rtl/dbf_sync2.sv",
       "rtl/dbf_reset_sync.sv",
+      "rtl/dbf_revision.sv",
       "rtl/dbf_apb_regs.sv",
       "rtl/dbf_bridge_core.sv",
       "rtl/dbf_config_bus.sv",
@@ -53,13 +54,13 @@
       "+test=saturation +seed=3",
       "+test=valid +seed=4",
       "+test=swap_update +seed=5",
-      "+test=swap_phase +seed=6",
-      "+test=swap_a4 +seed=7",
+      "+test=swap_phase,swap_a4 +seed=6",
       "+test=coefficients +seed=12",
       "+test=registers +seed=8",
       "+test=resets +seed=9",
       "+test=reset_access +seed=10",
-      "+test=reset_lengths +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset_lengths +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=steered +seed=23"
     ]
   },
   "spec": "doc/plan.rst",

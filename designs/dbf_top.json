@@ -14,6 +14,7 @@
     "rtl/dbf_tile.sv",
     "rtl/dbf_sync2.sv",
     "rtl/dbf_reset_sync.sv",
+    "rtl/dbf_revision.sv",
     "rtl/dbf_apb_regs.sv",
     "rtl/dbf_bridge_core.sv",
     "rtl/dbf_config_bus.sv",
@@ -71,8 +72,8 @@
       "+test=resets +seed=9",
       "+test=reset_access +seed=10",
       "+test=reset_lengths +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=clip_beams,clip_near,clip_clear,clip_resets +seed=13",
-      "+test=clip_latency,clip_clear_cycle,clip_locked +seed=17"
+      "+test=clip_beams,clip_near,clip_clear,clip_resets,clip_latency,clip_clear_cycle,clip_locked +seed=13",
+      "+test=steered +seed=23"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,4 +1,4 @@
-// APB4 completer of the register file, with ID, STATUS and the APB side of the core bridge.
+// APB4 completer of the register file, with ID, STATUS, REVISION and the APB side of the core bridge.
 module dbf_apb_regs
   import dbf_pkg::NUM_BEAMS;
 (
@@ -30,6 +30,17 @@ module dbf_apb_regs
 
   localparam logic [31:0] ID_VALUE = {24'h0DBF01, 8'(NUM_BEAMS)};
 
+  // REVISION
+  // METAL, MAJOR and MINOR of release 2.1. Each bit is a tie cell of its own, so that a
+  // metal-only change can flip it.
+  logic [11:0] revision;
+
+  dbf_revision #(
+    .VALUE (12'h021)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // CROSSINGS
   logic acknowledge_seen;
   logic core_running_seen;
@@ -54,6 +65,7 @@ module dbf_apb_regs
   logic       aligned;
   logic       select_id;
   logic       select_status;
+  logic       select_revision;
   logic       select_ctrl;
   logic       select_swap_count;
   logic       select_shift;
@@ -69,15 +81,16 @@ module dbf_apb_regs
   assign aligned = (paddr[1:0] == 2'd0);
   assign select_id = aligned & (word == 10'h000);
   assign select_status = aligned & (word == 10'h001);
+  assign select_revision = aligned & (word == 10'h006);
   assign select_ctrl = aligned & (word == 10'h002);
   assign select_swap_count = aligned & (word == 10'h003);
   assign select_shift = aligned & (word == 10'h004);
   assign select_clip = aligned & (word == 10'h005);
   assign select_delay = aligned & (word[9:4] == 6'h04) & (word[3:0] < 4'd12);
   assign select_coef = aligned & (word[9:4] >= 6'h08) & (word[9:4] < 6'h14) & (32'(word[3:2]) < NUM_BEAMS) & (word[1:0] != 2'd3);
-  assign select_local = select_id | select_status;
+  assign select_local = select_id | select_status | select_revision;
   assign select_core = select_ctrl | select_swap_count | select_shift | select_clip | select_delay | select_coef;
-  assign write_refused = pwrite & (select_id | select_status | select_swap_count);
+  assign write_refused = pwrite & (select_id | select_status | select_revision | select_swap_count);
   assign local_error = ~(select_local | select_core) | write_refused;
 
   // TRANSFER
@@ -117,6 +130,9 @@ module dbf_apb_regs
     end
     if (select_status && !pwrite) begin
       local_data = {31'd0, core_reset_seen};
+    end
+    if (select_revision && !pwrite) begin
+      local_data = {20'd0, revision};
     end
   end
 

@@ -18,7 +18,7 @@ name = "shift"
 sdc = ["constraints/dbf_top.shift.sdc"]
 
 # CLIP RUNS
-# The bench allows twelve runs, so the main bench runs the clip tests in two lists. This bench
+# The bench allows twelve runs, so the main bench runs the clip tests in one list. This bench
 # runs each clip test alone, with the seed that it takes in its list, and counts in coverage
 # and mutants.
 [[extra_bench]]

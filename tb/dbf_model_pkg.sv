@@ -8,6 +8,7 @@ package dbf_model_pkg;
   localparam int MAX_SHIFT = 4;
   localparam int FILL_GROUPS = 63;             // groups 0 to 62 read as zeros, not valid
   localparam logic [31:0] ID_VALUE = 32'h0DBF0104;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0021;
 
   // TIMING, IN EDGES AFTER R
   // The pipeline may still move by a cycle, so every edge number lives here.
@@ -26,6 +27,7 @@ package dbf_model_pkg;
   localparam logic [11:0] ADDR_SWAP_COUNT = 12'h00C;
   localparam logic [11:0] ADDR_SHIFT = 12'h010;
   localparam logic [11:0] ADDR_CLIP = 12'h014;
+  localparam logic [11:0] ADDR_REVISION = 12'h018;
   localparam logic [11:0] ADDR_DELAY = 12'h100;
   localparam logic [11:0] ADDR_COEF = 12'h200;
 
@@ -82,7 +84,7 @@ package dbf_model_pkg;
   endfunction
 
   // ADDRESS DECODE
-  typedef enum int {REG_NONE, REG_ID, REG_STATUS, REG_CTRL, REG_SWAP_COUNT, REG_SHIFT, REG_CLIP, REG_DELAY, REG_COEF} register_kind_t;
+  typedef enum int {REG_NONE, REG_ID, REG_STATUS, REG_CTRL, REG_SWAP_COUNT, REG_SHIFT, REG_CLIP, REG_REVISION, REG_DELAY, REG_COEF} register_kind_t;
 
   function automatic register_kind_t decode(logic [11:0] address, output int subarray, output int beam, output int coef);
     int offset;
@@ -98,6 +100,7 @@ package dbf_model_pkg;
       ADDR_SWAP_COUNT: return REG_SWAP_COUNT;
       ADDR_SHIFT: return REG_SHIFT;
       ADDR_CLIP: return REG_CLIP;
+      ADDR_REVISION: return REG_REVISION;
       default: ;
     endcase
     if (address >= ADDR_DELAY && address < ADDR_DELAY + 4 * NUM_SUBARRAYS) begin

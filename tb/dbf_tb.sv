@@ -13,7 +13,7 @@ module dbf_tb;
   localparam int RESET_SETTLE_EDGES = 8;       // egress may still move this long after rst_n falls
   localparam int ABANDON_EDGES = 40;           // an abandoned access may still land this long after presetn falls
   localparam int APB_WAIT_LIMIT = 200;
-  localparam int RECORD_EDGES = 16384;
+  localparam int RECORD_EDGES = 65536;
   localparam int PRINT_LIMIT = 12;
 
   // PORTS
@@ -160,6 +160,10 @@ module dbf_tb;
   bit seen_valid[NUM_BEAMS][RECORD_EDGES];
   logic [31:0] model_data[NUM_BEAMS][RECORD_EDGES];
   bit model_valid[NUM_BEAMS][RECORD_EDGES];
+  int window_first_edge = -1;
+  int window_last_edge = -1;
+  real window_first_ns = 0.0;
+  real window_last_ns = 0.0;
 
   initial begin
     dbf_model first;
@@ -224,6 +228,10 @@ module dbf_tb;
   always @(posedge clk) begin
     edge_count++;
     last_clk_rise_ns = $realtime;
+    if (edge_count == window_first_edge)
+      window_first_ns = $realtime;
+    if (edge_count == window_last_edge)
+      window_last_ns = $realtime;
     sampled_data = ingress_data;
     sampled_valid = ingress_valid;
     sampled_strobe = sym_strobe;
@@ -294,7 +302,7 @@ module dbf_tb;
   endfunction
 
   // STIMULUS
-  int data_mode = 0;                    // 0 random, 1 full-scale runs, 2 small, 3 levels and pulses
+  int data_mode = 0;                    // 0 random, 1 full-scale runs, 2 small, 3 levels and pulses, 4 steered tones
   logic [11:0] valid_enable = '1;
   int drop_subarray[$];
   int drop_pair[$];
@@ -323,6 +331,23 @@ module dbf_tb;
     if (level_noise > 0)
       value = saturate(longint'(value + random_range(-level_noise, level_noise)), 12);
     return 12'(value);
+  endfunction
+
+  // STEERED TONES
+  // Tone k arrives from beam k's first direction
+  localparam real PI = 3.141592653589793;
+  localparam real TONE_AMPLITUDE = 400.0;
+  localparam int TONE_NOISE = 16;
+  real tone_frequency[NUM_BEAMS] = '{0.07, 0.13, 0.19, 0.27};
+  real tone_phase[NUM_BEAMS] = '{0.5, 2.0, 3.5, 5.0};    // fixed, in radians
+  real tone_lag[NUM_BEAMS] = '{default: 0.0};
+
+  function automatic logic [11:0] steered_sample(int subarray, int sample);
+    real sum;
+    sum = 0.0;
+    for (int k = 0; k < NUM_BEAMS; k++)
+      sum += TONE_AMPLITUDE * $cos(2.0 * PI * tone_frequency[k] * (real'(sample) - subarray * tone_lag[k]) + tone_phase[k]);
+    return 12'($rtoi($floor(sum + 0.5)) + random_range(-TONE_NOISE, TONE_NOISE));
   endfunction
 
   function automatic logic [11:0] next_sample(int subarray);
@@ -359,6 +384,9 @@ module dbf_tb;
       if (data_mode == 3) begin
         ingress_data[24*i +: 12] = scripted_sample(i, 2 * pair);
         ingress_data[24*i+12 +: 12] = scripted_sample(i, 2 * pair + 1);
+      end else if (data_mode == 4) begin
+        ingress_data[24*i +: 12] = steered_sample(i, 2 * pair);
+        ingress_data[24*i+12 +: 12] = steered_sample(i, 2 * pair + 1);
       end else begin
         ingress_data[24*i +: 12] = next_sample(i);
         ingress_data[24*i+12 +: 12] = next_sample(i);
@@ -515,6 +543,8 @@ module dbf_tb;
       fail($sformatf("read 0x%03h took %0d wait states, expected none", address, waits));
     if (kind == REG_ID && rdata !== ID_VALUE)
       fail($sformatf("ID read %08h, expected %08h", rdata, ID_VALUE));
+    if (kind == REG_REVISION && rdata !== REVISION_VALUE)
+      fail($sformatf("REVISION read %08h, expected %08h", rdata, REVISION_VALUE));
     if (kind == REG_STATUS) begin
       certain = status_certain(core_reset);
       if (rdata[31:1] !== '0 || (certain && rdata[0] !== core_reset))
@@ -1050,6 +1080,118 @@ module dbf_tb;
     report_clip();
   endtask
 
+  // STEERED RUN
+  // The subarrays stand c / 2.8 GHz apart, so a plane wave from theta reaches subarray i
+  // i sin(theta) samples after subarray 0.
+  localparam int BEAM_DELAY_STEP = 60;
+  localparam int STEERED_SHIFT = 2;
+  localparam int STEERED_WINDOW = 1000;
+  real first_directions[NUM_BEAMS] = '{-50.0, -15.0, 20.0, 55.0};
+  real second_directions[NUM_BEAMS] = '{-44.0, -9.0, 26.0, 61.0};
+  int steered_delay[NUM_SUBARRAYS][NUM_BEAMS];
+  int steered_code[NUM_SUBARRAYS][NUM_BEAMS];
+
+  function automatic real direction_lag(real degrees);
+    return $sin(degrees * PI / 180.0);
+  endfunction
+
+  // The lead is formed by the same product as the term of the subarray that sets it, so that
+  // subarray's delay comes out at exactly 60 b + 1.5 and rounding can't move its coarse delay down.
+  function automatic void steer(bit second);
+    real lag;
+    real lead;
+    real delay;
+    real fraction;
+    int code;
+    int a2;
+    int a4;
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      lag = direction_lag(second ? second_directions[b] : first_directions[b]);
+      lead = 0.0;
+      for (int j = 0; j < NUM_SUBARRAYS; j++)
+        if (j * lag > lead)
+          lead = j * lag;
+      for (int i = 0; i < NUM_SUBARRAYS; i++) begin
+        delay = BEAM_DELAY_STEP * b + 1.5 + (lead - i * lag);
+        steered_delay[i][b] = $rtoi($floor(delay - 1.5));
+        fraction = delay - steered_delay[i][b];
+        code = $rtoi($floor(512.0 * (1.0 - fraction) / (1.0 + fraction) + 0.5));
+        steered_code[i][b] = code;
+        a2 = power_code(code, 2);
+        a4 = power_code(code, 4);
+        if (steered_delay[i][b] < 0 || steered_delay[i][b] > MAX_DELAY)
+          fail($sformatf("steered set %0d subarray %0d beam %0d: coarse delay %0d", second, i, b, steered_delay[i][b]));
+        if (code == 0 || code < -511 || code > 511 || a2 <= 0 || a2 > 511 || a4 <= 0 || a4 > 511)
+          fail($sformatf("steered set %0d subarray %0d beam %0d: codes %0d %0d %0d", second, i, b, code, a2, a4));
+      end
+    end
+  endfunction
+
+  function automatic void print_steering();
+    string line[4];
+    for (int b = 0; b < NUM_BEAMS; b++) begin
+      line[0] = $sformatf("beam %0d delay", b);
+      line[1] = $sformatf("beam %0d a    ", b);
+      line[2] = $sformatf("beam %0d a2   ", b);
+      line[3] = $sformatf("beam %0d a4   ", b);
+      for (int i = 0; i < NUM_SUBARRAYS; i++) begin
+        line[0] = {line[0], $sformatf(" %4d", steered_delay[i][b])};
+        line[1] = {line[1], $sformatf(" %4d", steered_code[i][b])};
+        line[2] = {line[2], $sformatf(" %4d", power_code(steered_code[i][b], 2))};
+        line[3] = {line[3], $sformatf(" %4d", power_code(steered_code[i][b], 4))};
+      end
+      foreach (line[n])
+        $display("%s", line[n]);
+    end
+  endfunction
+
+  task automatic write_steering();
+    for (int i = 0; i < NUM_SUBARRAYS; i++) begin
+      write_delays(i, steered_delay[i][0], steered_delay[i][1], steered_delay[i][2], steered_delay[i][3]);
+      for (int b = 0; b < NUM_BEAMS; b++)
+        write_coefficients(i, b, steered_code[i][b]);
+    end
+  endtask
+
+  task automatic test_steered();
+    int strobe_edge;
+    data_mode = 4;
+    valid_enable = '1;
+    for (int k = 0; k < NUM_BEAMS; k++)
+      tone_lag[k] = direction_lag(first_directions[k]);
+    power_up();
+    record_from_edge = edge_count;
+    record_on = 1'b1;
+
+    // first set
+    steer(1'b0);
+    print_steering();
+    write_steering();
+    write_shifts(STEERED_SHIFT, STEERED_SHIFT, STEERED_SHIFT, STEERED_SHIFT);
+    commit_and_strobe(1'b0);
+
+    // second set, swapped in traffic on the other frame half
+    steer(1'b1);
+    write_steering();
+    commit_and_strobe(1'b1);
+    strobe_edge = strobe_edges[$];
+
+    // steady window once the swap has left egress on every beam
+    window_first_edge = strobe_edge + EGRESS_EDGE + 8;
+    window_last_edge = window_first_edge + STEERED_WINDOW;
+    if (window_last_edge - record_from_edge >= RECORD_EDGES)
+      fail($sformatf("steered window ends %0d edges after the recording starts, beyond %0d",
+                     window_last_edge - record_from_edge, RECORD_EDGES));
+    wait_until_edge(window_last_edge + 2);
+    $display("FIGURE steered_from_ns %0.3f", window_first_ns);
+    $display("FIGURE steered_to_ns %0.3f", window_last_ns);
+    report_figures(window_first_edge, window_last_edge);
+
+    // the tones stay clear of full scale on every beam
+    read_expect(ADDR_CLIP, 32'h0);
+    drain();
+  endtask
+
   task automatic test_delays();
     int pattern[4];
     data_mode = 0;
@@ -1297,7 +1439,7 @@ module dbf_tb;
     logic [31:0] rdata;
     bit error;
     int subarray;
-    logic [11:0] unmapped[12] = '{12'h018, 12'h0FC, 12'h130, 12'h1FC, 12'h20C, 12'h23C, 12'h4FC, 12'h500, 12'hFFC, 12'h101, 12'h002, 12'h20E};
+    logic [11:0] unmapped[12] = '{12'h01C, 12'h0FC, 12'h130, 12'h1FC, 12'h20C, 12'h23C, 12'h4FC, 12'h500, 12'hFFC, 12'h101, 12'h002, 12'h20E};
     int illegal_delays[4] = '{241, 251, 252, 255};
     data_mode = 0;
     power_up();
@@ -1305,6 +1447,7 @@ module dbf_tb;
     // reset values and read-only registers
     read_expect(ADDR_ID, ID_VALUE);
     read_expect(ADDR_STATUS, 32'h0);
+    read_expect(ADDR_REVISION, REVISION_VALUE);
     read_expect(ADDR_CTRL, 32'h0);
     read_expect(ADDR_SWAP_COUNT, 32'h0);
     read_expect(ADDR_SHIFT, 32'h0);
@@ -1317,8 +1460,11 @@ module dbf_tb;
     write_expect(ADDR_ID, 32'h1234_5678, 4'hF, 1'b1);
     write_expect(ADDR_STATUS, 32'h1, 4'hF, 1'b1);
     write_expect(ADDR_SWAP_COUNT, 32'h55, 4'hF, 1'b1);
+    write_expect(ADDR_REVISION, 32'hFFFF_FFFF, 4'hF, 1'b1);
+    write_expect(ADDR_REVISION, 32'h0000_0000, 4'hF, 1'b1);
     read_expect(ADDR_ID, ID_VALUE);
     read_expect(ADDR_SWAP_COUNT, 32'h0);
+    read_expect(ADDR_REVISION, REVISION_VALUE);
 
     // unmapped addresses
     foreach (unmapped[n]) begin
@@ -1570,6 +1716,7 @@ module dbf_tb;
     join
     wait_core_running();
     read_expect(ADDR_ID, ID_VALUE);
+    read_expect(ADDR_REVISION, REVISION_VALUE);
     check_reset_values();
     set_live_settings();
     wait_edges(100);
@@ -1950,6 +2097,7 @@ module dbf_tb;
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
+      "steered": test_steered();
       "delays": test_delays();
       "saturation": test_saturation();
       "valid": test_valid();

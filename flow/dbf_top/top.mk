@@ -13,7 +13,7 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # The tile is a black box of the top, timed by its slow view once that exists.
 TOP_RTL       := $(addprefix rtl/,dbf_pkg.sv dbf_clock_gate.sv dbf_sync2.sv dbf_reset_sync.sv \
 	dbf_sram_64x64.sv dbf_window_select.sv dbf_delay_line.sv dbf_ingress.sv dbf_combiner.sv \
-	dbf_apb_regs.sv dbf_bridge_core.sv dbf_core_regs.sv dbf_config_bus.sv dbf_control.sv \
+	dbf_revision.sv dbf_apb_regs.sv dbf_bridge_core.sv dbf_core_regs.sv dbf_config_bus.sv dbf_control.sv \
 	dbf_tile.sv dbf_top.sv)
 TOP_SDC       := constraints/dbf_top.func.sdc
 TOP_SHIFT_SDC := constraints/dbf_top.shift.sdc
@@ -56,7 +56,7 @@ top_key = $(firstword $(shell { echo '$(1)'; cat $(2) 2>/dev/null; } | sha256sum
 
 # The tile's views enter by the tile's own key where its make fragment is loaded, else by
 # their content.
-TOP_COMMON := $(addprefix flow/common/,kit.tcl stage.tcl) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/geometry.tcl
+TOP_COMMON := $(addprefix flow/common/,kit.tcl stage.tcl spares.tcl) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/geometry.tcl
 TOP_KEY_TILE      := $(or $(TILE_KEY_ABSTRACT),$(call top_key,,$(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
 TOP_KEY_SYNTH     := $(call top_key,$(TOP_VTS) $(TOP_DONT_USE) $(TOP_KEY_TILE),$(TOP_RTL) $(TOP_SDC) \
 	tools/synth.tcl tools/tools.mk)
