@@ -11,8 +11,9 @@ PRODUCT_GATE_CPUS    ?= 12-14
 PRODUCT_GATE_JOBS    ?= 3
 PRODUCT_GATE_TIMEOUT ?= 600
 
-# Coefficient file, folder prefix, log.
-product_gate_run = PRODUCT_GATE_ROOT=$(CURDIR) PRODUCT_GATE_COEFFICIENT=$(1) \
+# Coefficient file, folder prefix, log, and edges of the start-up reset (default 1).
+product_gate_run = mkdir -p $(PRODUCT_GATE_OUT) && echo '-G START_RESET_EDGES=$(or $(4),1)' > $(2).start_reset.f && \
+	PRODUCT_GATE_ROOT=$(CURDIR) PRODUCT_GATE_COEFFICIENT=$(1) PRODUCT_GATE_START_RESET=$(CURDIR)/$(2).start_reset.f \
 	timeout $(PRODUCT_GATE_TIMEOUT) taskset -c $(PRODUCT_GATE_CPUS) \
 	sby -f -j $(PRODUCT_GATE_JOBS) --prefix $(2) $(PRODUCT_GATE_SBY) $(PRODUCT_GATE_TASKS) > $(3) 2>&1
 
@@ -52,3 +53,36 @@ check-product-gate-case:
 	    echo "check-product-gate-case: FAIL, $$task did not fail on the result assertion with a trace"; exit 1; fi; \
 	done; \
 	echo "check-product-gate-case: PASS, the check failed on the bad case"
+
+# SIGN-OFF SURVIVORS
+# The two mutants of the gate that the benches did not catch, each planted in a copy of the
+# coefficient stage. Mutant 4 inverts the reset of the held zero flag and is proved equal.
+# Mutant 113 drops the reset from the gate's enable. It differs only after a start-up reset
+# of one edge from a state that no reset leaves, and is proved equal once that reset lasts
+# two edges, which the specification's least reset length covers many times over. Both
+# verdicts are required, so the target fails if either changes.
+PRODUCT_GATE_MUTANT_4   := $(PRODUCT_GATE_OUT)/mutant_4.sv
+PRODUCT_GATE_MUTANT_113 := $(PRODUCT_GATE_OUT)/mutant_113.sv
+
+.PHONY: check-product-gate-survivors
+check-product-gate-survivors:
+	@rm -rf $(PRODUCT_GATE_OUT)/mutant_*
+	@mkdir -p $(PRODUCT_GATE_OUT)
+	sed '/if (!rst_n) begin/{N;s/if (!rst_n) begin\(\n *zero_held <= 1.b0;\)/if (rst_n) begin\1/}' \
+		rtl/dbf_stage_coefficient.sv > $(PRODUCT_GATE_MUTANT_4)
+	test $$(diff rtl/dbf_stage_coefficient.sv $(PRODUCT_GATE_MUTANT_4) | grep -c '^>') -eq 1
+	sed 's/(~zero_code | ~zero_held | ~rst_n)/(~zero_code | ~zero_held | 1'"'"'b0)/' rtl/dbf_stage_coefficient.sv > $(PRODUCT_GATE_MUTANT_113)
+	test $$(diff rtl/dbf_stage_coefficient.sv $(PRODUCT_GATE_MUTANT_113) | grep -c '^>') -eq 1
+	@status=0; \
+	$(call product_gate_run,$(CURDIR)/$(PRODUCT_GATE_MUTANT_4),$(PRODUCT_GATE_OUT)/mutant_4_reset_1,$(PRODUCT_GATE_OUT)/mutant_4_reset_1.log,1); \
+	$(call product_gate_run,$(CURDIR)/$(PRODUCT_GATE_MUTANT_113),$(PRODUCT_GATE_OUT)/mutant_113_reset_1,$(PRODUCT_GATE_OUT)/mutant_113_reset_1.log,1); \
+	$(call product_gate_run,$(CURDIR)/$(PRODUCT_GATE_MUTANT_113),$(PRODUCT_GATE_OUT)/mutant_113_reset_2,$(PRODUCT_GATE_OUT)/mutant_113_reset_2.log,2); \
+	for task in $(PRODUCT_GATE_TASKS); do \
+	  for run in mutant_4_reset_1 mutant_113_reset_2; do \
+	    test -f $(PRODUCT_GATE_OUT)/$${run}_$$task/PASS || { echo "$$run $$task: not proved"; status=1; }; \
+	  done; \
+	  grep -q 'failed assertion product_gate_miter.result_equal ' $(PRODUCT_GATE_OUT)/mutant_113_reset_1_$$task/logfile.txt \
+	    || { echo "mutant_113_reset_1 $$task: no failed result assertion"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-product-gate-survivors: FAIL"; exit 1; fi; \
+	echo "check-product-gate-survivors: PASS, mutant 4 proved equal, mutant 113 differs only after a one-edge start-up reset"

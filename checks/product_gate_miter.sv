@@ -2,7 +2,8 @@ module product_gate_miter
   import dbf_pkg::*;
 #(
   parameter bit SAMPLE_OPERAND = 1'b0,
-  parameter bit NEGATE = 1'b0
+  parameter bit NEGATE = 1'b0,
+  parameter int START_RESET_EDGES = 1  // edges of the start-up reset, from 1
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -50,23 +51,27 @@ module product_gate_miter
     .result      (result)
   );
 
-  // RESET AT THE FIRST EDGE
+  // START-UP RESET
   // The clock is a free input, so every waveform of it is covered, the regular one included.
-  logic started = 1'b0;
+  // Reset is held at the first START_RESET_EDGES edges and free from then on. The results
+  // are compared from the first edge.
+  int unsigned edges = 0;
 
   always_ff @(posedge clk) begin
-    started <= 1'b1;
+    if (edges < START_RESET_EDGES) begin
+      edges <= edges + 1;
+    end
   end
 
   always_comb begin
-    if (!started) begin
+    if (edges < START_RESET_EDGES) begin
       assume (!rst_n);
     end
   end
 
   // EQUAL RESULTS
   always_comb begin
-    if (started) begin
+    if (edges != 0) begin
       result_equal: assert (result == reference_result);
     end
   end
