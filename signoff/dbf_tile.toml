@@ -61,9 +61,15 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
 # POWER
-# Release 2.0 draws at least 10% less than release 1.1's 13.79 mW on the same workload
-# (Power of release 1.1, Targets).
+# Power and drop are taken over the steered run's window, where every section of every beam
+# works on live data. Release 2.1 draws at most 2% above release 2.0's 20.655 mW on that window
+# (Power of release 2.0 on the steered run).
+
+[power]
+workload = "test=steered,seed=23"
+from_ns = "steered_from_ns"
+to_ns = "steered_to_ns"
 
 [[goal]]
 figure = "power_mw"
-max = 12.4
+max = 21.07

@@ -108,10 +108,16 @@ input_ns = [0.0, 0.29]
 output_ns = [0.0, 0.36]
 
 # POWER
-# Release 2.0 takes 12% off the 408.7 mW that release 1.1's design draws on the same workload,
-# with the 72 mW that the drop analysis adds for the macros on top (Power of release 1.1,
-# Targets).
+# Power and drop are taken over the steered run's window, where every section of every beam
+# works on live data. Release 2.1 draws at most 2% above release 2.0's 523.67 mW on that window,
+# the 72 mW that the drop analysis adds for the macros included (Power of release 2.0 on the
+# steered run).
+
+[power]
+workload = "test=steered,seed=23"
+from_ns = "steered_from_ns"
+to_ns = "steered_to_ns"
 
 [[goal]]
 figure = "power_mw"
-max = 430
+max = 534
