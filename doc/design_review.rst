@@ -253,3 +253,90 @@ after the first layout, for timing, and the review did not see that change.
      - ``make check-product-gate`` (the gated and ungated section proved
        equal), ``swap_a4``, ``coefficients``
 
+
+Release 2.1
+-----------
+
+The spare cells, the revision register and the steered run of release 2.1 were read by one
+reviewer who had no part in them and got only the requirements, the plan and the change to
+the plan and the interface. The review ran while the RTL and a first layout with spares were
+being written, and its findings were applied to the plan, the flow and the checks before the
+layouts of the release were built. The reviewer recomputed the spare grids against both
+floorplans, the cluster areas, the steered delays, codes and signal levels, and the path of
+each revision bit. Nine findings came back, three of them high. The coarse delays, every
+code range, the signal levels and the spare registers' ties held as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - The tile's six rows were given as 19 um apart from the south edge. With the lowest
+       row at the edge, a cell above y = 107 um has only one cluster, and so two spare
+       registers, within 20 um.
+     - high
+     - The rows stand at the centres of six equal parts of the core's height, the lowest
+       9.6 um up. The check measures the rule on every placed cell.
+     - ``make check-spares`` on the routed tile
+   * - SP-2
+     - The east strip's 3 by 9 grid at 23 um covered 46 by 184 um of a 69 by 247 um strip,
+       so the APB corner had its second cluster 46.8 um away.
+     - high
+     - A 3 by 7 grid at the centres of equal parts of the strip's width and height, which
+       the flow computes from the strip itself.
+     - ``make check-spares`` on the routed top
+   * - SP-3
+     - At the west end of the spine the nearest clusters were column 0's, 24 um east, and
+       the next 51 um away, so the ingress registers lacked a second cluster within 40 um.
+     - medium
+     - Three more clusters at the west edge of column 0, in the two bands and on the centre
+       line. The first layout without them had 124 cells short of the rule.
+     - ``make check-spares`` on the routed top
+   * - SP-4
+     - The rule named every placed cell other than a spare, which takes in taps and fill in
+       the channels, far from any cluster.
+     - medium
+     - The rule and the check take logic cells only. Taps, fill, decap and macros are left
+       out.
+     - ``make check-spares``
+   * - SP-5
+     - If synthesis knew the tie cells' constants, a revision bit that reads 0 would fold
+       away with its read logic, and its tie would drive nothing, so flipping it would need
+       new gates.
+     - high
+     - Synthesis keeps the 12 ties as instances with their read paths. The layout marks
+       each tie and its net dont_touch from placement on. The check requires each tie to
+       drive a load, the value 0x021, and the other level's tie in the next site.
+     - ``make check-spares`` (revision ties), ``registers``, sign-off ``rtl`` and
+       ``equiv``
+   * - SP-6
+     - The spare registers were plain flops, so a fix that adds registers could not put
+       them in a scan chain, against every other core register.
+     - medium
+     - The spare registers are SDFHx1 with the scan input and enable tied low, which a fix
+       can stitch in metal. The scan shift check leaves spare flops out of its count of
+       unchained flops.
+     - ``make check-spares``, ``make check-scan-shift``
+   * - SP-7
+     - One tie-off drives 40 pins, and dont_touch keeps repair from splitting it. A fanout
+       limit below that would fail sign-off.
+     - low
+     - None, since neither Liberty nor the SDC limits fanout. The plan says so.
+     - sign-off ``electrical``
+   * - SP-8
+     - The steered input's RMS was given as 11 dB under a full-scale sine. It is 8.2 dB;
+       11.2 dB is against the full-scale peak.
+     - low
+     - Corrected in the plan.
+     - ``steered``
+   * - SP-9
+     - REVISION was said to tell the releases apart, but releases 1.1 and 2.0 answer the
+       same registers, so software still cannot tell those two apart.
+     - low
+     - The interface says that REVISION tells releases apart from 2.1 on.
+     - ``registers``

@@ -290,7 +290,8 @@ the units leave reset clips.
 Revision
 ~~~~~~~~
 
-REVISION tells the releases apart, because ID reads the same in all of them. MAJOR and
+REVISION tells the releases apart from release 2.1 on, because ID reads the same in all
+of them, and releases 1.1 and 2.0 answer the same registers. MAJOR and
 MINOR name the release of the base layers, and METAL counts the metal-only changes made
 on that base, so a metal-only change raises METAL and keeps MAJOR and MINOR. Each of its 12
 bits comes from a tie cell of its own, so a change of metal and via alone can give any

@@ -431,11 +431,12 @@ window select ignores it while the fill forces a group to zero.
 Clock plan
 ~~~~~~~~~~
 
-The macro gates sit beside the macro's clock pins and take the place of the
-buffer that fed them in release 1.1, at the same level of the tree. Their
-clock inputs hang on the register tree of their delay line, three levels up
-from the nearest register, so that the macro is still clocked ahead of the
-registers that launch its inputs by about the delay of two buffers. A macro
+The macro gates sit beside the macro's clock pins, behind one buffer that
+hangs on the register tree of their delay line, four levels up from the
+nearest register, so that the macro is still clocked ahead of the registers
+that launch its inputs by about the delay of two buffers. Release 2.0 hung
+the gates on the tree directly, three levels up, and release 2.1 put the
+buffer ahead of them to cut the load on the register branches. A macro
 clock pin loads 25 fF, so the gates are the kit's ICGx4. The write pins are timed on the gated write
 clock and the read path on the gated read clock.
 
@@ -553,9 +554,10 @@ changes. Every cluster holds the same mix:
    * - cell
      - count
      - use
-   * - DFFHQNx1
+   * - SDFHx1
      - 2
-     - registers, two clusters give a fix its four
+     - registers, two clusters give a fix its four. Scan flops, so that a fix can
+       stitch them into a chain in metal
    * - NAND2x1, NOR2x1, INVx1
      - 3 each
      - general logic and polarity
@@ -575,36 +577,44 @@ changes. Every cluster holds the same mix:
      - 1 each
      - constants for a changed input
 
-A cluster is 17 gates and 2 registers, 2.07 um2, in the LVT flavour, and 2.11 um2 with its tie-off.
+A cluster is 17 gates and 2 registers, 2.22 um2, in the LVT flavour, and 2.26 um2 with its tie-off.
 The xp cells stay out of the spares as they stay out of the rest of the layout, so a fix is
 built from cells that the router reaches well. Its
 spares' inputs are tied low by one further TIELOx1 of the cluster, which is
-not a spare, and their outputs are open. The spare registers' clock and data
-are tied too, so they are on no clock tree and in no scan chain, and the tree
-builder and the stitcher never see them. Every spare and tie-off is marked
+not a spare, and their outputs are open. The spare registers' clock, data,
+scan input and scan enable are tied too, so they are on no clock tree and in
+no scan chain, and the tree builder and the stitcher never see them. The
+tie-off drives 40 pins, which is allowed, since neither Liberty nor the SDC
+limits fanout. Every spare and tie-off is marked
 dont_touch as soon as it is placed, so repair, the tree, the hold ECO and
 fill keep it, and it is locked after the first legalization, so later
 placement moves other cells round it.
 
 - Tile: 24 clusters, a grid of 4 by 6 with one column at the centre of each
-  beam's band, where the slice columns and their logic lie, and rows 19 um
-  apart from the south edge, whose lowest row sits by the configuration and
-  control logic. A cluster that falls on a locked slice register is
+  beam's band, where the slice columns and their logic lie, and six rows at
+  the centres of six equal parts of the core's height (19.2 um apart, the
+  lowest 9.6 um above the core's south edge, by the configuration and
+  control logic). A cluster that falls on a locked slice register is
   legalized into free sites beside it, so no slice register moves. The
-  clusters take 42.4 um2, 1.2% of the 3,516 um2 of the tile's cells.
-- Top: a cluster at the centre of each tile column's spine, between its
-  macro pairs, in the south and north register bands and on the centre
-  line, and the same at each channel's centre, where the column edges'
-  delay-line and window logic lies (33 clusters). The east strip, which
-  holds the combiner's last levels, the egress registers, the control unit
-  and the APB pins, gets a grid of 3 by 9 clusters, 23 um apart. Together 60
-  clusters, 106 um2, 1.5% of the 7,175 um2 of the top's own cells. No cluster stands in a
+  clusters take 54.2 um2, 1.5% of the tile's cells.
+- Top: in the spine, a cluster level with the middle of each macro row, at
+  each tile column's centre (the delay-line logic between the macros' pin
+  edges) and at each channel's centre (between the backs of two columns'
+  macros), 22 clusters. The ingress at the west end gets three more, in the
+  two register bands and on the centre line. The east strip, which holds the
+  combiner's last levels, the egress registers, the control unit and the APB
+  pins, gets a grid of 3 by 7 clusters at the centres of equal parts of its
+  width and of its height up to the keep-out (23.0 by 35.3 um). Together 46
+  clusters, 104 um2, 1.4% of the top's own cells. No cluster stands in a
   channel between tiles or in the keep-out, whose blockages also bar the
-  legalizer.
+  legalizer. The spine's register bands in front of the tile pins and its
+  centre line, where the combiner runs east, are its most crowded edges at
+  global route, so they hold no cluster apart from the ingress column.
 
 The rule that the spare check applies to the routed database is that every
-placed cell other than a spare has at least 4 spare registers and 20 spare
-gates within 20 um in the tile and within 40 um at the top. It also reports
+placed logic cell other than a spare (taps, fill and macros aside) has at
+least 4 spare registers and 20 spare gates within 20 um in the tile and
+within 40 um at the top. It also reports
 the largest distance from any placed cell to a spare of each kind. The
 outlines count the spares: the tile's core is sized by the 68% rule with the
 spares' area added to the netlist's, and the top's column pitch follows the
