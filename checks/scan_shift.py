@@ -8,6 +8,7 @@ from pathlib import Path
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=]")
 FLOP = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^DFF")
+SPARE = re.compile(r"^\\?spare_")
 PASS = re.compile(r"^(BUF|HB|INV)")
 VT_SUFFIX = "_ASAP7_75t_R"
 VT_VARIANTS = ("_ASAP7_75t_L", "_ASAP7_75t_SL")
@@ -174,11 +175,16 @@ def trace(netlist, module, tile_chains):
     tile_outputs = {}
     flops = 0
     plain_flops = 0
+    spare_flops = 0
 
     def add(net, load):
         loads.setdefault(net, []).append(load)
 
     for master, name, pins in cells:
+        # Spare flops have their scan pins tied and join a chain only by a metal fix.
+        if FLOP.match(master) and SPARE.match(name):
+            spare_flops += 1
+            continue
         if FLOP.match(master):
             flops += 1
             if "SI" not in pins or "QN" not in pins:
@@ -214,6 +220,7 @@ def trace(netlist, module, tile_chains):
     tile_stages = sum(chain["stages"] or 0 for chain in tile_chains or [])
     instances = len({name for name, _ in tile_outputs})
     return {"module": module, "netlist": str(netlist), "scan_flops": flops, "plain_flops": plain_flops,
+            "spare_flops": spare_flops,
             "scan_stages": flops + instances * tile_stages,
             "flops_on_chains": sum(chain["flops"] for chain in chains), "chains": chains}
 
@@ -287,7 +294,7 @@ def command_trace(arguments):
               f"{chain['inversions']} inversions")
     off = result["scan_flops"] - result["flops_on_chains"]
     print(f"{arguments.module}: {result['scan_flops']} scan flops, {off} on no complete chain, "
-          f"{result['plain_flops']} flops without scan")
+          f"{result['plain_flops']} flops without scan, {result['spare_flops']} spare flops")
 
 
 # CELL MODELS
@@ -398,7 +405,7 @@ def command_judge(arguments):
         report.append(f"chains 0 to {arguments.core_chains - 1}: {min(core)} to {max(core)} stages, "
                       f"spread {spread:.1f}% (limit {arguments.balance:g}%)")
     report.append(f"scan flops: {expected['scan_flops']}, on no complete chain: {off}; "
-                  f"flops without scan: {expected['plain_flops']}")
+                  f"flops without scan: {expected['plain_flops']}; spare flops: {expected.get('spare_flops', 0)}")
     if done:
         report.append(f"simulated: {done[0]} chains, {done[1]} shift cycles each, in {arguments.seconds} s")
     report.extend(f"FAIL {failure}" for failure in failures)

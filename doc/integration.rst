@@ -279,6 +279,8 @@ to 14 carry the ``clk`` domain, each with three or four of the tiles' 48 chains 
 eight of the top's own flops at its ends. Chain 15 carries the ``pclk`` domain alone. No chain
 crosses between the clocks or ends on a synchronizer's first stage. The 32 flops of the reset
 synchronizers and the reset fan-out keep their asynchronous resets and are in no chain.
+Neither are the spare registers of the top and the tiles, which are plain flops with their
+clock and data tied low.
 
 Shift is entered by holding ``scan_en`` high and clocking ``clk`` and ``pclk`` at 10 ns or
 slower. ``scan_en`` selects every flop's scan input and opens every clock gate through its
@@ -286,6 +288,55 @@ test enable. Every stage inverts, since the scan flop has only QN, so a chain of
 inverts the pattern. The last run of the scan shift simulation (``make check-scan-shift``)
 traced and shifted every chain of the routed top of release 2.0. The core chains held 3,530 to
 3,534 stages (a spread of 0.1%), chain 15 held 88, and chains 2, 3, 7, 8, 12 and 13 invert.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry clusters of spare cells for a fix in metal and vias alone (Arborg-DBF
+design plan, Spare cells). Each cluster holds two DFFHQNx1, three each of NAND2x1, NOR2x1 and
+INVx1, one each of AOI21x1, OAI21x1, AOI22x1, AO22x1, XOR2x2 and BUFx2, and a TIEHIx1 and a
+TIELOx1, all LVT. A further TIELOx1 of the cluster (``spare_NN_tieoff``) ties every spare
+input, the registers' clock and data included, on the net ``spare_NN_tie``. Spare outputs
+are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - where
+   * - tile (each of 12)
+     - 24
+     - 456
+     - a 4 by 6 grid, one column at the centre of each beam's band
+   * - top
+     - 57
+     - 1,083
+     - the spine's south band, centre line and north band at the ingress, at each tile
+       column's centre and at each channel's centre, and a 3 by 7 grid over the strip east
+       of the tiles
+
+Every spare and tie-off is named ``spare_NN_CELL_K`` or ``spare_NN_tieoff`` and is
+dont_touch and LOCKED in the routed databases. The placement stage of each level lists them
+in ``spares.tsv`` of its build folder, and ``make check-spares`` compares the routed
+databases with those lists.
+
+The top's REVISION register (Arborg-DBF interface, Revision) takes its 12 bits from the tie
+cells ``u_control.u_apb_regs.u_revision.gen_bit[b]``, each with a tie of the other level,
+``spare_revision_b``, in the next site.
+
+A metal-only change starts from the routed database of the level:
+
+- Clear dont_touch on the spares that the fix uses and on their tie net, disconnect their
+  inputs from the tie net, and connect them as the fix needs. A spare register is clocked
+  by connecting its clock pin to the nearest leaf net of the tree.
+- To flip a revision bit, move its load from the bit's tie to ``spare_revision_b``.
+  Raise METAL by one for each such change.
+- Route the changed nets incrementally (global route with ``-start_incremental`` and
+  ``-end_incremental``, destroying the wires of each changed net), then detailed route,
+  without moving any cell. Only metal and via layers change.
+- Run sign-off on the new database, with the [frozen] placement of the base layers.
 
 Power
 -----

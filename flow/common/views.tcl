@@ -37,9 +37,10 @@ read_sdc $filtered
 # CONSTANT REGISTERS
 # The tile registers no bit that is constant. A register whose data input is tied would hold
 # its value in function, and the model would take its minimum period from a path that never
-# switches, so the view stops on one.
+# switches, so the view stops on one. Spare registers are tied on purpose and drive nothing.
 set tied {}
 foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { continue }
     set data [$inst findITerm D]
     if {$data eq "NULL" || [$data getNet] eq "NULL"} { continue }
     foreach driver [[$data getNet] getITerms] {

@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # CORE
-# The tile's outline is 1:2.5 at 68% utilization of the synthesized cells, each flop counted
-# at the area of the scan flop that replaces it. The core width is that of a 1:2.5 core at
+# The tile's outline is 1:2.5 at 68% utilization of the synthesized cells and the spares, each
+# flop counted at the area of the scan flop that replaces it. The core width is that of a 1:2.5 core at
 # 68%, rounded up to four sites. The die then keeps the ratio exactly, and the rows fill its
 # height, which leaves the core near 66%. The narrower core that came nearest 68% left an
 # edge of M2 over capacity beside the saturation logic of beam 3 at the east edge.
@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
+set area [expr {$area + $spare_columns * $spare_rows * [spare_cluster_area]}]
 set utilization 0.68
 set aspect 2.5
 set site_width 0.054

@@ -32,9 +32,27 @@ buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density 0.75 -skip_initial_place
+
+# SPARE CELLS
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+set core_x [expr {double([$core xMin]) / $micron}]
+set core_y [expr {double([$core yMin]) / $micron}]
+set core_width [expr {double([$core dx]) / $micron}]
+set core_height [expr {double([$core dy]) / $micron}]
+set anchors {}
+for {set column 0} {$column < $spare_columns} {incr column} {
+    for {set row 0} {$row < $spare_rows} {incr row} {
+        lappend anchors [list [expr {$core_x + ($column + 0.5) * $core_width / $spare_columns}] \
+            [expr {$core_y + ($row + 0.5) * $core_height / $spare_rows}]]
+    }
+}
+spares_place $anchors
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
+spares_lock
 estimate_parasitics -placement
 report_stage 3_place_design
 

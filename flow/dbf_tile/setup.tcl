@@ -6,6 +6,12 @@ set vts $::env(TILE_VTS)
 set sdc $::env(TILE_SDC)
 set signal_layers M2-M5
 
+# SPARES
+# One column of clusters at the centre of each beam's band, in six rows from south to north.
+source flow/common/spares.tcl
+set spare_columns 4
+set spare_rows 6
+
 # Opens the tile from the netlist (no stage) or from a saved stage, with Liberty of the
 # corners given as {name kit_corner ...}.
 proc tile_open {stage corners} {

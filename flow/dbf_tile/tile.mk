@@ -30,7 +30,7 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 # its settings, its files and the stamp of the stage before it.
 tile_key = $(firstword $(shell { echo '$(1)'; cat $(2); } | sha256sum))
 
-TILE_COMMON := $(addprefix flow/common/,kit.tcl stage.tcl) $(TILE_FLOW)/setup.tcl
+TILE_COMMON := $(addprefix flow/common/,kit.tcl stage.tcl spares.tcl) $(TILE_FLOW)/setup.tcl
 TILE_KEY_SYNTH     := $(call tile_key,$(SYNTH_RUN) $(TILE_VTS) $(TILE_DONT_USE),$(TILE_RTL) $(TILE_SDC) tools/synth.tcl)
 TILE_KEY_FLOORPLAN := $(call tile_key,$(TILE_KEY_SYNTH) $(PNR_RUN) $(TILE_DONT_USE),$(TILE_COMMON) flow/common/scan.tcl $(TILE_FLOW)/floorplan.tcl)
 TILE_KEY_PLACE     := $(call tile_key,$(TILE_KEY_FLOORPLAN),$(TILE_COMMON) flow/common/scan.tcl flow/common/slice.tcl \

@@ -40,6 +40,7 @@ read_sdc $filtered
 # held and the model's minimum period comes from live paths.
 set held 0
 foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { continue }
     set data [$inst findITerm D]
     set output [$inst findITerm QN]
     if {$data eq "NULL" || $output eq "NULL" || [$data getNet] eq "NULL"} { continue }
