@@ -142,20 +142,27 @@ from it along the centre line, one at each column's tap, and the strip east of t
 a tap of its own. The tree builder makes one tree under each tap, counting the tiles'
 insertion delay from their timing views, so the tiles' clock pins are fed that much earlier.
 Pad buffers ahead of the taps near the root then bring each tap's mean register arrival to
-within half a pad of the latest tap's at SS.
+within 1.25 pads of the latest tap's at SS. The macros' gates hang on the tree before the
+gates move and the taps are balanced, so that both steps see their load.
 
 - Clock gates stand at the centre of the registers they clock. The builder takes a gate as a
   sink of its column, so every register behind it would land later by the gate and its own
   branch (72 to 78 ps at SS). Each gate's clock input moves up the column tree to the net
-  whose arrival plus that branch comes nearest the column's free registers.
+  whose arrival plus that branch comes nearest the column's free registers. The buffer that
+  drives such a net becomes a trunk buffer, since five gates on a BUFx4f slowed every register
+  below it (63 ps of slew).
 - Each delay-line macro's ``rclk`` and ``wclk`` are driven by two clock gates (ICGx4) of its
   SRAM wrapper. The write gate is open on write cycles, and the read gate is closed in reset
   and during the fill. The
-  gates' clock inputs leave the net while the tree is built. Each gate then stands at the
-  macro's clock pins and hangs three levels up the tree from the nearest register of its
-  delay line, where the single macro clock buffer of release 1.1 stood. The macro is clocked
-  about two buffers ahead of the registers that write it, which covers most of its 50 ps input
-  hold without delay cells.
+  gates' clock inputs leave the net while the tree is built. Both gates then stand at the
+  macro's clock pins behind one pad buffer, which hangs four levels up the tree from the
+  nearest register of its delay line. The macro is clocked about two buffers ahead of the
+  registers that write it, which covers most of its 50 ps input hold without delay cells.
+  In release 2.0 the two gates hung on the tree directly, three levels up, and after the taps
+  were balanced. Each gate's clock pin loads four times a buffer's input, so the branches
+  with macros slowed by up to 20 ps and the tap nearest the root came early. The register
+  skew at SS rose from 38.5 ps in release 1.1 to 55.2 ps, and release 2.1 brings it back
+  (runs/release_2.1.rst).
 
 In the routed top of release 2.0 the tree reaches 10,686 registers with a skew of 55.2 ps at
 SS, and hold repair added 1,787 cells.

@@ -154,6 +154,70 @@ set tree_nets [concat $column_nets $gated_nets [list $apb_net]]
 clock_tree_synthesis {*}$::env(FLOW_CTS_ARGS) -root_buf $clock_trunk_buffer -buf_list $clock_buffers \
     -clk_nets [lmap net $tree_nets { $net getName }]
 
+# MACROS ON THE REGISTER TREE
+# The two clock gates of each macro stand beside its clock pins behind one pad buffer, which
+# hangs on the tree four levels up from the nearest register of the macro's own delay line.
+# The macro is then clocked about two buffers ahead of the registers that launch its inputs.
+# That covers its 50 ps input hold, with its derate, at the fast corner without delay cells on
+# its 71 inputs, and the writes keep most of the period for setup. Hung on the tree directly,
+# the two gates load a register branch four times as much as a buffer input and slowed its
+# registers by up to 20 ps at SS. The macros hang before the gates move and the trunk is
+# balanced, so that both steps see this load.
+set sram_clock_levels 4
+# A macro clock pin loads 25 fF, which the smallest gate drives with too slow a slew.
+set sram_gate_master ICGx4_ASAP7_75t_R
+set delay_line_registers [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(gen_delay_line\\\[\d+\\\])\.} [$inst getName] -> line]} continue
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    dict lappend delay_line_registers $line [list $inst $x $y]
+}
+set macro_pins [dict create]
+foreach pin $macro_clock_pins {
+    set gate [$pin getInst]
+    set macro {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $sram_master} { set macro [[$iterm getInst] getName] }
+    }
+    dict lappend macro_pins $macro $pin
+}
+set index 0
+dict for {name pins} $macro_pins {
+    regexp {^(gen_delay_line\\\[\d+\\\])\.} $name -> line
+    set macro [$block findInst $name]
+    set clock_xs {}
+    set clock_ys {}
+    foreach pin_name {rclk wclk} {
+        lassign [[$macro findITerm $pin_name] getAvgXY] found x y
+        lappend clock_xs $x
+        lappend clock_ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$clock_xs] / [llength $clock_xs]}]
+    set y [expr {[tcl::mathop::+ {*}$clock_ys] / [llength $clock_ys]}]
+    set nearest [lindex [lsort -integer -index 0 [lmap register [dict get $delay_line_registers $line] {
+        list [expr {abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y)}] [lindex $register 0]
+    }]] 0 1]
+    set net [[$nearest findITerm CLK] getNet]
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        if {[string match clk_column_* [$net getName]]} break
+        set driver [[$net getFirstOutput] getInst]
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    set branch [new_net clk_macro_$index]
+    new_buffer $clock_pad_buffer clk_macro_buffer_$index $x $y $net $branch
+    foreach pin $pins {
+        set gate [$pin getInst]
+        $gate setLocation [expr {round($x)}] [expr {round($y)}]
+        $pin connect $branch
+        $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+    }
+    incr index
+}
+puts "macro clocks: $index macros, each buffer $sram_clock_levels levels up its column tree"
+detailed_placement
+
 # GATED BRANCHES
 # The builder treats a clock gate as a sink of its column tree, so every register behind a gate
 # lands later by the gate and its own branch. Each gate's clock input moves up its column tree
@@ -244,9 +308,13 @@ foreach inst [$block getInsts] {
     }
     set iterm [$inst findITerm CLK]
     set before [[$iterm getNet] getName]
+    # The net that takes a gate gets the trunk buffer as its driver, because gates and their
+    # wires on a small buffer slow every register below it (five on a BUFx4f gave a 63 ps slew).
     if {[get_full_name $best] ne $before} {
         $iterm disconnect
         $iterm connect [$block findNet [get_full_name $best]]
+        set driver [[[$block findNet [get_full_name $best]] getFirstOutput] getInst]
+        $driver swapMaster [[ord::get_db] findMaster $clock_trunk_buffer]
     }
     puts [format "clock gate %s: branch %.1f ps, free registers at %.1f ps, from %s to %s" \
         $gate $offset $target $before [get_full_name $best]]
@@ -255,7 +323,8 @@ foreach inst [$block getInsts] {
 # TRUNK BALANCE
 # Taps near the root come early by the repeaters between them and the far taps. Each tap's
 # registers are timed, and pad buffers go in ahead of a tap buffer until its mean arrival lies
-# within half a pad of the latest tap's.
+# within 1.25 pads of the latest tap's. Rounded to the nearest pad, the taps overtook each other
+# from round to round and the insertion delay grew by 36 ps.
 proc tap_registers {tap} {
     set pins {}
     set nets [get_nets clk_column_$tap]
@@ -312,66 +381,6 @@ for {set round 0} {$round < 4} {incr round} {
 foreach inst [$block getInsts] {
     if {[regexp {^clk_(root|trunk|tap|pad)_buffer} [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
 }
-
-# MACROS ON THE REGISTER TREE
-# The two clock gates of each macro stand beside its clock pins, and their clock inputs hang
-# on the tree three levels up from the nearest register of the macro's own delay line. The
-# gate takes the place of the buffer that fed the macro pins directly before the gates, so the
-# macro is still clocked about two buffers ahead of the registers that launch its inputs. That
-# covers its 50 ps input hold, with its derate, at the fast corner without delay cells on its
-# 71 inputs, and the writes keep most of the period for setup.
-set sram_clock_levels 3
-# A macro clock pin loads 25 fF, which the smallest gate drives with too slow a slew.
-set sram_gate_master ICGx4_ASAP7_75t_R
-set delay_line_registers [dict create]
-foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
-    if {![regexp {^(gen_delay_line\\\[\d+\\\])\.} [$inst getName] -> line]} continue
-    lassign [[$inst findITerm CLK] getAvgXY] found x y
-    dict lappend delay_line_registers $line [list $inst $x $y]
-}
-set macro_pins [dict create]
-foreach pin $macro_clock_pins {
-    set gate [$pin getInst]
-    set macro {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $sram_master} { set macro [[$iterm getInst] getName] }
-    }
-    dict lappend macro_pins $macro $pin
-}
-set index 0
-dict for {name pins} $macro_pins {
-    regexp {^(gen_delay_line\\\[\d+\\\])\.} $name -> line
-    set macro [$block findInst $name]
-    set clock_xs {}
-    set clock_ys {}
-    foreach pin_name {rclk wclk} {
-        lassign [[$macro findITerm $pin_name] getAvgXY] found x y
-        lappend clock_xs $x
-        lappend clock_ys $y
-    }
-    set x [expr {[tcl::mathop::+ {*}$clock_xs] / [llength $clock_xs]}]
-    set y [expr {[tcl::mathop::+ {*}$clock_ys] / [llength $clock_ys]}]
-    set nearest [lindex [lsort -integer -index 0 [lmap register [dict get $delay_line_registers $line] {
-        list [expr {abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y)}] [lindex $register 0]
-    }]] 0 1]
-    set net [[$nearest findITerm CLK] getNet]
-    for {set level 0} {$level < $sram_clock_levels} {incr level} {
-        if {[string match clk_column_* [$net getName]]} break
-        set driver [[$net getFirstOutput] getInst]
-        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$driver findITerm $input] getNet]
-    }
-    foreach pin $pins {
-        set gate [$pin getInst]
-        $gate setLocation [expr {round($x)}] [expr {round($y)}]
-        $pin connect $net
-        $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
-    }
-    incr index
-}
-puts "macro clocks: $index macros, their gates each $sram_clock_levels levels up its column tree"
-detailed_placement
 
 # REPAIR BEHIND THE TREE
 # The port budgets follow the tree, so the constraints are read again once it stands. They

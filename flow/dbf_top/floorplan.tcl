@@ -32,7 +32,7 @@ set column_pitch [snap_down [expr {($die_width - $keepout_size - $keepout_cleara
 set channel [expr {$column_pitch - $tile_width}]
 set row_east [expr {$row_west + 6 * $tile_width + 5 * $channel}]
 
-set least_height [expr {2 * $tile_height + 2 * $edge_margin + $spine_least}]
+set least_height [expr {2 * $tile_height + 2 * $row_margin + $spine_least}]
 if {$channel > $channel_most || $channel <= 0} {
     error [format "floorplan: a channel of %.3f um between tiles of %.3f um" $channel $tile_width]
 }
@@ -47,8 +47,12 @@ initialize_floorplan -site asap7sc7p5t \
 kit_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set south_row_y $edge_margin
-set north_row_y [snap_down [expr {$die_height - $edge_margin - $tile_height}] [expr {2 * $row_height}]]
+# The tile rows stand 1.62 um from the die's north and south edges, so that the spine keeps
+# the 79.38 um of release 2.0 when the tile grows by the spares. With 2.16 um it lost 1.08 um,
+# and global routing missed setup by 9 to 43 ps in three placements, against +19 ps with the
+# height back.
+set south_row_y $row_margin
+set north_row_y [snap_down [expr {$die_height - $row_margin - $tile_height}] [expr {2 * $row_height}]]
 set spine_south [expr {$south_row_y + $tile_height}]
 set spine_north $north_row_y
 set spine_centre [expr {($spine_south + $spine_north) / 2}]
@@ -105,9 +109,9 @@ foreach inst [$block getInsts] {
     set south [expr {[$box yMin] / double($dbu)}]
     set north [expr {[$box yMax] / double($dbu)}]
     if {$south < $spine_centre} {
-        set region [list [expr {$south - $edge_margin - $core_margin}] [expr {$north + $tile_halo}]]
+        set region [list [expr {$south - $row_margin - $core_margin}] [expr {$north + $tile_halo}]]
     } else {
-        set region [list [expr {$south - $tile_halo}] [expr {$north + $edge_margin + $core_margin}]]
+        set region [list [expr {$south - $tile_halo}] [expr {$north + $row_margin + $core_margin}]]
     }
     cut_rows_in [list [expr {[$box xMin] / double($dbu) - $channel / 2 - $edge_margin}] [lindex $region 0] \
         [expr {[$box xMax] / double($dbu) + $channel / 2 + $keepout_clearance}] [lindex $region 1]]

@@ -40,14 +40,13 @@ proc m7_offset {} {
     return $offset
 }
 
-# The tile's M6 straps are centred on its height, so that neither edge, and so neither row's
-# pins, has a strap at its border.
+# The grid places a tile's first M6 strap at the offset from the tile's south edge when the
+# tile stands at R0 and from its north edge when it is flipped (MX), and the pair's second strap
+# 1.35 um north of the first in both. The offset therefore leaves room for the second strap
+# at a flipped tile's north edge, which is its pin edge. Centred on the tile's height, that
+# strap lay across the pin edge of the south row and shorted the wires to the pins.
 proc tile_m6_offset {} {
-    set tile [[ord::get_db] findMaster $::tile_master]
-    set height [expr {[$tile getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    set step [expr {[lindex $::tile_m6_strap 1] / 2.0}]
-    set span [expr {$step * floor(($height - 2.0) / $step)}]
-    return [expr {($height - $span) / 2}]
+    expr {[lindex $::tile_m6_strap 1] / 2.0 + 1.0}
 }
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -70,7 +69,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# A tile takes 21 mA through its M5 pins, so M6 crosses them at twice the core's density.
+# A tile takes up to 31 mA through its M5 pins on the steered run, so M6 crosses them at four
+# times the core's density. At twice, every other strap of a net stood at the tile's centre,
+# and the other net's current ran 2.7 um along the tile's M5 pins to reach M6 there, which gave
+# VSS 2.6% of drop at the tiles against 1.8% for VDD.
 define_pdn_grid -macro -name tiles -cells $tile_master -voltage_domains CORE
 add_pdn_stripe -grid tiles -layer M6 -width [lindex $tile_m6_strap 0] -spacing [pair_spacing $tile_m6_strap] \
     -pitch [lindex $tile_m6_strap 1] -offset [tile_m6_offset]

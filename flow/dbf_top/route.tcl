@@ -59,10 +59,11 @@ foreach corner {slow fast} {
 }
 
 # Detailed routing starts only with setup within 2% of the period, hold within the margin
-# and no more than 60 edges over their capacity, each by three tracks at most. Such misses lie
+# and no more than 90 edges over their capacity, each by three tracks at most. Such misses lie
 # near the reserve that the adjustments keep for the detailed router, which routed 41 edges
-# of one track and 45 of two with no violation. The count swings between about 10 and 120
-# edges on small changes to the repair, so a larger miss goes back to placement or the tree.
+# of one track and 45 of two with no violation, and 73 of one and 5 of two with the spares of
+# release 2.1. The count swings between about 10 and 120 edges on small changes to the
+# repair, so a larger miss goes back to placement or the tree.
 set overflow_edges 0
 set overflow_worst 0
 if {[file exists $congestion]} {
@@ -81,7 +82,7 @@ puts [format "global route: %d edges over capacity, by %d tracks at most, setup 
     $overflow_edges $overflow_worst $setup $hold]
 # The detailed router judges what is left, and a run with a few edges three tracks over in the
 # spine routed clean. The gate stops only a route that it could not finish.
-if {$overflow_edges > 60 || $overflow_worst > 3} {
+if {$overflow_edges > 90 || $overflow_worst > 3} {
     error "global route: overflow left, see $congestion"
 }
 if {$setup < -0.02 * $period || $hold < -$hold_margin} {

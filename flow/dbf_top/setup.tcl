@@ -43,7 +43,8 @@ proc set_wires {} {
 # FLOORPLAN
 set die_width 397.872               ;# the chip's outline for the block, 1.25:1, kept since release 1.0
 set die_height 318.06
-set edge_margin 2.16                ;# die edge to the tile rows
+set edge_margin 2.16                ;# west die edge to the first tile column
+set row_margin 1.62                 ;# north and south die edges to the tile rows
 set channel_most 10.0               ;# between tiles
 set keepout_size 70.0               ;# monitor square at the north-east corner
 set keepout_clearance 4.32          ;# tile rows to the keep-out
@@ -65,7 +66,7 @@ set m6_strap {0.544 10.8}
 set m7_strap {0.544 10.8}
 set m8_strap {2.0 6.0}              ;# the layer's widest, at the least spacing for it
 set m9_strap {2.0 6.0}
-set tile_m6_strap {0.544 5.4}       ;# over the tiles' M5 pins
+set tile_m6_strap {0.544 2.7}       ;# over the tiles' M5 pins
 set macro_m5_strap {0.312 1.08}     ;# over the delay-line macros' M4 rails
 set macro_m7_strap {0.544 2.16}
 set bump_pitch 50.0                 ;# per rail
