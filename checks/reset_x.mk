@@ -13,8 +13,10 @@ RESET_X_POWER_ON ?= level edge
 RESET_X_CPUS     ?= 2
 RESET_X_TIMEOUT  ?= 600
 
-# The clock gate wrapper instantiates the kit's ICG cell, so the kit's model of it is read.
-RESET_X_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The clock gate and revision wrappers instantiate the kit's ICG and tie cells, so the kit's
+# models of them are read.
+RESET_X_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 
 RESET_X_SIM_ARGS ?=
 RESET_X_SIM = timeout $(RESET_X_TIMEOUT) taskset -c $(RESET_X_CPUS) $(SIM_RUN) $(RESET_X_SIM_ARGS)
