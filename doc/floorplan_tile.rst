@@ -10,28 +10,31 @@ the sizes that the floorplan and placement scripts use.
 Core
 ----
 
-The synthesis of release 2.0 at SS gives 20,200 cells and 3,526 registers in 3,119.8 um2.
-Release 1.1 gave 20,086 cells and 3,514 registers, and the product gates added 12 zero flags
+The synthesis of release 2.0 and 2.1 at SS gives 20,200 cells and 3,526 registers in 3,119.8
+um2. Release 1.1 gave 20,086 cells and 3,514 registers, and the product gates added 12 zero flags
 and their gates and decodes. The first
 full-size synthesis gave 20,537 cells and 3,802 registers, of which 288 held product bits that
 never reach a result. They were taken out of the RTL after freeze
 (runs/dbf_tile_constant_registers.rst). Every register becomes a scan flop after the floorplan. An SDFHx1 is 0.3645 um2 against
 0.2916 um2 for the DFFHQNx1 that it replaces, so the cells to place come to
-3,119.8 + 3,526 x 0.0729 = 3,376.9 um2.
+3,119.8 + 3,526 x 0.0729 = 3,376.9 um2. From release 2.1 the 24 spare clusters (Arborg-DBF
+design plan, Spare cells) add 24 x 2.26 = 54.2 um2, 3,431.1 um2 in all.
 
-- At 68% utilization the core needs 3,376.9 / 0.68 = 4,966 um2.
-- A 1:2.5 core of that area is 44.57 um wide. We round the width up to four sites, 44.712 um.
-- A margin of 1.08 um (4 rows, 20 sites) on every side gives a die 46.872 um wide. The die keeps
-  1:2.5 exactly, so it is 117.18 um high (5,492 um2).
+- At 68% utilization the core needs 3,431.1 / 0.68 = 5,046 um2.
+- A 1:2.5 core of that area is 44.93 um wide. We round the width up to four sites, 44.928 um.
+- A margin of 1.08 um (4 rows, 20 sites) on every side gives a die 47.088 um wide. The die keeps
+  1:2.5 exactly, so it is 117.72 um high (5,543 um2).
 - The rows fill the core's height in pairs: 426 rows of 0.27 um, 115.02 um. The core is then
-  44.712 by 115.02 um at 65.7% utilization.
+  44.928 by 115.02 um at 66.4% utilization.
 
+Release 2.0's tile was 46.872 by 117.18 um by the same rule, without spares.
 Release 1.1's tile was 46.656 by 116.64 um by the same rule.
 
 On the first outline (45.36 um wide), a core 0.648 um narrower came to 68.0%, but it left one
 M2 edge over its adjusted capacity at global route, beside the saturation logic of beam 3 at
 the east edge, so we keep the core that the rounding up gives. Taps, port buffers and repair
-bring the routed tile of release 2.0 to 21,628 cells of 3,516.5 um2, 69.0% of the rows. The script computes the core from the netlist each
+bring the routed tile of release 2.1 to 22,008 cells (21,528 without the spares and their
+tie-offs) of 3,568.9 um2, 69.1% of the rows. The script computes the core from the netlist each
 time, so a change of the RTL moves the outline with it.
 
 Pins

@@ -371,13 +371,13 @@ IR drop
 -------
 
 The 3% static drop is shared out as 0.5% for the tile and 2.5% for the top, as the
-specification's limits give it. Both levels meet their shares in sign-off. Sign-off takes the
-power at TT (0.70 V) on the testbench workload and feeds the top's grid at the bump points of
-``flow/dbf_top/bumps.toml``. It gives each macro the 3 mW that the specification sets for drop
-analysis on top of the 5.6 mW that the SRAM's typical view gives behind the clock gates of
-release 2.0 (7.7 mW in release 1.1), so it draws 8.6 mW a macro,
-and it draws each macro's and each tile's current at one line through its centre. The
-result is an estimate.
+specification's limits give it. Both levels meet their shares in sign-off. From release 2.1,
+sign-off takes the power at TT (0.70 V) over the steered run's window, in which every section
+of every beam works, and feeds the top's grid at the bump points of ``flow/dbf_top/bumps.toml``.
+It gives each macro the 3 mW that the specification sets for drop analysis on top of the 5.7 mW
+that the SRAM's typical view gives behind its clock gates, so it draws 8.7 mW a macro, and it
+draws each macro's and each tile's current at one line through its centre. The result is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -387,30 +387,31 @@ result is an estimate.
      - own estimate
      - share
    * - tile, VDD
-     - 0.18% (1.2 mV)
-     - 0.196% (1.37 mV)
+     - 0.20% (1.4 mV)
+     - 0.202% (1.41 mV)
      - 0.5%
    * - tile, VSS
-     - 0.20% (1.4 mV)
-     - 0.245% (1.71 mV)
+     - 0.18% (1.2 mV)
+     - 0.196% (1.38 mV)
      - 0.5%
    * - top, VDD
-     - 1.77% (12.4 mV at the westmost macro)
-     - 0.812% (5.69 mV, each macro at 3 mW)
+     - 1.91% (13.3 mV at ``u_tile_7``)
+     - 0.844% (5.91 mV, each macro at 3 mW)
      - 2.5%
    * - top, VSS
-     - 1.47% (10.3 mV at ``u_tile_4``)
-     - 0.649% (4.54 mV)
+     - 1.81% (12.7 mV at ``u_tile_0``)
+     - 0.711% (4.98 mV)
      - 2.5%
    * - tile and top added, VDD and VSS
      - not added
-     - 0.354% and 0.375%
+     - 0.381% and 0.353%
      - 3%
 
-The sign-off figures are from the recorded runs of release 2.0 in the working build
+The sign-off figures are from the recorded runs of release 2.1 in the working build
 (``build/signoff/dbf_tile`` and ``build/signoff/dbf_top`` of whole sign-off runs with
-``--record`` on commit 141fa25), and the release run from a clean clone repeats them (Power of
-release 2.0). The own estimate
+``--record`` on commit 0a0be25). On release 2.0's layouts the steered run read 2.61% on VSS
+at the tiles, which the denser M6 straps over the tiles of release 2.1 brought down (Power of
+release 2.0 on the steered run). The own estimate
 (``make check-ir``) reads each instance's power from those runs' power reports, takes each
 macro at the specification's 3 mW alone, solves the routed tile from the top's feed vias and
 the routed top from the bump points, and adds the tile's drop to the top's at the worst tile.

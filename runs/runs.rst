@@ -342,3 +342,63 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - 3,517, 7,710
      - release_2.0.rst
+   * - ``dbf_tile``, ``dbf_top``
+     - release 2.0's layouts on the steered run (``--only power,ir``)
+     - power and drop
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - power_release_2.0_steered.rst
+   * - ``dbf_top``
+     - release 2.1, spares in the spine's bands, spine 78.30 um
+     - global route (gate stopped)
+     - -42.8
+     - not read
+     - +8.0
+     - 70 edges by 2 tracks
+     - not routed
+     - not read
+     - dbf_top_release_2.1_layout.rst
+   * - ``dbf_top``
+     - release 2.1, spares at the macro rows, spine 78.30 um
+     - global route (gate stopped)
+     - -8.9
+     - not read
+     - +8.2
+     - 73 edges by 2 tracks
+     - not routed
+     - not read
+     - dbf_top_release_2.1_layout.rst
+   * - ``dbf_top``
+     - release 2.1, spine 79.38 um
+     - final views
+     - +19.3 (global route)
+     - not read
+     - +8.1 (global route)
+     - 78 edges by 2 tracks
+     - 0
+     - not read
+     - dbf_top_release_2.1_layout.rst
+   * - ``dbf_top``
+     - release 2.1, M6 every 2.7 um over the tiles, centred
+     - detailed route (extraction stopped)
+     - +12.1 (global route)
+     - not read
+     - +8.1 (global route)
+     - 49 edges by 2 tracks
+     - 87 shorts
+     - not read
+     - dbf_top_release_2.1_layout.rst
+   * - ``dbf_tile``, ``dbf_top``
+     - release 2.1: whole sign-off runs with ``--record`` in the working build (0a0be25)
+     - SIGNOFF PASS at each
+     - +28.0, +22.7
+     - 0
+     - +8.5, +4.6
+     - 55 edges by 2 tracks (top)
+     - 0
+     - 3,569, 7,768
+     - dbf_top_release_2.1_layout.rst
