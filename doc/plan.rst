@@ -615,7 +615,10 @@ The rule that the spare check applies to the routed database is that every
 placed logic cell other than a spare (taps, fill and macros aside) has at
 least 4 spare registers and 20 spare gates within 20 um in the tile and
 within 40 um at the top. It also reports
-the largest distance from any placed cell to a spare of each kind. The
+the largest distance from any placed cell to a spare of each kind. On the
+routed layouts of release 2.1 every cell meets the rule, and that distance is
+10.8 um (NAND2x1) to 12.7 um (SDFHx1) in the tile and 26.6 um (NAND2x1, NOR2x1,
+INVx1) to 27.2 um (AOI22x1) at the top. The
 outlines count the spares: the tile's core is sized by the 68% rule with the
 spares' area added to the netlist's, and the top's column pitch follows the
 tile as before.

@@ -37,6 +37,17 @@ clone of that commit, whose record names the runs and their figures.
        runs/signoff.csv (committed in 141fa25), then ``make signoff`` from a clean clone of
        05aa127 beside the working checkout gave SIGNOFF PASS at both levels with ``lock``
        passed, and every own check passed, in 67 minutes (runs/release_2.0.rst)
+   * - 2.1
+     - 342a9f6
+     - Spare clusters at both levels (24 in the tile, 46 at the top, with ``make
+       check-spares``), the REVISION register from tie cells that metal can flip (reads
+       0x00000021), power and drop on the steered run (tile 20.52 mW, top 521.8 mW against
+       release 2.0's 20.655 and 523.67), the top's register skew back to 35.4 ps
+     - whole sign-off runs of both levels with ``--record`` in the working build of 0a0be25
+       wrote runs/signoff.csv (committed in 342a9f6), then ``make signoff`` from a clean clone
+       of 342a9f6 beside the working checkout gave SIGNOFF PASS at both levels with ``lock``
+       passed, and every own check passed, the spare check among them, in 72 minutes
+       (runs/release_2.1.rst)
 
 The ECO of release 1.1 (the patches in eco/, the ECO stage and planner in flow/dbf_top_eco/
 and scripts/, and signoff/dbf_top_eco.toml with its make and CI targets) stays in release

@@ -402,3 +402,13 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - 3,569, 7,768
      - dbf_top_release_2.1_layout.rst
+   * - ``dbf_tile``, ``dbf_top``
+     - release 2.1: ``make signoff`` from a clean clone of 342a9f6, whole sign-off runs
+     - SIGNOFF PASS at each
+     - +28.0, +22.7
+     - 0
+     - +8.5, +4.6
+     - 55 edges by 2 tracks (top)
+     - 0
+     - 3,569, 7,768
+     - release_2.1.rst
