@@ -340,3 +340,85 @@ code range, the signal levels and the spare registers' ties held as written.
      - low
      - The interface says that REVISION tells releases apart from 2.1 on.
      - ``registers``
+
+Release 2.1.1
+-------------
+
+The strobe flag and the metal-only plan of release 2.1.1 were read by one reviewer who had no
+part in them and got only the requirements, the plan, the interface and the change (the
+documents and the RTL patch), with release 2.1's routed netlist and DEF to look up nets. The
+review ran while a first draft of the gate list and the patch script was being written, and
+its findings were applied to both, to the plan and to the interface before the release's
+layout was built. The reviewer worked the flag through every reset, the clear at each edge
+around a strobe and a read in flight, checked each gate of the list against the RTL, and
+looked up the layers, clock leaves, scan links and scan-enable nets near the control unit.
+Eight findings came back, two of them high. The flag's next-state gates, the interface's edge
+rules, the resets, the revision tie and the distance to the keep-out and the channels held as
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ST-1
+     - A CTRL read in its execute cycle while the core reset asserts: release 2.1's D of
+       ``access_rdata[2]`` clears in reset, but the new read term did not carry the reset,
+       so the register would hold 1 for one edge, and the netlist would differ from the RTL.
+     - high
+     - The read term takes rst_n (a NAND2 on a buffered copy of the core reset) before it
+       meets the flag.
+     - sign-off ``equiv`` and ``rtl``, ``make eco-equiv``
+   * - ST-2
+     - Only the gates' input nets were held to M1 to M4. The nearest clock leaves, the nearest
+       scan-enable net and the chain link with the least detour reach M5 to M7, so rerouting
+       them changes those masks.
+     - high
+     - Every touched net, the clock tap, scan-enable net and chain link included, is chosen
+       among nets whose wiring stays on M1 to M4, and the patch script fails if a touched net
+       breaks that.
+     - patch script, ``make check-layers``, sign-off ``frozen``
+   * - ST-3
+     - The tap rule took any leaf of the clock tree, and the SHIFT shadow's gated clock lies
+       5.9 um from the flag, so the flag could clock only on SHIFT writes.
+     - medium
+     - Taps are ungated leaves of the core tree alone.
+     - patch record, sign-off ``clock_tree`` and ``equiv``
+   * - ST-4
+     - The write term could not be built from the nets that the plan named within M1 to M4,
+       and the gate count was wrong.
+     - medium
+     - The gate list takes the term from registers' QN and the commit's own decode, eleven
+       gates in all.
+     - ``make eco-equiv``, sign-off ``equiv``
+   * - ST-5
+     - The interface said that STROBE is set whichever way a commit and a strobe meet, which
+       is false for a write that commits and clears at once.
+     - medium
+     - The rule is stated for a commit without a clear, and the commit-and-clear case points
+       to the E - 2 rule.
+     - ``strobe`` tests of the bench
+   * - ST-6
+     - The scan-enable rule spoke of 24 loads that the tree allows, while 97 of its nets drive
+       more than 24.
+     - low
+     - The plan gives the rule as the nearest net that drives fewer than 24 pins.
+     - patch record
+   * - ST-7
+     - The new paths were said to be two gates deep between registers within 30 um. They run
+       up to seven cells from the state registers, between registers up to 66 um apart.
+     - low
+     - The plan gives the depth and distance, and the release record the slack at both
+       corners.
+     - sign-off ``timing``, release record
+   * - ST-8
+     - The flag's anchor, the polarity of the reset net and the edge at which a clear is first
+       accepted after a swap were not defined.
+     - low
+     - The plan anchors the flag at the drivers of the nets that the list reads and writes
+       rst_n with the net named, and the interface counts from edge S + 25.
+     - ``strobe`` tests of the bench

@@ -213,7 +213,8 @@ reached through the bridge, so its access has wait states.
      - CTRL
      - core
      - RW
-     - 0 COMMIT (write 1 to commit, reads 1 while pending), 1 LOCKED (RO)
+     - 0 COMMIT (write 1 to commit, reads 1 while pending), 1 LOCKED (RO),
+       2 STROBE (write 1 to clear, added in release 2.1.1)
      - 0x00000000
    * - 0x00C
      - SWAP_COUNT
@@ -238,7 +239,7 @@ reached through the bridge, so its access has wait states.
      - APB
      - RO
      - 3:0 MINOR and 7:4 MAJOR of the base-layer release, 11:8 METAL, added in release 2.1
-     - 0x00000021
+     - 0x00000121
    * - 0x100 + 4i
      - DELAY_i
      - core
@@ -287,6 +288,38 @@ only with a valid pair, which the core reset clears. The APB reset alone leaves 
 reset in mid-traffic the flags read 0 until a pair that reaches egress after
 the units leave reset clips.
 
+Strobe status
+~~~~~~~~~~~~~
+
+STROBE (CTRL bit 2) is a sticky flag that shows that the core has sampled a
+symbol strobe, so that software can see strobes even while it has nothing to
+commit. A strobe sampled high on edge S (Arborg-DBF design plan, Settings and
+the swap) sets STROBE on edge S + 1, whether a commit is pending or not. A
+strobe that swaps therefore sets STROBE on the edge at which COMMIT clears and
+SWAP_COUNT counts, and a read that returns COMMIT as 0 after a swap returns
+STROBE as 1. A strobe held high for several edges sets it on each of them.
+
+A CTRL write with ``pstrb[0]`` set and ``pwdata[2]`` at 1 clears STROBE on
+the edge at which the core side serves it, unless LOCKED is set. Bit 0 of
+the same write commits as before, so one write can commit and clear. A write
+with ``pwdata[2]`` at 0, or with ``pstrb[0]`` low, leaves STROBE as it is.
+While LOCKED is set, every CTRL write is refused (Errors): it ends with
+PSLVERR and changes nothing, so STROBE stays set. Software clears STROBE once
+LOCKED reads 0, which is from edge S + 25 on for a strobe that swapped on
+edge S. A read samples STROBE
+on the core edge at which the core side serves it, and returns it as it stood
+before that edge, as every core-side read does.
+
+A clear served on edge E takes only the strobes sampled on edge E - 2 and
+earlier. A strobe sampled on edge E - 1 sets STROBE on edge E, the clear's
+own edge, and leaves it set. A strobe sampled on edge E sets it on edge
+E + 1, after the clear. No strobe is lost.
+
+The core reset alone clears STROBE, and no strobe is sampled while the core
+is in reset, so STROBE reads 0 after a core reset until a strobe is sampled.
+If the units are held in reset on edge S + 1, the strobe sampled on edge S
+sets nothing. The APB reset alone leaves STROBE as it is.
+
 Revision
 ~~~~~~~~
 
@@ -306,6 +339,8 @@ bit either value. Bits 31:12 read as zero. The value does not depend on any rese
      - not in the table: the access ends with PSLVERR and reads as zero
    * - 2.1
      - 0x00000021
+   * - 2.1.1, a metal-only change on the base layers of 2.1
+     - 0x00000121
 
 Errors
 ~~~~~~
@@ -322,7 +357,7 @@ cases:
   ``pclk`` cycles after ``rst_n`` rises, so an access that starts in that
   window may end either way, and STATUS.CORE_RESET tells which
 - a write to SHIFT, DELAY_i, COEF or CTRL while LOCKED is set, including
-  one with no byte enabled
+  one with no byte enabled and one that would only clear STROBE
 - a write that would leave a delay above 240, a shift above 4, code 0x200
   in any coefficient, or a negative a2 or a4
 
@@ -369,6 +404,25 @@ Where requests meet
 - A core reset across a CLIP access ends it as any core-side access ends
   (Errors). The flags are 0 after the reset whichever way the access ends,
   and a read that ends OKAY returns the flags from before the reset.
+- A strobe and a STROBE clear: a strobe sampled on the edge before the
+  clear is served, or on that edge, leaves STROBE set (Strobe status). A
+  strobe sampled while the clear is in flight, after the clear's setup phase
+  and more than one edge before the core side serves it, is cleared with it,
+  and the order is free, because the APB side can't see the core edge at
+  which the clear is served. A strobe sampled after ``pready`` leaves STROBE
+  set.
+- A read of CTRL while a strobe sets STROBE returns it set or clear, and the
+  order is free. A STROBE that the read misses stays set, and the next read
+  returns it.
+- A CTRL write that commits, with ``pwdata[2]`` at 0, while a strobe
+  arrives: STROBE is set whichever way the order of the commit and the strobe
+  falls, while COMMIT and SWAP_COUNT tell whether the strobe swapped. A write
+  that commits and clears takes the strobes sampled up to edge E - 2, as any
+  clear does, so STROBE can read 0 with COMMIT at 1 after it.
+- A STROBE clear in flight across an APB reset alone is abandoned by the APB
+  side. The core side may still complete it, so an abandoned clear may still
+  land. A core reset across it ends it as any core-side access ends (Errors),
+  and STROBE is 0 after the reset whichever way the access ends.
 - SRAM slots: each macro writes on the edges R + 7 + 2k and reads on every
   edge, for beams 0 and 2 on R + 8 + 2g and for beams 1 and 3 on R + 9 + 2g.
   The read and write addresses differ in every write cycle at every legal

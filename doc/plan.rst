@@ -310,12 +310,12 @@ it accepts one.
      - minimum length
    * - ``rst_n`` alone
      - the datapath, the fill counters and frame, every core-side setting,
-       commit, lock and swap counter, the bridge's core side, and in release
-       1.1 the clip flags
+       commit, lock and swap counter, the bridge's core side, the clip flags
+       from release 1.1 and the strobe flag from release 2.1.1
      - 20 ns (two ``pclk`` periods)
    * - ``presetn`` alone
      - the APB side of the register file and bridge. No core-side register
-       changes, the clip flags included
+       changes, the clip and strobe flags included
      - 30 ns (three ``pclk`` periods)
 
 Both resets assert asynchronously and release through their own two-flop
@@ -343,6 +343,8 @@ carries the ``pclk`` domain alone. No chain ends on a synchronizer's first
 stage. ASAP7's scan flop has only QN, so every chain inverts at each stage.
 From release 2.1 on, the spare registers of both levels are plain flops with
 their clock and data tied low, so they are in no chain and on no clock tree.
+Release 2.1.1 stitches the one spare register that it uses into a core
+chain (Release 2.1.1: a strobe flag in metal).
 
 Supply
 ------
@@ -641,3 +643,149 @@ other, in metal and vias alone. The revision ties and their nets are
 dont_touch through every stage, so no repair merges, buffers or replaces
 them. Release 2.1 reads 0x00000021, and a metal-only change on its base
 raises METAL to 1.
+
+Release 2.1.1: a strobe flag in metal
+-------------------------------------
+
+Release 2.1.1 adds STROBE, a sticky flag in CTRL bit 2 that every sampled
+symbol strobe sets and a write of 1 clears (Arborg-DBF interface, Strobe
+status), and raises REVISION to 0x00000121. Before it, a strobe that never
+reaches the block shows only as a commit that stays pending, and software
+with nothing to commit can't see strobes at all.
+
+The change is made as a fix after the base masks are cut. The tile and
+every base layer of the top are release 2.1's, and only metal and via shapes
+of the top change. The RTL, testbench and model of release 2.1 stay in the
+tree, so that make rebuilds release 2.1's top, and the change to them is a
+patch that make applies to a copy. Release 2.1.1 is signed off with a
+configuration of its own that freezes release 2.1's top.
+
+Function
+~~~~~~~~
+
+The flag is one register in the core-side register file, next to the strobe
+register, with a synchronous reset like its neighbours. Here rst_n is the
+core reset as the units see it, high out of reset:
+
+    strobe_flag <= rst_n ? (strobe_flag & ~clear) | strobe_sampled : 0
+    clear = execute & access_write & select_ctrl & ~locked & access_strobe[0] & access_wdata[2]
+
+It reads from the strobe register's output, so it rises one edge after the
+strobe is sampled, with the swap. The CTRL read places it in bit 2, where
+release 2.1 reads 0. Nothing else changes: the clear uses the terms of the
+commit, so a refused CTRL write clears nothing, and the flag has no
+effect on any other register.
+
+Gates
+~~~~~
+
+The netlist change is built from spare cells of release 2.1 alone, and
+listed gate by gate, with the nets of each pin, in the patch's gate list.
+The spare register is an SDFHx1, which has no reset and only QN, so it holds
+the flag, QN gives its inverse (F_N), and the reset acts through its D
+logic. Most inputs come from registers' QN outputs, because the true
+polarity of ``~locked`` and ``access_strobe[0]`` is routed above M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - spare
+     - function
+   * - write term
+     - NOR2, NAND2, NOR2
+     - t = select_ctrl & access_strobe[0] & execute & access_write & ~locked,
+       from the two registers' QN, the commit's own execute & access_write
+       and locked
+   * - hold
+     - AOI21
+     - keep = ~((t & access_wdata[2]) | F_N), the flag less its clear
+   * - strobe
+     - INV
+     - strobe_sampled from its register's QN
+   * - next state
+     - AO22
+     - D = rst_n & keep | rst_n & strobe_sampled
+   * - read select
+     - NAND2, NOR2
+     - execute & ~access_write & select_ctrl, from select_ctrl's QN
+   * - read flag
+     - NAND2, NOR2
+     - r = that & rst_n & F, from F_N
+   * - read data
+     - AO22
+     - access_rdata[2]'s D becomes r & r | old D & old D
+   * - REVISION bit 8
+     - TIEHI
+     - the bit's net leaves its TIELO for the TIEHI in the next site
+   * - flag
+     - SDFHx1
+     - strobe_flag, clock from a core tree leaf, in a core scan chain
+
+That is eleven gates (four NOR2, three NAND2, an AOI21, an INV and two
+AO22), one register and one revision tie, against the 17 gates and 2
+registers of one cluster, so the fix takes spares from three clusters. The
+read term carries the reset, because release 2.1's D of ``access_rdata[2]``
+clears it in reset and the new term must not set it there. Each input is
+taken from a net of the routed release 2.1 netlist that carries that
+function already, the nearest one whose wiring stays on the layers below.
+
+The control unit's registers lie in two groups 45 um apart: the decode,
+select, access and lock registers at its west end, and the strobe register,
+the core reset register and the write data of bit 2 at its east end, with
+``access_rdata[2]`` between them. Select_ctrl's QN is a weak driver on the
+read multiplexer's worst paths, and a first layout that drew it 56 um east
+to a gate in the middle cluster took 88 ps off those paths. So the gates that
+read the west group's nets sit in the cluster beside it, the strobe and
+write-data gates beside the east group, and only new nets, driven by the
+spares themselves, cross between them.
+
+- Spares are picked by query, in the order of the list, each the nearest free
+  spare of its kind to the centre of the drivers of its existing input nets.
+  A gate with no such input takes the centre of the spares already picked on
+  its nets. The flag comes first, at the centre of the drivers of every
+  existing net that the list reads. The script frees only the tied inputs that a gate uses and
+  records each spare used with the distance to its farthest load.
+- The clock tap is an ungated leaf net of the ``clk`` tree
+  (``clknet_leaf_*_clk_column_*``) within 20 um of the flag. Of these, the one
+  is taken whose arrival at the slow corner lies nearest the mean arrival of
+  the registers that the flag's new paths start or end at (the state,
+  select, access, lock, commit and strobe registers, the core reset register
+  and ``access_rdata[2]``). Adding one sink to a leaf moves its other sinks by
+  about a picosecond.
+- Scan: the flag is stitched into the core chain link (two adjacent stages)
+  whose added wire is least, between those stages, with its scan enable on
+  the nearest scan-enable buffer net that drives fewer than 24 pins. That chain
+  grows by one stage, and the stages after the flag see the other polarity in
+  shift. No core register is left outside the chains.
+- The new paths run up to seven cells deep, from the state registers through
+  the execute decode to the flag, and between registers up to 66 um apart
+  (state at the west of the control unit, the strobe register at its east).
+  Their setup and hold at both corners are taken from timing of the patched
+  database and given in the release record. Hold fixes, if any are needed,
+  use spare buffers or wire.
+
+Layers
+~~~~~~
+
+The fix may change only V1, M2, V2, M3, V3 and M4. The nets that the patch
+touches are routed on M2 to M4, where the control unit's short nets and
+many of its leaf clock nets already lie, and reach the cells' M1 pins
+through V1. The router draws the same M1 access to a pin that it drew in
+release 2.1, so M1 keeps its shapes. No base layer, M1, M5 to M9, or any via
+above V3 changes, and the supply layers M8 and M9 and their vias are never
+written.
+The layer comparison check reads release 2.1's GDS and release 2.1.1's and
+fails if any other layer differs.
+
+- The touched nets are those whose pins change: the freed spares' tie-off
+  nets, the nets that gain a spare input, the new nets, ``access_rdata[2]``'s
+  D, the chain link, the clock leaf and the scan-enable net, and the revision
+  bit's net. The router rebuilds only these. Every other net keeps its
+  wiring, held as a fixed obstacle while the touched nets are routed, and
+  the patched DEF takes the new wiring of the touched nets alone.
+- No net whose release 2.1 wiring reaches M5 or above is touched, since its
+  old wiring would leave those layers. This holds for every touched net, the
+  clock tap, scan-enable net and chain link included: their candidates are
+  filtered by it, the gate list uses another net of the same function or
+  register outputs, and the patch script fails if a touched net breaks it.
