@@ -176,7 +176,7 @@ switch $level {
         read_layout $::env(IR_TILE_DEF)
 
         # TILE POWER
-        # Each cell takes its power on the workload from the tile's sign-off power report.
+        # Each cell takes its power on the steered run's window from the tile's sign-off power report.
         kit_grid_resistance
         lassign [layout_powers [table_powers $::env(IR_TILE_POWER_TABLE)]] powers missing
         set total [tcl::mathop::+ 0.0 {*}[dict values $powers]]

@@ -97,7 +97,7 @@ def main():
 
     cells, macros, sram_count, tile_count, missing = top_power
     lines = [
-        f"Static IR drop estimate, VDD {args.supply:.2f} V, power on the workload at TT",
+        f"Static IR drop estimate, VDD {args.supply:.2f} V, power on the steered run's window at TT",
         f"  tile: {1000 * tile_power[0]:.2f} mW in cells "
         f"({int(tile_power[1])} cells not in the power report, at the default activity)",
         f"  top: {1000 * cells:.2f} mW in cells ({missing} not in the power report, at the default activity), "
