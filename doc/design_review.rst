@@ -370,8 +370,10 @@ written.
        ``access_rdata[2]`` clears in reset, but the new read term did not carry the reset,
        so the register would hold 1 for one edge, and the netlist would differ from the RTL.
      - high
-     - The read term takes rst_n (a NAND2 on a buffered copy of the core reset) before it
-       meets the flag.
+     - The read term takes rst_n (a buffered copy of the core reset in the read data
+       gate). Sign-off's equivalence then showed that it must also carry ~select_coef, the
+       rest of the response's condition, since it compares next states for every register
+       value; the gate list has both.
      - sign-off ``equiv`` and ``rtl``, ``make eco-equiv``
    * - ST-2
      - Only the gates' input nets were held to M1 to M4. The nearest clock leaves, the nearest
@@ -392,7 +394,7 @@ written.
      - The write term could not be built from the nets that the plan named within M1 to M4,
        and the gate count was wrong.
      - medium
-     - The gate list takes the term from registers' QN and the commit's own decode, eleven
+     - The gate list takes the term from registers' QN and the commit's own decode, twelve
        gates in all.
      - ``make eco-equiv``, sign-off ``equiv``
    * - ST-5

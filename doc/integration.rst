@@ -7,8 +7,9 @@ unit. It contains twelve hardened tiles (``dbf_tile``, instances ``u_tile_0`` to
 M8 and M9 carry only supply. These notes give the chip team what it needs to place, power,
 time and test the block. The function, the registers and the timing of every port are
 specified in the design plan (Arborg-DBF design plan) and the interface notes (Arborg-DBF
-interface). The block is not signed off yet, and the open items stand in the README
-(Arborg-DBF, What is closed and what is open) and in ``signoff/pending``.
+interface). The block is release 2.1.1, a metal-only change on release 2.1's top, and what is
+open stands in the README (Arborg-DBF, What is closed and what is open) and in
+``signoff/pending``.
 
 Hand-off views
 --------------
@@ -16,7 +17,8 @@ Hand-off views
 ``make handoff`` gathers the views of both levels into ``build/handoff/dbf_tile`` and
 ``build/handoff/dbf_top`` from the routed databases, after the layout targets are up to
 date. Each folder has a ``SHA256SUMS`` file. The tile's views are the ones that the top was
-built and timed with.
+built and timed with. The top's views are release 2.1.1's, from the routed database of the
+metal fix.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +43,8 @@ built and timed with.
      - the constraints of each mode, as ``constraints/`` holds them
 
 The SPEF files are extracted again in the hand-off. They hold the same nets with the same
-total capacitance as the flow's ``6_final.spef`` (20.40 pF in the tile, 105.83 pF in the top).
+total capacitance as the flow's ``6_final.spef`` (20.40 pF in the tile and 105.83 pF in the top
+of release 2.1).
 
 The SDC files source ``/opt/signoff/sdc.tcl`` for the helper ``at_mean_arrival``. It gives
 each port delay as ``-clock C -reference_pin P`` for the port's clock C, where P is the clock
@@ -279,21 +282,24 @@ to 14 carry the ``clk`` domain, each with three or four of the tiles' 48 chains 
 eight of the top's own flops at its ends. Chain 15 carries the ``pclk`` domain alone. No chain
 crosses between the clocks or ends on a synchronizer's first stage. The 32 flops of the reset
 synchronizers and the reset fan-out keep their asynchronous resets and are in no chain.
-Neither are the spare registers of the top and the tiles, which are plain flops with their
-clock and data tied low.
+Neither are the free spare registers of the top and the tiles, which have their clock, data,
+scan input and scan enable tied low. The one spare register that release 2.1.1 uses, the
+STROBE flag ``spare_21_SDFHx1_1``, is a stage of chain 11, between two window registers of
+delay line 10.
 
 Shift is entered by holding ``scan_en`` high and clocking ``clk`` and ``pclk`` at 10 ns or
 slower. ``scan_en`` selects every flop's scan input and opens every clock gate through its
 test enable. Every stage inverts, since the scan flop has only QN, so a chain of odd length
-inverts the pattern. The last run of the scan shift simulation (``make check-scan-shift``)
-traced and shifted every chain of the routed top of release 2.0. The core chains held 3,530 to
-3,534 stages (a spread of 0.1%), chain 15 held 88, and chains 2, 3, 7, 8, 12 and 13 invert.
+inverts the pattern. The scan shift simulation (``make check-scan-shift``) traced and shifted every chain of the
+routed top of release 2.1.1. The core chains hold 3,530 to 3,534 stages (a spread of 0.1%),
+chain 15 holds 88, and chains 2, 3, 7, 8, 11, 12 and 13 invert. Chain 11 holds 3,531, one more
+than in release 2.1, where it did not invert.
 
 Spare cells and metal-only changes
 ----------------------------------
 
 Both levels carry clusters of spare cells for a fix in metal and vias alone (Arborg-DBF
-design plan, Spare cells). Each cluster holds two DFFHQNx1, three each of NAND2x1, NOR2x1 and
+design plan, Spare cells). Each cluster holds two SDFHx1, three each of NAND2x1, NOR2x1 and
 INVx1, one each of AOI21x1, OAI21x1, AOI22x1, AO22x1, XOR2x2 and BUFx2, and a TIEHIx1 and a
 TIELOx1, all LVT. A further TIELOx1 of the cluster (``spare_NN_tieoff``) ties every spare
 input, the registers' clock and data included, on the net ``spare_NN_tie``. Spare outputs
@@ -311,11 +317,10 @@ are open.
      - 456
      - a 4 by 6 grid, one column at the centre of each beam's band
    * - top
-     - 57
-     - 1,083
-     - the spine's south band, centre line and north band at the ingress, at each tile
-       column's centre and at each channel's centre, and a 3 by 7 grid over the strip east
-       of the tiles
+     - 46
+     - 874
+     - the spine's macro rows at each tile column's centre and at each channel's centre, three
+       at the ingress, and a 3 by 7 grid over the strip east of the tiles
 
 Every spare and tie-off is named ``spare_NN_CELL_K`` or ``spare_NN_tieoff`` and is
 dont_touch and LOCKED in the routed databases. The placement stage of each level lists them
@@ -326,17 +331,65 @@ The top's REVISION register (Arborg-DBF interface, Revision) takes its 12 bits f
 cells ``u_control.u_apb_regs.u_revision.gen_bit[b]``, each with a tie of the other level,
 ``spare_revision_b``, in the next site.
 
-A metal-only change starts from the routed database of the level:
+Release 2.1.1 is a metal-only change on release 2.1's top (Arborg-DBF design plan, Release 2.1.1).
+Its masks differ from release 2.1's on six layers alone, by ``make check-layers`` on the two
+GDS files. Every base layer, M1, M5 to M9 and the vias above V3 are the same, and the tile is
+release 2.1's.
 
-- Clear dont_touch on the spares that the fix uses and on their tie net, disconnect their
-  inputs from the tie net, and connect them as the fix needs. A spare register is clocked
-  by connecting its clock pin to the nearest leaf net of the tree.
-- To flip a revision bit, move its load from the bit's tie to ``spare_revision_b``.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - GDS
+     - shapes only in release 2.1
+     - shapes only in release 2.1.1
+   * - V1
+     - 21/0
+     - 92
+     - 102
+   * - M2
+     - 20/0
+     - 119
+     - 124
+   * - V2
+     - 25/0
+     - 129
+     - 224
+   * - M3
+     - 30/0
+     - 56
+     - 294
+   * - V3
+     - 35/0
+     - 27
+     - 430
+   * - M4
+     - 40/0
+     - 10
+     - 203
+
+It uses 13 spares of the top, in clusters 19, 21 and 23 of the east strip's middle row, and the
+revision tie of bit 8. ``build/dbf_top_eco/spares_used.tsv`` lists each with its pins' nets,
+and ``patch_record.txt`` beside it the clock tap, the scan link and the scan-enable net.
+
+A further metal-only change starts from release 2.1.1's routed database, in the same way:
+
+- Write the new gates into a gate list like ``flow/dbf_top_eco/gates.txt``: each gate's cell,
+  its pins' nets and its function, taking inputs from nets whose wiring stays on the layers
+  that the change may use.
+- The patch script takes for each gate the nearest spare of its kind whose output is open,
+  so spares that an earlier change used are never taken again. It clears dont_touch only for
+  the moment of each edit, frees only the tied inputs that a gate uses, and records the
+  spares. A spare register is clocked from an ungated leaf of the core tree and stitched into
+  the nearest core chain link.
+- To flip a revision bit, move its load from the bit's tie to ``spare_revision_b``, or back.
   Raise METAL by one for each such change.
-- Route the changed nets incrementally (global route with ``-start_incremental`` and
-  ``-end_incremental``, destroying the wires of each changed net), then detailed route,
-  without moving any cell. Only metal and via layers change.
-- Run sign-off on the new database, with the [frozen] placement of the base layers.
+- The touched nets are routed with every other net held as a fixed obstacle, and the splice
+  fails if any other net, cell or pin of the DEF differs. Then sign-off runs on the new layout
+  with [frozen] against the start, and ``make check-spares`` reports how far every cell is from
+  the free spares that are left. After release 2.1.1, 1,380 cells around the control unit
+  have only three free spare registers within 40 um, and the nearest free AO22x1 of any
+  cell can be 49.7 um away.
 
 Power
 -----

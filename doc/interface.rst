@@ -317,6 +317,8 @@ E + 1, after the clear. No strobe is lost.
 
 The core reset alone clears STROBE, and no strobe is sampled while the core
 is in reset, so STROBE reads 0 after a core reset until a strobe is sampled.
+As for ingress samples, the first strobe that counts after a core reset is
+the one on edge R + 4, which sets STROBE on edge R + 5.
 If the units are held in reset on edge S + 1, the strobe sampled on edge S
 sets nothing. The APB reset alone leaves STROBE as it is.
 

@@ -707,14 +707,15 @@ polarity of ``~locked`` and ``access_strobe[0]`` is routed above M4.
      - AO22
      - D = rst_n & keep | rst_n & strobe_sampled
    * - read select
-     - NAND2, NOR2
-     - execute & ~access_write & select_ctrl, from select_ctrl's QN
+     - NAND2, INV, NOR2, NAND2
+     - execute & ~access_write & select_ctrl & ~select_coef, the response's
+       own condition for a read, from select_ctrl's QN
    * - read flag
-     - NAND2, NOR2
-     - r = that & rst_n & F, from F_N
+     - NOR2
+     - r = that & F, from F_N
    * - read data
      - AO22
-     - access_rdata[2]'s D becomes r & r | old D & old D
+     - access_rdata[2]'s D becomes r & rst_n | old D & old D
    * - REVISION bit 8
      - TIEHI
      - the bit's net leaves its TIELO for the TIEHI in the next site
@@ -722,11 +723,14 @@ polarity of ``~locked`` and ``access_strobe[0]`` is routed above M4.
      - SDFHx1
      - strobe_flag, clock from a core tree leaf, in a core scan chain
 
-That is eleven gates (four NOR2, three NAND2, an AOI21, an INV and two
+That is twelve gates (four NOR2, three NAND2, an AOI21, two INV and two
 AO22), one register and one revision tie, against the 17 gates and 2
 registers of one cluster, so the fix takes spares from three clusters. The
-read term carries the reset, because release 2.1's D of ``access_rdata[2]``
-clears it in reset and the new term must not set it there. Each input is
+read term carries the reset and the response's whole condition, because
+release 2.1's D of ``access_rdata[2]`` clears in reset and holds when the
+response does not update, and the new term must equal the RTL's next state
+for every value of the registers, the unreachable ones included, since
+sign-off's equivalence compares next states register by register. Each input is
 taken from a net of the routed release 2.1 netlist that carries that
 function already, the nearest one whose wiring stays on the layers below.
 
@@ -776,7 +780,9 @@ release 2.1, so M1 keeps its shapes. No base layer, M1, M5 to M9, or any via
 above V3 changes, and the supply layers M8 and M9 and their vias are never
 written.
 The layer comparison check reads release 2.1's GDS and release 2.1.1's and
-fails if any other layer differs.
+fails if any other layer differs. Sign-off's frozen check holds M5 to M9 and
+their vias on the DEF. It counts a via on both metals that it joins, so it
+can't hold M1 while V1 changes, and the GDS comparison judges M1.
 
 - The touched nets are those whose pins change: the freed spares' tie-off
   nets, the nets that gain a spare input, the new nets, ``access_rdata[2]``'s
