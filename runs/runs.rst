@@ -412,3 +412,33 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - 3,569, 7,768
      - release_2.1.rst
+   * - ``dbf_top_eco``
+     - release 2.1.1, first gate list: ``--only slack,electrical,frozen``
+     - SIGNOFF FAIL (slack)
+     - -1.0
+     - -1.0
+     - +4.6
+     - held-nets route, no violation
+     - 0 (router)
+     - 7,768
+     - release_2.1.1_eco.rst
+   * - ``dbf_top_eco``
+     - release 2.1.1, gates beside their drivers: every check but the function group
+     - SIGNOFF FAIL (equiv, rtl at ``access_rdata[2]``; frozen on M1)
+     - +22.7
+     - 0
+     - +4.6
+     - held-nets route, no violation
+     - 0
+     - 7,768
+     - release_2.1.1_eco.rst
+   * - ``dbf_top_eco``
+     - release 2.1.1, read term with the response's condition: whole run with ``--record``
+     - SIGNOFF PASS
+     - +22.7
+     - 0
+     - +4.6
+     - held-nets route, no violation
+     - 0
+     - 7,768
+     - release_2.1.1_eco.rst

@@ -32,3 +32,20 @@ dbf_top,setup_slack_ns,0.022669
 dbf_top,synth_cells,37841
 dbf_top,timed_endpoints,49656
 dbf_top,wire_length_um,600876
+dbf_top_eco,bench_latency_cycles,22
+dbf_top_eco,bench_samples_per_beam_cycle,2
+dbf_top_eco,bench_steered_from_ns,22172.2
+dbf_top_eco,bench_steered_to_ns,22886.2
+dbf_top_eco,cell_area_um2,7768.34
+dbf_top_eco,core_area_um2,97653.8
+dbf_top_eco,die_area_um2,126547
+dbf_top_eco,excepted_endpoints,348
+dbf_top_eco,exceptions,18
+dbf_top_eco,hold_slack_ns,0.004622
+dbf_top_eco,max_delays_ns,0.714
+dbf_top_eco,period_ns,0.714
+dbf_top_eco,power_mw,521.834
+dbf_top_eco,setup_slack_ns,0.022732
+dbf_top_eco,synth_cells,38048
+dbf_top_eco,timed_endpoints,49660
+dbf_top_eco,wire_length_um,601480

@@ -91,9 +91,13 @@ def main():
     for layer, (ax, ay), (bx, by) in wires:
         if layer not in COLOURS:
             continue
-        shapes.append((3, f'<line x1="{(ax / units - x0) * scale:.1f}" y1="{(y1 - ay / units) * scale:.1f}" '
-                          f'x2="{(bx / units - x0) * scale:.1f}" y2="{(y1 - by / units) * scale:.1f}" '
-                          f'stroke="{COLOURS[layer]}" stroke-width="3"/>'))
+        # Segments are drawn as filled rectangles, which every SVG renderer colours.
+        left = (min(ax, bx) / units - x0) * scale - 2
+        top = (y1 - max(ay, by) / units) * scale - 2
+        width = abs(bx - ax) / units * scale + 4
+        height = abs(by - ay) / units * scale + 4
+        shapes.append((3, f'<rect x="{left:.1f}" y="{top:.1f}" width="{width:.1f}" height="{height:.1f}" '
+                          f'fill="{COLOURS[layer]}"/>'))
     shapes.sort(key=lambda shape: shape[0])
     with open(output, "w") as out:
         out.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{WIDTH}" height="{(y1 - y0) * scale:.0f}">\n')

@@ -131,3 +131,17 @@ eco-paths: $(ECO_FINAL_STAMP)
 			> $(ECO_LOGS)/paths_$$corner.$$mode.log 2>&1 || exit 1; \
 		echo "$$corner $$mode:"; cat $(ECO_BUILD)/reports/new_paths.$$corner.$$mode.txt; \
 	done; done
+
+# PICTURE
+# The control unit of the patched top: used spares red, moved pins' cells purple, free spares
+# pink, other cells grey, and the touched nets' new wiring by layer (M2 blue, M3 green, M4
+# orange).
+ECO_PICTURE_AREA := 236,118,312,156
+
+.PHONY: eco-image
+
+eco-image: $(ECO_FINAL_STAMP)
+	@mkdir -p $(ECO_BUILD)/picture
+	python3 scripts/eco_picture.py $(ECO_BUILD)/final.def $(ECO_BUILD)/spares_used.tsv $(ECO_BUILD)/touched_nets.txt \
+		$(ECO_PICTURE_AREA) $(ECO_BUILD)/picture/eco_cells.svg $(filter-out %tech_1x_201209.lef,$(TOP_GDS_LEF))
+	convert $(ECO_BUILD)/picture/eco_cells.svg -resize 900x PNG8:runs/dbf_top_release_2.1.1_eco.png
