@@ -170,7 +170,7 @@ Sign-off
 --------
 
 A whole sign-off run of ``signoff/dbf_top_eco.toml`` with ``--record`` on the working build
-(the commit that holds this record) gave SIGNOFF PASS in 31 minutes and wrote the
+(commit ff93c83) gave SIGNOFF PASS in 31 minutes and wrote the
 ``dbf_top_eco`` rows of runs/signoff.csv. Its lock check has one item, since no locked limits
 file carries the configuration's own name; it includes the top's locked limits.
 
@@ -220,3 +220,39 @@ same path, an output to ``scan_out[6]``, release 2.1's unpatched top gives +9.0 
 database is read from the DEF and extracted as release 2.1.1's is. The own checks with their
 failing cases all passed on this build; the clean release run is recorded in
 runs/releases.rst.
+
+Release run
+-----------
+
+Release 2.1.1 is commit ff93c83. It was cloned into a new folder beside the working checkout,
+with ``build/`` a link to an empty folder under /var/cache and an empty HOME, and ``make
+signoff`` ran on it as one command, without ``--record``. It built the tile and release 2.1's
+top from committed files, applied the patch, signed off the tile and release 2.1.1's top, and
+ran every own check with its failing case. It started at 19:57 and ended after 66 minutes with
+``make signoff: every level and every own check passed``.
+
+::
+
+  SIGNOFF PASS dbf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  PASS  lock         1 of 1 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  frozen       15 of 15 items passed
+  PASS  goals        9 of 9 items passed
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS dbf_top_eco: 32 passed; not applicable: antenna, faults
+  PASS layers: 49 layers, 6 differ, allowed: M2 M3 M4 V1 V2 V3
+  own checks passed: tile-slices check-clip-limits check-flat-timing check-ir check-layers
+    check-slvt check-routed-floorplan check-clock-report check-product-gate check-reset-x
+    check-scan-shift check-spares handoff-check tile-slices-test check-clip-limits-case
+    check-flat-timing-case check-ir-case check-layers-case check-slvt-case
+    check-routed-floorplan-case check-product-gate-case check-reset-x-case check-scan-shift-case
+    check-scan-shift-spare-case check-spares-case check-spares-used-case handoff-check-case
+  make signoff: every level and every own check passed
+
+The clean build's DEFs of release 2.1's top and release 2.1.1's top are the same files as the
+working build's, and its tile netlist, LEF and Liberty views too. Its GDS files differ from the
+working build's only in the header's dates: with those zeroed they are equal, and the layer
+comparison of the two tile GDS files finds no layer that differs. The release 2.1 top's DEF is
+the one that release 2.1's own release run recorded. The flat timing read +9.1 ps setup and
++5.2 ps hold, as on the working build, so ``check-flat-timing`` in signoff/pending stays open.

@@ -49,10 +49,24 @@ clone of that commit, whose record names the runs and their figures.
        passed, and every own check passed, the spare check among them, in 72 minutes
        (runs/release_2.1.rst)
 
+   * - 2.1.1
+     - ff93c83
+     - STROBE in CTRL bit 2 and REVISION 0x00000121, a change of metal and via alone on release
+       2.1's routed top from 13 of its spares and one revision tie (eco/, flow/dbf_top_eco/,
+       signoff/dbf_top_eco.toml); masks V1, M2, V2, M3, V3 and M4 change; the tile and every
+       base layer are release 2.1's
+     - a whole sign-off run of release 2.1.1's top with ``--record`` in the working build wrote
+       its rows of runs/signoff.csv (committed in ff93c83), then ``make signoff`` from a clean
+       clone of ff93c83 beside the working checkout gave SIGNOFF PASS at the tile and at
+       release 2.1.1's top with ``lock`` passed and ``[frozen]`` passed against release 2.1's
+       top, and every own check passed, the layer comparison among them, in 66 minutes
+       (runs/release_2.1.1_eco.rst); the flat setup margin stays open in signoff/pending
+
 The ECO of release 1.1 (the patches in eco/, the ECO stage and planner in flow/dbf_top_eco/
 and scripts/, and signoff/dbf_top_eco.toml with its make and CI targets) stays in release
 1.1's commit 8b45336. The commit that applied the patches to rtl/, tb/ and designs/ took the
-ECO out of the tree, so that HEAD builds one design.
+ECO out of the tree, so that HEAD builds one design. Release 2.1.1's eco/ and
+flow/dbf_top_eco/ are its own, written afresh for a metal-only change.
 
 Release procedure
 -----------------

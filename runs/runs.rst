@@ -442,3 +442,13 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - 7,768
      - release_2.1.1_eco.rst
+   * - ``dbf_tile``, ``dbf_top_eco``
+     - release 2.1.1: ``make signoff`` from a clean clone of ff93c83, whole sign-off runs
+     - SIGNOFF PASS at each
+     - +28.0, +22.7
+     - 0
+     - +8.5, +4.6
+     - held-nets route, no violation (top)
+     - 0
+     - 3,569, 7,768
+     - release_2.1.1_eco.rst
