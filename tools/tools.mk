@@ -12,10 +12,8 @@ TOOL_THREADS ?= 6
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # LAYOUT
-# A flow script runs in one session and exits. Procedures that use the router's own commands
-# stand in the hook file, which a flow script sources by PNR_HOOKS.
+# A flow script runs in one session and exits.
 PNR_RUN   = $(PNR) -exit
-PNR_HOOKS = tools/pnr_hooks.tcl
 
 # Options of the router's own clock tree builder, passed to clock_tree_synthesis.
 PNR_CTS_ARGS = -max_skew 30
