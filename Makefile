@@ -5,7 +5,6 @@ include tools/tools.mk
 include flow/dbf_tile/tile.mk
 include flow/dbf_top/top.mk
 include flow/common/equiv.mk
-include flow/dbf_top_eco/eco.mk
 
 # OWN CHECKS
 # Each fragment adds its check to OWN_CHECKS and its failing case to OWN_CHECK_CASES. The
@@ -27,14 +26,12 @@ all: tile-abstract top-place
 views: tile-abstract
 
 # FUNCTION
-# The tile is tested where it stands, by the top's testbench. The release's top is release
-# 2.1.1's, whose RTL and testbench are the patched copies under build/eco. Release 2.1's top
-# keeps its own target.
+# The tile is tested where it stands, by the top's testbench.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: tile-function top-function eco-function
+.PHONY: tile-function top-function
 
-function: tile-function eco-function
+function: tile-function top-function
 
 tile-function:
 	signoff run signoff/dbf_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_tile.function
@@ -42,15 +39,8 @@ tile-function:
 top-function:
 	signoff run signoff/dbf_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_top.function
 
-eco-function: eco-source
-	signoff run signoff/dbf_top_eco.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_top_eco.function
-
 # CONSTRAINTS AND TAPS BEFORE ROUTING
-# Release 2.1.1 places nothing, so its top is judged on the patched DEF.
-early: tile-early top-early eco-early
-
-eco-early: eco-source eco-final
-	signoff run signoff/dbf_top_eco.toml --early $(ECO_BUILD)/final.def --out $(SIGNOFF_OUT)/dbf_top_eco.early
+early: tile-early top-early
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: floorplan-check-tile floorplan-check-top floorplan-check-case
@@ -58,16 +48,15 @@ floorplan-check: floorplan-check-tile floorplan-check-top floorplan-check-case
 # EQUIVALENCE OF THE LAST NETLISTS
 # The bad case runs on the netlist that the tile's proof read last, so it comes after it.
 equiv:
-	$(MAKE) tile-equiv top-equiv eco-equiv
+	$(MAKE) tile-equiv top-equiv
 	$(MAKE) equiv-case
 
 # CONTINUOUS INTEGRATION
 # Three groups run side by side, each on cores of its own: the function checks of the tile,
-# those of release 2.1.1's top, and the layout with its early sign-off, checks and proofs, which
+# those of the top, and the layout with its early sign-off, checks and proofs, which
 # CI_LAYOUT_ARGS pins to the layout group's cores. The function checks read no layout, so they
-# need not wait for it. The layout group builds release 2.1's top and the metal fix on it, and
-# keeps six cores, as many threads as the layout tools run. A group stops on its first failure,
-# and the target fails if any did.
+# need not wait for it. The layout group keeps six cores, as many threads as the layout tools
+# run. A group stops on its first failure, and the target fails if any did.
 CI_LOGS                ?= build/ci
 CI_TILE_FUNCTION_CPUS  ?= 0-3
 CI_TOP_FUNCTION_CPUS   ?= 4-8
@@ -75,12 +64,11 @@ CI_LAYOUT_CPUS         ?= 9-14
 CI_LAYOUT_ARGS = TILE_CPUS=$(CI_LAYOUT_CPUS) TOP_CPUS=$(CI_LAYOUT_CPUS) EQUIV_CPUS=$(CI_LAYOUT_CPUS)
 
 ci:
-	$(MAKE) --no-print-directory eco-source
 	@echo "ci: function checks on cores $(CI_TILE_FUNCTION_CPUS) and $(CI_TOP_FUNCTION_CPUS), logs in $(CI_LOGS)"
 	@mkdir -p $(CI_LOGS); \
 	taskset -c $(CI_TILE_FUNCTION_CPUS) $(MAKE) --no-print-directory tile-function \
 		> $(CI_LOGS)/tile_function.log 2>&1 & tile=$$!; \
-	taskset -c $(CI_TOP_FUNCTION_CPUS) $(MAKE) --no-print-directory eco-function \
+	taskset -c $(CI_TOP_FUNCTION_CPUS) $(MAKE) --no-print-directory top-function \
 		> $(CI_LOGS)/top_function.log 2>&1 & top=$$!; \
 	status=0; \
 	taskset -c $(CI_LAYOUT_CPUS) $(MAKE) --no-print-directory ci-layout $(CI_LAYOUT_ARGS) || status=1; \
@@ -91,19 +79,18 @@ ci:
 
 ci-layout:
 	$(MAKE) check-clip-limits check-clip-limits-case
-	$(MAKE) tile-abstract top-final eco-final
+	$(MAKE) tile-abstract top-final
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) tile-slices-test
 	$(MAKE) equiv
 
 # SIGN-OFF
-# The tile and release 2.1's top to GDS, the metal fix of release 2.1.1 on that top, a whole
-# sign-off run of the tile and of release 2.1.1's top one after another, then the project's own
-# checks and their failing cases. Release 2.1's top was signed off at its own release. Every step runs even after a failure, and the
+# The tile and the top to GDS, a whole sign-off run of each level one after another, then the
+# project's own checks and their failing cases. Every step runs even after a failure, and the
 # target fails if any did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := dbf_tile dbf_top_eco
+SIGNOFF_LEVELS := dbf_tile dbf_top
 
 own-checks:
 	@failed=; \
@@ -119,7 +106,7 @@ SIGNOFF_FAILED := $(SIGNOFF_OUT)/make_signoff.failed
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) -k tile-abstract top-final eco-synth eco-final || echo layout >> $(SIGNOFF_FAILED)
+	$(MAKE) -k tile-abstract top-final || echo layout >> $(SIGNOFF_FAILED)
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || echo $$level >> $(SIGNOFF_FAILED); \
 	done

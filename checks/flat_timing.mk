@@ -1,10 +1,9 @@
 # FLAT TIMING
 # The top's routed netlist with the twelve routed tile netlists in it, at both corners and in
 # both modes, beside the same boundary paths timed on the tile's Liberty views. It times the
-# layouts in build/ as they stand, so the tile and the top are built first. The top is
-# release 2.1.1's.
+# layouts in build/ as they stand, so the tile and the top are built first.
 FLAT_TIMING_OUT      := build/checks/flat_timing
-FLAT_TIMING_TOP      ?= build/dbf_top_eco
+FLAT_TIMING_TOP      ?= build/dbf_top
 FLAT_TIMING_TILE     ?= build/dbf_tile
 FLAT_TIMING_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 FLAT_TIMING_CORNERS  ?= slow fast

@@ -5,13 +5,13 @@ IR_OUT       := build/checks/ir
 IR_RUN       ?= $(IR_OUT)/design
 IR_TILE_DEF  ?= build/dbf_tile/final.def
 IR_TILE_LEF  ?= build/dbf_tile/views/dbf_tile.lef
-IR_TOP_DEF   ?= build/dbf_top_eco/final.def
+IR_TOP_DEF   ?= build/dbf_top/final.def
 IR_BUMPS     ?= flow/dbf_top/bumps.toml
 IR_BUMP_FLAGS ?=
 
 # Power of each instance on the steered run's window, from the sign-off power reports of the same layouts
 IR_TILE_POWER_TABLE ?= build/signoff/dbf_tile/power/instances.tsv
-IR_TOP_POWER_TABLE  ?= build/signoff/dbf_top_eco/power/instances.tsv
+IR_TOP_POWER_TABLE  ?= build/signoff/dbf_top/power/instances.tsv
 IR_CPUS      ?= 14
 IR_THREADS   ?= 2
 IR_SECONDS   ?= 2400

@@ -4,7 +4,7 @@ endif
 
 PHYSICAL_OUT      := build/checks/physical
 PHYSICAL_TILE     ?= build/dbf_tile
-PHYSICAL_TOP      ?= build/dbf_top_eco
+PHYSICAL_TOP      ?= build/dbf_top
 PHYSICAL_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 PHYSICAL_PYTHON   ?= python3
 

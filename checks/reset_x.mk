@@ -26,19 +26,14 @@ OWN_CHECK_CASES += check-reset-x-case
 
 .PHONY: check-reset-x check-reset-x-case
 
-# Release 2.1.1's RTL and bench are the patched copies under build/eco. A run passes only with
-# exit 0 and its own PASS line.
-RESET_X_RELEASE_FILES := $(RESET_X_OUT)/release.f
-
-check-reset-x: eco-source
+# A run passes only with exit 0 and its own PASS line.
+check-reset-x:
 	@mkdir -p $(RESET_X_OUT)
-	sed -E 's#^(rtl|tb)/#$(ECO_SOURCE)/\1/#' $(RESET_X_FILES) > $(RESET_X_RELEASE_FILES)
-	grep -q '^$(ECO_SOURCE)/rtl/dbf_core_regs.sv$$' $(RESET_X_RELEASE_FILES)
 	@failed=0; \
 	for power_on in $(RESET_X_POWER_ON); do \
 	  for seed in $(RESET_X_SEEDS); do \
 	    log=$(RESET_X_OUT)/$$power_on.seed_$$seed.log; \
-	    $(RESET_X_SIM) -f $(RESET_X_RELEASE_FILES) $(RESET_X_CELLS) --top $(RESET_X_TOP) +seed=$$seed +power_on=$$power_on > $$log 2>&1; \
+	    $(RESET_X_SIM) -f $(RESET_X_FILES) $(RESET_X_CELLS) --top $(RESET_X_TOP) +seed=$$seed +power_on=$$power_on > $$log 2>&1; \
 	    status=$$?; \
 	    echo "power-on $$power_on, seed $$seed, exit $$status, $$log"; \
 	    grep -E 'reset_x: |unknown .* at ' $$log; \

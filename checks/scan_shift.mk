@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 SCAN_SHIFT_OUT     := build/checks/scan_shift
 SCAN_SHIFT_TILE    ?= build/dbf_tile/final.v
-SCAN_SHIFT_TOP     ?= build/dbf_top_eco/final.v
+SCAN_SHIFT_TOP     ?= build/dbf_top/final.v
 SCAN_SHIFT_MODELS  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SHIFT_SEED    ?= 1
 SCAN_SHIFT_CPUS    ?= 0-1
@@ -24,10 +24,9 @@ SCAN_SHIFT_ENV = SCAN_SHIFT_SIM="$(SIM_RUN) $(SCAN_SHIFT_SIM_ARGS)" SCAN_SHIFT_L
 	SCAN_SHIFT_TIME_LIMIT=$(SCAN_SHIFT_SECONDS) SCAN_SHIFT_BALANCE=$(SCAN_SHIFT_BALANCE)
 
 OWN_CHECKS += check-scan-shift
-OWN_CHECK_CASES += check-scan-shift-case check-scan-shift-spare-case
+OWN_CHECK_CASES += check-scan-shift-case
 
-.PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-top check-scan-shift-case \
-	check-scan-shift-spare-case
+.PHONY: check-scan-shift check-scan-shift-tile check-scan-shift-top check-scan-shift-case
 
 check-scan-shift: check-scan-shift-tile check-scan-shift-top
 
@@ -63,22 +62,3 @@ check-scan-shift-case: $(SCAN_SHIFT_CELL_LIST)
 	! $(SCAN_SHIFT_ENV) checks/scan_shift.sh $(SCAN_SHIFT_CASES)/enable $(SCAN_SHIFT_CASES)/enable.v
 	grep -q '^FAIL chain 2: ' $(SCAN_SHIFT_CASES)/enable/report.txt
 	! grep -q 'netlist trace stops' $(SCAN_SHIFT_CASES)/enable/report.txt
-
-# A copy of the top netlist in which the spare flop that the fix stitched in has its scan input
-# back on its tie. The flop must count as a scan flop, its chain must break, and the flops
-# behind the break must be on no chain.
-SCAN_SHIFT_SPARE_CASE := $(SCAN_SHIFT_OUT)/spare_case
-
-check-scan-shift-spare-case: $(SCAN_SHIFT_CELL_LIST)
-	@test -f $(SCAN_SHIFT_TOP) || { echo "scan shift: no netlist $(SCAN_SHIFT_TOP)" >&2; exit 1; }
-	@rm -rf $(SCAN_SHIFT_SPARE_CASE) && mkdir -p $(SCAN_SHIFT_SPARE_CASE)
-	python3 checks/scan_shift.py trace $(SCAN_SHIFT_TILE) dbf_tile $(SCAN_SHIFT_SPARE_CASE)/dbf_tile.json \
-		$(SCAN_SHIFT_SPARE_CASE)/plusargs > $(SCAN_SHIFT_SPARE_CASE)/trace.log
-	python3 checks/scan_shift.py trace $(SCAN_SHIFT_TOP) dbf_top $(SCAN_SHIFT_SPARE_CASE)/dbf_top.json \
-		$(SCAN_SHIFT_SPARE_CASE)/plusargs --tile $(SCAN_SHIFT_SPARE_CASE)/dbf_tile.json >> $(SCAN_SHIFT_SPARE_CASE)/trace.log
-	python3 tests/cases/scan_shift_break.py spare $(SCAN_SHIFT_TOP) $(SCAN_SHIFT_SPARE_CASE)/dbf_top.json \
-		$(SCAN_SHIFT_SPARE_CASE)/spare.v
-	! $(SCAN_SHIFT_ENV) checks/scan_shift.sh $(SCAN_SHIFT_SPARE_CASE)/run $(SCAN_SHIFT_TILE) $(SCAN_SHIFT_SPARE_CASE)/spare.v
-	grep -Eq '^FAIL [0-9]+ of [0-9]+ scan flops are on no complete chain' $(SCAN_SHIFT_SPARE_CASE)/run/report.txt
-	grep -q '^stitched spare flop .*: on no complete chain' $(SCAN_SHIFT_SPARE_CASE)/run/report.txt
-	grep -q '^FAIL chain [0-9]*: netlist trace stops' $(SCAN_SHIFT_SPARE_CASE)/run/report.txt

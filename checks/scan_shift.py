@@ -10,8 +10,6 @@ FLOP = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^DFF")
 SPARE = re.compile(r"^\\?spare_")
 PASS = re.compile(r"^(BUF|HB|INV)")
-TIE = re.compile(r"^TIE(HI|LO)")
-SCAN_PINS = ("CLK", "SI", "SE")
 VT_SUFFIX = "_ASAP7_75t_R"
 VT_VARIANTS = ("_ASAP7_75t_L", "_ASAP7_75t_SL")
 TILE_MASTER = "dbf_tile"
@@ -178,26 +176,15 @@ def trace(netlist, module, tile_chains):
     flops = 0
     plain_flops = 0
     spare_flops = 0
-    stitched_spares = []
 
     def add(net, load):
         loads.setdefault(net, []).append(load)
 
-    # Constants, and the nets of tie cells.
-    tied = {bits[0] for master, _, pins in cells if TIE.match(master) for bits in pins.values() if bits}
-
-    def is_tied(bit):
-        return bit in tied or "'" in bit
-
     for master, name, pins in cells:
-        # Spare flops have their clock and scan pins tied until a metal fix stitches one into a
-        # chain. A used spare is a stage like any other, and one that is half wired is a scan
-        # flop on no chain.
+        # Spare flops have their scan pins tied and join a chain only by a metal fix.
         if FLOP.match(master) and SPARE.match(name):
-            if all(is_tied(pins[pin][0]) for pin in SCAN_PINS if pins.get(pin)):
-                spare_flops += 1
-                continue
-            stitched_spares.append(name)
+            spare_flops += 1
+            continue
         if FLOP.match(master):
             flops += 1
             if "SI" not in pins or "QN" not in pins:
@@ -233,7 +220,7 @@ def trace(netlist, module, tile_chains):
     tile_stages = sum(chain["stages"] or 0 for chain in tile_chains or [])
     instances = len({name for name, _ in tile_outputs})
     return {"module": module, "netlist": str(netlist), "scan_flops": flops, "plain_flops": plain_flops,
-            "spare_flops": spare_flops, "stitched_spares": stitched_spares,
+            "spare_flops": spare_flops,
             "scan_stages": flops + instances * tile_stages,
             "flops_on_chains": sum(chain["flops"] for chain in chains), "chains": chains}
 
@@ -307,11 +294,7 @@ def command_trace(arguments):
               f"{chain['inversions']} inversions")
     off = result["scan_flops"] - result["flops_on_chains"]
     print(f"{arguments.module}: {result['scan_flops']} scan flops, {off} on no complete chain, "
-          f"{result['plain_flops']} flops without scan, {result['spare_flops']} tied spare flops")
-    for name in result["stitched_spares"]:
-        where = [chain["chain"] for chain in result["chains"] if name in chain["order"]]
-        print(f"{arguments.module}: spare flop {name} stitched, "
-              + (f"in chain {where[0]}" if where else "on no complete chain"))
+          f"{result['plain_flops']} flops without scan, {result['spare_flops']} spare flops")
 
 
 # CELL MODELS
@@ -421,13 +404,8 @@ def command_judge(arguments):
     if spread is not None:
         report.append(f"chains 0 to {arguments.core_chains - 1}: {min(core)} to {max(core)} stages, "
                       f"spread {spread:.1f}% (limit {arguments.balance:g}%)")
-    report.append("stages by chain: " + " ".join(
-        f"{chain['chain']}:{'-' if chain['stages'] is None else chain['stages']}" for chain in expected["chains"]))
     report.append(f"scan flops: {expected['scan_flops']}, on no complete chain: {off}; "
-                  f"flops without scan: {expected['plain_flops']}; tied spare flops: {expected.get('spare_flops', 0)}")
-    for name in expected.get("stitched_spares", []):
-        where = [chain["chain"] for chain in expected["chains"] if name in chain["order"]]
-        report.append(f"stitched spare flop {name}: " + (f"chain {where[0]}" if where else "on no complete chain"))
+                  f"flops without scan: {expected['plain_flops']}; spare flops: {expected.get('spare_flops', 0)}")
     if done:
         report.append(f"simulated: {done[0]} chains, {done[1]} shift cycles each, in {arguments.seconds} s")
     report.extend(f"FAIL {failure}" for failure in failures)

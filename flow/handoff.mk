@@ -5,14 +5,13 @@ endif
 HANDOFF        ?= build/handoff
 HANDOFF_CHECKS ?= build/checks/handoff
 
-# The views are gathered from the routed levels once their own stamps are up to date. The top
-# is release 2.1.1's, the metal fix on release 2.1's top. With
+# The views are gathered from the routed levels once their own stamps are up to date. With
 # the READY lists emptied, the targets take whatever the two build folders hold and never
 # start a layout run (make handoff HANDOFF_TILE_READY= HANDOFF_TOP_READY= ...).
 HANDOFF_TILE_BUILD ?= $(TILE_BUILD)
-HANDOFF_TOP_BUILD  ?= $(ECO_BUILD)
+HANDOFF_TOP_BUILD  ?= $(TOP_BUILD)
 HANDOFF_TILE_READY ?= $(TILE_ABSTRACT_STAMP)
-HANDOFF_TOP_READY  ?= $(ECO_FINAL_STAMP)
+HANDOFF_TOP_READY  ?= $(TOP_FINAL_STAMP)
 
 HANDOFF_CPUS    ?= 0-2
 HANDOFF_THREADS ?= 2
@@ -96,11 +95,10 @@ handoff-check-lef: handoff
 
 # The hand-off netlists against the RTL, by the equivalence targets of each level. With the
 # READY lists emptied, the layout stamps that those targets name are not remade.
-HANDOFF_TOP_EQUIV       ?= eco-equiv
-HANDOFF_TOP_EQUIV_STAMP ?= $(ECO_PATCH_STAMP)
+HANDOFF_TOP_EQUIV       ?= top-equiv
+HANDOFF_TOP_EQUIV_STAMP ?= $(TOP_PLACE_STAMP)
 HANDOFF_EQUIV_ARGS = EQUIV_BUILD=$(HANDOFF_CHECKS)/equiv EQUIV_CPUS=$(HANDOFF_CPUS) EQUIV_THREADS=$(HANDOFF_THREADS) \
 	TILE_EQUIV_NETLIST=$(HANDOFF)/dbf_tile/dbf_tile.v TOP_EQUIV_NETLIST=$(HANDOFF)/dbf_top/dbf_top.v \
-	ECO_EQUIV_NETLIST=$(HANDOFF)/dbf_top/dbf_top.v \
 	$(if $(HANDOFF_TILE_READY),,-o $(TILE_PLACE_STAMP)) $(if $(HANDOFF_TOP_READY),,$(addprefix -o ,$(HANDOFF_TOP_EQUIV_STAMP)))
 
 handoff-check-netlist: handoff

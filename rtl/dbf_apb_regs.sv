@@ -31,12 +31,12 @@ module dbf_apb_regs
   localparam logic [31:0] ID_VALUE = {24'h0DBF01, 8'(NUM_BEAMS)};
 
   // REVISION
-  // METAL, MAJOR and MINOR of release 2.1. Each bit is a tie cell of its own, so that a
+  // METAL, MAJOR and MINOR of release 3.0. Each bit is a tie cell of its own, so that a
   // metal-only change can flip it.
   logic [11:0] revision;
 
   dbf_revision #(
-    .VALUE (12'h021)
+    .VALUE (12'h030)
   ) u_revision (
     .revision (revision)
   );

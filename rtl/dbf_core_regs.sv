@@ -49,6 +49,7 @@ module dbf_core_regs
   logic        locked;
   logic        swap_now;
   logic        commit_write;
+  logic        strobe_flag;
 
   assign locked = commit_pending | lock_active;
   assign swap_now = strobe_sampled & commit_pending;
@@ -240,7 +241,7 @@ module dbf_core_regs
         end else if (access_write) begin
           access_error <= (select_delay & delay_illegal) | (select_shift & shift_illegal) | select_swap_count;
         end else if (select_ctrl) begin
-          access_rdata <= {30'd0, locked, commit_pending};
+          access_rdata <= {29'd0, strobe_flag, locked, commit_pending};
         end else if (select_swap_count) begin
           access_rdata <= {16'd0, swap_count};
         end else if (select_clip) begin
@@ -271,6 +272,21 @@ module dbf_core_regs
       clip_flags <= '0;
     end else begin
       clip_flags <= (clip_flags & ~clip_clear) | clip;
+    end
+  end
+
+  // STROBE FLAG
+  // Set on the edge after a strobe is sampled, with the swap that it makes. A CTRL write while
+  // LOCKED is refused whole, so it clears nothing.
+  logic strobe_clear;
+
+  assign strobe_clear = execute & access_write & select_ctrl & ~locked & access_strobe[0] & access_wdata[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobe_flag <= 1'b0;
+    end else begin
+      strobe_flag <= (strobe_flag & ~strobe_clear) | strobe_sampled;
     end
   end
 

@@ -17,16 +17,17 @@ sdc = ["constraints/dbf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/dbf_top.shift.sdc"]
 
-# CLIP RUNS
-# The bench allows twelve runs, so the main bench runs the clip tests in one list. This bench
-# runs each clip test alone, with the seed that it takes in its list, and counts in coverage
-# and mutants.
+# CLIP AND STROBE RUNS
+# The bench allows twelve runs, so the main bench runs the clip tests and the strobe tests in
+# lists. This bench runs each of them alone, with the seed that it takes in its list, and counts
+# in coverage and mutants.
 [[extra_bench]]
 top = "dbf_tb"
 files = ["tb/dbf_model_pkg.sv", "tb/dbf_tb.sv"]
 plusargs = ["+test=clip_beams +seed=13", "+test=clip_near +seed=14", "+test=clip_clear +seed=15",
             "+test=clip_resets +seed=16", "+test=clip_latency +seed=17", "+test=clip_clear_cycle +seed=18",
-            "+test=clip_locked +seed=19"]
+            "+test=clip_locked +seed=19", "+test=strobe_flag +seed=20", "+test=strobe_locked +seed=21",
+            "+test=strobe_clear_cycle +seed=22", "+test=strobe_resets +seed=10", "+test=strobe_traffic +seed=11"]
 
 # MACROS
 
@@ -109,9 +110,7 @@ output_ns = [0.0, 0.36]
 
 # POWER
 # Power and drop are taken over the steered run's window, where every section of every beam
-# works on live data. Release 2.1 draws at most 2% above release 2.0's 523.67 mW on that window,
-# the 72 mW that the drop analysis adds for the macros included (Power of release 2.0 on the
-# steered run).
+# works on live data.
 
 [power]
 workload = "test=steered,seed=23"

@@ -8,7 +8,10 @@ package dbf_model_pkg;
   localparam int MAX_SHIFT = 4;
   localparam int FILL_GROUPS = 63;             // groups 0 to 62 read as zeros, not valid
   localparam logic [31:0] ID_VALUE = 32'h0DBF0104;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0021;
+  localparam int REVISION_MAJOR = 3;
+  localparam int REVISION_MINOR = 0;
+  localparam int REVISION_METAL = 0;
+  localparam logic [31:0] REVISION_VALUE = {20'd0, 4'(REVISION_METAL), 4'(REVISION_MAJOR), 4'(REVISION_MINOR)};
 
   // TIMING, IN EDGES AFTER R
   // The pipeline may still move by a cycle, so every edge number lives here.
@@ -19,6 +22,14 @@ package dbf_model_pkg;
   localparam int COMMIT_CLEAR_EDGE = 1;        // commit clears and counter counts on S + 1
   localparam int LOCK_RELEASE_EDGE = 25;       // lock released on S + 25
   localparam int GROUP_READY_EDGE = FIRST_PAIR_EDGE + 1;  // both pairs of word g sampled by R + 5 + 2g
+  localparam int UNIT_RELEASE_EDGE = 3;        // units leave reset on R + 3
+  localparam int STROBE_FIRST_EDGE = 4;        // first edge whose strobe sets STROBE
+
+  // CTRL FIELDS
+  localparam int CTRL_COMMIT = 0;
+  localparam int CTRL_LOCKED = 1;
+  localparam int CTRL_STROBE = 2;
+  localparam logic [31:0] STROBE_BIT = 32'(1) << CTRL_STROBE;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -163,6 +174,8 @@ package dbf_model_pkg;
     int count_edge;
     int swap_count;
     logic [NUM_BEAMS-1:0] clip_flags;
+    bit strobe_flag;
+    bit strobe_seen;                  // strobe sampled on the last edge, sets STROBE on this one
 
     // active and next settings
     int delay_active[NUM_SUBARRAYS][NUM_BEAMS];
@@ -245,6 +258,8 @@ package dbf_model_pkg;
         expect_clip[b][p] = 1'b0;
       end
       clip_flags = '0;
+      strobe_flag = 1'b0;
+      strobe_seen = 1'b0;
       commit = 1'b0;
       locked = 1'b0;
       lock_release = 0;
@@ -270,6 +285,8 @@ package dbf_model_pkg;
       other.count_edge = count_edge;
       other.swap_count = swap_count;
       other.clip_flags = clip_flags;
+      other.strobe_flag = strobe_flag;
+      other.strobe_seen = strobe_seen;
       other.delay_active = delay_active;
       other.coef_active = coef_active;
       other.shift_active = shift_active;
@@ -306,6 +323,8 @@ package dbf_model_pkg;
         return 1'b0;
       if (clip_flags != other.clip_flags)
         return 1'b0;
+      if (strobe_flag != other.strobe_flag || strobe_seen != other.strobe_seen)
+        return 1'b0;
       if (locked && lock_release != other.lock_release)
         return 1'b0;
       if (count_edge != other.count_edge && (count_edge >= 0 || other.count_edge >= 0))
@@ -338,7 +357,11 @@ package dbf_model_pkg;
       logic [31:0] value;
       value = '0;
       case (kind)
-        REG_CTRL: value = {30'd0, locked, commit};
+        REG_CTRL: begin
+          value[CTRL_COMMIT] = commit;
+          value[CTRL_LOCKED] = locked;
+          value[CTRL_STROBE] = strobe_flag;
+        end
         REG_SWAP_COUNT: value = 32'(swap_count & 16'hFFFF);
         REG_CLIP: value = 32'(clip_flags);
         REG_SHIFT:
@@ -374,10 +397,12 @@ package dbf_model_pkg;
       value = (read_register(kind, subarray, beam, coef) & ~mask) | (wdata & mask);
       case (kind)
         REG_CTRL: begin
-          if (value[0]) begin
+          if (value[CTRL_COMMIT]) begin
             commit = 1'b1;
             locked = 1'b1;
           end
+          if (strobe[0] && wdata[CTRL_STROBE])
+            strobe_flag = 1'b0;
         end
         REG_SHIFT: begin
           for (int b = 0; b < NUM_BEAMS; b++)
@@ -436,6 +461,11 @@ package dbf_model_pkg;
         swap_count = (swap_count + 1) & 16'hFFFF;
         count_edge = -1;
       end
+
+      // STROBE rises on the edge after the strobe, with the swap
+      if (strobe_seen)
+        strobe_flag = 1'b1;
+      strobe_seen = strobe && t >= STROBE_FIRST_EDGE;
 
       if (strobe && commit && count_edge < 0 && t >= 0) begin
         swap_group = (t - SWAP_READ_EDGE + 1) >>> 1;

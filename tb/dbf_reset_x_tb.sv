@@ -383,7 +383,9 @@ module dbf_reset_x_tb;
     strobe_request = 1'b1;
     wait_edges(40);
     apb_read(ADDR_SWAP_COUNT);
-    apb_read_expect(ADDR_CTRL, 32'd0);
+
+    // the strobe that swapped leaves STROBE set
+    apb_read_expect(ADDR_CTRL, 32'd4);
     apb_read_expect(ADDR_DELAY + 12'(4 * subarray), 32'h0311_40F0);
     apb_read_expect(coef_address(subarray, beam, 0), 32'd100);
   endtask

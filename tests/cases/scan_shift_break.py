@@ -47,17 +47,6 @@ def main():
         text = set_pin(text, flop, "SE", "1'b0")
         print(f"scan_shift_break: SE of {flop} tied low")
 
-    # The spare flop that a fix stitched in goes back to its cluster's tie on SI alone, so it
-    # keeps its clock and enable but leaves the chain.
-    elif mode == "spare":
-        stitched = json.loads(Path(trace).read_text()).get("stitched_spares") or []
-        if not stitched:
-            sys.exit("scan_shift_break: the trace found no stitched spare flop")
-        flop = stitched[0]
-        tie = re.sub(r"^(\\?spare_\d+)_.*$", r"\1_tie", flop).lstrip("\\")
-        text = set_pin(text, flop, "SI", tie)
-        print(f"scan_shift_break: SI of {flop} on {tie}")
-
     else:
         sys.exit(f"scan_shift_break: unknown mode {mode}")
     Path(output).write_text(text)

@@ -1,162 +1,0 @@
-include = ["signoff/dbf_top.limits.toml", "flow/dbf_top/bumps.toml"]
-design = "build/eco/dbf_top.json"
-patience = 4
-
-[files]
-synth = "build/dbf_top_eco/synth.v"
-def = "build/dbf_top_eco/final.def"
-gds = "build/dbf_top_eco/final.gds"
-
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dbf_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dbf_top.shift.sdc"]
-
-# CLIP AND STROBE RUNS
-# The bench allows twelve runs, so the main bench runs the clip tests and the strobe tests in
-# lists. This bench runs each of them alone, with the seed that it takes in its list, and counts
-# in coverage and mutants.
-[[extra_bench]]
-top = "dbf_tb"
-files = ["build/eco/tb/dbf_model_pkg.sv", "build/eco/tb/dbf_tb.sv"]
-plusargs = ["+test=clip_beams +seed=13", "+test=clip_near +seed=14", "+test=clip_clear +seed=15",
-            "+test=clip_resets +seed=16", "+test=clip_latency +seed=17", "+test=clip_clear_cycle +seed=18",
-            "+test=clip_locked +seed=19", "+test=strobe_flag +seed=20", "+test=strobe_locked +seed=21",
-            "+test=strobe_clear_cycle +seed=22", "+test=strobe_resets +seed=10", "+test=strobe_traffic +seed=11"]
-
-# MACROS
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "dbf_tile"
-lef = "build/dbf_tile/views/dbf_tile.lef"
-gds = "build/dbf_tile/final.gds"
-lib = { slow = "build/dbf_tile/views/dbf_tile_slow.lib", typical = "build/dbf_tile/views/dbf_tile_typical.lib", fast = "build/dbf_tile/views/dbf_tile_fast.lib" }
-
-# SCAN
-
-[[inserted]]
-hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the stitching rewires the tiles' scan inputs, which each tile ignores while scan_en is low"
-
-# CROSSINGS
-# Every crossing between clk and pclk is in the control unit.
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.u_apb_regs.request", "u_control.u_bridge_core.acknowledge"]
-reason = "four-phase request and acknowledge of the APB bridge, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_control.u_core_reset_sync.first_stage", "u_control.u_core_reset_sync.rst_n_out"]
-reason = "core reset port, asserted asynchronously and released through its own synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_control.u_apb_reset_sync.first_stage", "u_control.u_apb_reset_sync.rst_n_out"]
-reason = "APB reset port, asserted asynchronously and released through its own synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_control.control_rst_n"]
-reason = "the core reset reaches the APB side through a synchronizer, so that accesses to core-side registers end with PSLVERR while the core is in reset"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.u_apb_regs.hold_write", "u_control.u_apb_regs.hold_word", "u_control.u_apb_regs.hold_wdata", "u_control.u_apb_regs.hold_strobe"]
-to = ["u_control.u_bridge_core.access_write", "u_control.u_bridge_core.access_word", "u_control.u_bridge_core.access_wdata", "u_control.u_bridge_core.access_strobe"]
-reason = "the APB side's holding registers are stable while the request is high, and the core captures them on the synchronized request edge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.u_bridge_core.response_error", "u_control.u_bridge_core.response_data"]
-to = ["u_control.u_apb_regs.prdata_reg", "u_control.u_apb_regs.pslverr_reg"]
-reason = "the core's read-hold and error registers are stable while the acknowledge is high, and the APB side captures them on the synchronized acknowledge"
-
-# STRUCTURE
-
-[[allow]]
-what = "unread_input"
-names = ["pprot"]
-reason = "APB4 protection attributes are accepted and ignored, as the register file has no secure or privileged space"
-
-# GENERATED FILES
-
-[[rebuilt]]
-committed = "flow/dbf_top/bumps.toml"
-built = "build/dbf_top/bumps.toml"
-
-# PORT BUDGETS IN SHIFT
-# In shift every port keeps at least its functional budget.
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.29]
-output_ns = [0.0, 0.36]
-
-# POWER
-# Power and drop are taken over the steered run's window, where every section of every beam
-# works on live data. Release 2.1 draws at most 2% above release 2.0's 523.67 mW on that window,
-# the 72 mW that the drop analysis adds for the macros included (Power of release 2.0 on the
-# steered run).
-
-[power]
-workload = "test=steered,seed=23"
-from_ns = "steered_from_ns"
-to_ns = "steered_to_ns"
-
-[[goal]]
-figure = "power_mw"
-max = 534
-
-# FROZEN
-# Release 2.1.1 is a change in metal alone on release 2.1's routed top: every cell, fill and
-# tap included, stays in its place, and so do the ports, pins, their order and the outline.
-# Only V1 to M4 may change (Arborg-DBF design plan, Release 2.1.1), so the layers above M4 stay
-# as they are. M1 is held by the layer comparison of the two GDS files instead, because this
-# check counts a V1 via on M1 as well as on M2.
-
-[frozen]
-start = "build/dbf_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-
-# The DEF keeps every instance, and base_layers holds them in their places. The frozen check
-# still counts the move of REVISION bit 8 from its TIELO to the TIEHI beside it as one cell
-# added and one removed: with that move undone in a copy of the patched DEF, both read 0.
-
-[[goal]]
-figure = "cells_added"
-max = 1
-
-[[goal]]
-figure = "cells_removed"
-max = 1
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The patch touches 31 nets and the router moves no other.
-
-[[goal]]
-figure = "nets_rerouted"
-max = 31
