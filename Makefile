@@ -16,6 +16,9 @@ include $(sort $(wildcard checks/*.mk))
 # HAND-OFF VIEWS
 include $(wildcard flow/handoff.mk)
 
+# SPEED GRADE TRIAL
+include scripts/trial.mk
+
 SIGNOFF_OUT := build/signoff
 
 .PHONY: all views function early floorplan-check equiv ci ci-layout signoff own-checks
@@ -44,6 +47,22 @@ early: tile-early top-early
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: floorplan-check-tile floorplan-check-top floorplan-check-case
+
+# SLACK OF THE ROUTED LEVELS
+# Negative slack in the last routed stage of a level fails unless signoff/pending lists that
+# level's slack. The case gives a report with a setup miss and no open items.
+.PHONY: flow-slack flow-slack-case
+
+flow-slack:
+	python3 scripts/flow_slack.py --level dbf_tile --report $(TILE_BUILD)/reports/5_route_extracted.timing.txt \
+		--pending signoff/pending
+	python3 scripts/flow_slack.py --level dbf_top --report $(TOP_BUILD)/reports/5_eco_extracted.timing.txt \
+		--pending signoff/pending
+
+flow-slack-case:
+	! python3 scripts/flow_slack.py --level dbf_top --report tests/cases/flow_slack_negative.txt \
+		--pending /dev/null > build/flow_slack_case.txt
+	grep -q '^FAIL flow slack dbf_top: setup -5.0 ps, 3 failing endpoints' build/flow_slack_case.txt
 
 # EQUIVALENCE OF THE LAST NETLISTS
 # The bad case runs on the netlist that the tile's proof read last, so it comes after it.
@@ -80,6 +99,7 @@ ci:
 ci-layout:
 	$(MAKE) check-clip-limits check-clip-limits-case
 	$(MAKE) tile-abstract top-final
+	$(MAKE) flow-slack flow-slack-case
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) tile-slices-test

@@ -11,6 +11,11 @@ FLAT_TIMING_MODES    ?= func shift
 FLAT_TIMING_TILES    := $(foreach index,0 1 2 3 4 5 6 7 8 9 10 11,u_tile_$(index))
 FLAT_TIMING_PYTHON   ?= python3
 
+# Parasitics are sign-off's, extracted from each level's final DEF. ASAP7 has one set of
+# extraction rules, so sign-off's corner files are equal and its slow one serves both corners.
+FLAT_TIMING_TOP_SPEF  ?= build/signoff/dbf_top/parasitics/SS.spef
+FLAT_TIMING_TILE_SPEF ?= build/signoff/dbf_tile/parasitics/SS.spef
+
 # The sessions run one after another on their own two cores, since memory is shared with
 # the layout jobs.
 FLAT_TIMING_CPUS    ?= 12-13
@@ -18,8 +23,8 @@ FLAT_TIMING_THREADS ?= 2
 
 FLAT_TIMING_ENV = PLATFORM_DIR=$(FLAT_TIMING_PLATFORM) FLAT_THREADS=$(FLAT_TIMING_THREADS) \
 	FLAT_TILES="$(FLAT_TIMING_TILES)" FLAT_SRAM_LIB=$(FLAT_TIMING_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib \
-	FLAT_TOP_NETLIST=$(FLAT_TIMING_TOP)/final.v FLAT_TOP_SPEF=$(FLAT_TIMING_TOP)/6_final.spef \
-	FLAT_TILE_NETLIST=$(FLAT_TIMING_TILE)/final.v FLAT_TILE_SPEF=$(FLAT_TIMING_TILE)/6_final.spef \
+	FLAT_TOP_NETLIST=$(FLAT_TIMING_TOP)/final.v FLAT_TOP_SPEF=$(FLAT_TIMING_TOP_SPEF) \
+	FLAT_TILE_NETLIST=$(FLAT_TIMING_TILE)/final.v FLAT_TILE_SPEF=$(FLAT_TIMING_TILE_SPEF) \
 	FLAT_TOP_DB=$(FLAT_TIMING_TOP)/6_final.odb FLAT_TILE_LEF=$(FLAT_TIMING_TILE)/views/dbf_tile.lef
 
 # One session: corner, mode, flat or views, SDC, output folder.

@@ -110,14 +110,20 @@ puts $report "sdc: $::env(FLAT_SDC)"
 puts $report "leaf cells: [sta::network_leaf_instance_count]"
 puts $report "constant registers held: $held"
 
-# A driver without parasitics is let pass only where its net has no other pin.
+# A driver without parasitics is let pass only where its net has no other pin. An input port
+# that nothing reads has no net in sign-off's parasitics.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated 0
 foreach line [split $annotation \n] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
+    set own 1
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+        set own 0
+    }
     set net [get_nets -quiet -of_objects $pin]
-    if {![llength $pin] || ([llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1)} {
+    if {![llength $pin] || ([llength $net] && [llength [get_pins -quiet -of_objects $net]] > $own)} {
         incr unannotated
         puts $report "unannotated: $name"
     }

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 714 [get_ports clk]
+set period 666
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -70,23 +71,23 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 # The request, address and write data enter the core from the control unit's holding
 # registers. The request lands on a two-flop synchronizer and the holding registers are
 # stable by the handshake whenever the core captures them, so only the wire is bounded.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Unrelated clocks have no hold relation.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The acknowledge and the read-hold register return to the APB side the same way, through a
 # two-flop synchronizer and a register that the handshake keeps stable.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Unrelated clocks have no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # ASYNCHRONOUS RESETS
 # rst_n asserts asynchronously and is released through its own synchronizer, so only its
 # wire to the synchronizer is bounded.
-set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_n]
 # presetn asserts asynchronously and is released through its own synchronizer, so only its
 # wire to the synchronizer is bounded.
-set_max_delay 714 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $period -ignore_clock_latency -from [get_ports presetn]
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from [get_ports presetn]

@@ -67,23 +67,23 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # The request, address and write data enter the core from the control unit's holding
 # registers. The request lands on a two-flop synchronizer and the holding registers are
 # stable by the handshake whenever the core captures them, so only the wire is bounded.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Unrelated clocks have no hold relation.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The acknowledge and the read-hold register return to the APB side the same way, through a
 # two-flop synchronizer and a register that the handshake keeps stable.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Unrelated clocks have no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # ASYNCHRONOUS RESETS
 # rst_n asserts asynchronously and is released through its own synchronizer, so only its
 # wire to the synchronizer is bounded.
-set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 666 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_n]
 # presetn asserts asynchronously and is released through its own synchronizer, so only its
 # wire to the synchronizer is bounded.
-set_max_delay 714 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay 666 -ignore_clock_latency -from [get_ports presetn]
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from [get_ports presetn]

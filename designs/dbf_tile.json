@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.714,
-      "target_ns": 0.714
+      "period_ns": 0.666,
+      "target_ns": 0.666
     }
   ],
   "reset": {

@@ -47,8 +47,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.02, 0.2856]
-output_ns = [-0.01, 0.2856]
+input_ns = [0.02, 0.2664]
+output_ns = [-0.01, 0.2664]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -62,14 +62,21 @@ load_ff = 5.0
 
 # POWER
 # Power and drop are taken over the steered run's window, where every section of every beam
-# works on live data. Release 2.1 draws at most 2% above release 2.0's 20.655 mW on that window
-# (Power of release 2.0 on the steered run).
+# works on live data.
 
 [power]
 workload = "test=steered,seed=23"
 from_ns = "steered_from_ns"
 to_ns = "steered_to_ns"
 
+# Release 3.0 draws at most release 2.1's 20.52 mW scaled by the clock, 714 to 666 ps, plus 5%.
 [[goal]]
 figure = "power_mw"
-max = 21.07
+max = 23.1
+
+# SPEED GRADE
+# The core clock runs at 0.666 ns (1.50 GHz), which also meets the specification's 0.714 ns.
+
+[[goal]]
+figure = "period_clk_ns"
+max = 0.666

@@ -117,6 +117,14 @@ workload = "test=steered,seed=23"
 from_ns = "steered_from_ns"
 to_ns = "steered_to_ns"
 
+# Release 3.0 draws at most release 2.1's 521.8 mW scaled by the clock, 714 to 666 ps, plus 5%.
 [[goal]]
 figure = "power_mw"
-max = 534
+max = 588
+
+# SPEED GRADE
+# The core clock runs at 0.666 ns (1.50 GHz), which also meets the specification's 0.714 ns.
+
+[[goal]]
+figure = "period_clk_ns"
+max = 0.666

@@ -23,6 +23,9 @@ proc report_stage {name} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     report_design_area >> $file
     set channel [open $file a]
+    puts $channel [format "worst slack: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+    puts $channel [format "failing endpoints: setup %d, hold %d" \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
     puts $channel [kit_vt_report]
     close $channel
     report_cell_usage > $::reports/$name.cells.txt

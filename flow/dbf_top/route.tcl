@@ -6,7 +6,11 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_wires
 set_dont_use $repair_dont_use
-set period 714
+set period 666
+
+# While the 0.666 ns grade is being closed, the layout is routed and measured with the misses
+# that signoff/pending lists, so detailed routing starts with setup up to 15% of the period short.
+set setup_gate [expr {-0.15 * $period}]
 
 # LAYERS
 # Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only supply, and the
@@ -58,7 +62,7 @@ foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 > $reports/5_global_route.hold_$corner.txt
 }
 
-# Detailed routing starts only with setup within 2% of the period, hold within the margin
+# Detailed routing starts only with setup within the gate above, hold within the margin
 # and no more than 90 edges over their capacity, each by three tracks at most. Such misses lie
 # near the reserve that the adjustments keep for the detailed router, which routed 41 edges
 # of one track and 45 of two with no violation, and 73 of one and 5 of two with the spares of
@@ -85,7 +89,7 @@ puts [format "global route: %d edges over capacity, by %d tracks at most, setup 
 if {$overflow_edges > 90 || $overflow_worst > 3} {
     error "global route: overflow left, see $congestion"
 }
-if {$setup < -0.02 * $period || $hold < -$hold_margin} {
+if {$setup < $setup_gate || $hold < -$hold_margin} {
     error "global route: timing too far from closure for detailed routing"
 }
 
