@@ -452,3 +452,53 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - 3,569, 7,768
      - release_2.1.1_eco.rst
+   * - ``dbf_tile``
+     - release 3.0 trial at 0.666 ns, release 2.1's floorplan and settings: flow to routing
+     - routed
+     - +13.9
+     - 0
+     - +10.3
+     - 2 edges, 1 track
+     - 0
+     - 3,621 (flow, routed)
+     - speed_grade_trial.rst
+   * - ``dbf_tile``
+     - release 3.0 trial: sign-off ``--only slack,electrical``
+     - slack and electrical passed
+     - +19.8
+     - 0
+     - +9.8
+     -
+     -
+     -
+     - speed_grade_trial.rst
+   * - ``dbf_top``
+     - release 3.0 trial at 0.666 ns, release 2.1's floorplan and settings: flow to routing
+     - routed, 52 endpoints failing in the flow
+     - -27.2
+     - -469.6
+     - +6.2
+     - 77 edges, 3 tracks at most
+     - 0
+     - 80,819 (flow, with tiles and macros)
+     - speed_grade_trial.rst
+   * - ``dbf_top``
+     - release 3.0 trial: sign-off ``--only slack,electrical``
+     - slack failed (28 of 24,616 endpoints), electrical passed
+     - -23.7
+     - -182
+     - +3.4
+     -
+     -
+     -
+     - speed_grade_trial.rst
+   * - flat, both levels
+     - release 3.0 trial: flat timing on sign-off's parasitics
+     - failed
+     - -38.1
+     - -510.9
+     - -0.7
+     -
+     -
+     -
+     - speed_grade_trial.rst
