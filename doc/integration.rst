@@ -7,8 +7,11 @@ unit. It contains twelve hardened tiles (``dbf_tile``, instances ``u_tile_0`` to
 M8 and M9 carry only supply. These notes give the chip team what it needs to place, power,
 time and test the block. The function, the registers and the timing of every port are
 specified in the design plan (Arborg-DBF design plan) and the interface notes (Arborg-DBF
-interface). The block is release 2.1.1, a metal-only change on release 2.1's top, and what is
-open stands in the README (Arborg-DBF, What is closed and what is open) and in
+interface). The block that these notes describe is release 2.1.1, a metal-only change on
+release 2.1's top, which release 2.1.1's commit builds. The tree now holds release 3.0, the same
+block at a 0.666 ns core clock, which is not closed yet: ``make handoff`` at this commit gathers
+the views of release 3.0's layouts, which miss setup (Arborg-DBF design plan, Release 3.0).
+What is open stands in the README (Arborg-DBF, What is closed and what is open) and in
 ``signoff/pending``.
 
 Hand-off views
@@ -17,8 +20,8 @@ Hand-off views
 ``make handoff`` gathers the views of both levels into ``build/handoff/dbf_tile`` and
 ``build/handoff/dbf_top`` from the routed databases, after the layout targets are up to
 date. Each folder has a ``SHA256SUMS`` file. The tile's views are the ones that the top was
-built and timed with. The top's views are release 2.1.1's, from the routed database of the
-metal fix.
+built and timed with. Release 2.1.1's top views come from the routed database of its metal
+fix, at release 2.1.1's commit.
 
 .. list-table::
    :header-rows: 1
@@ -210,14 +213,14 @@ wires a derate of 5% early and late (10% on the macros, see SRAM model).
      - 4,000 / 0
    * - ``rst_n``, ``presetn``
      - none
-     - 714 to the synchronizer, no hold
-     - 714 to the synchronizer, no hold
+     - 666 to the synchronizer, no hold
+     - 666 to the synchronizer, no hold
    * - ``scan_en``
      - none
      - held at 0
      - held at 1
 
-In function ``clk`` has a period of 714 ps and ``pclk`` of 10 ns. In shift both run at 10 ns,
+In function ``clk`` has a period of 666 ps (714 ps before release 3.0) and ``pclk`` of 10 ns. In shift both run at 10 ns,
 so the functional ports keep their functional budgets against a far longer period. The
 scan ends are live paths in function, so they carry the ingress and egress budgets there.
 Sign-off holds every port in shift to at least 290 ps in and 360 ps out (the block's

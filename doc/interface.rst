@@ -23,7 +23,7 @@ Top ports
      - 1
      -
      - south
-     - core clock, 714 ps
+     - core clock, 666 ps (1.50 GHz) from release 3.0, 714 ps before
    * - ``rst_n``
      - in
      - 1
@@ -239,7 +239,7 @@ reached through the bridge, so its access has wait states.
      - APB
      - RO
      - 3:0 MINOR and 7:4 MAJOR of the base-layer release, 11:8 METAL, added in release 2.1
-     - 0x00000121
+     - 0x00000030
    * - 0x100 + 4i
      - DELAY_i
      - core
@@ -343,6 +343,8 @@ bit either value. Bits 31:12 read as zero. The value does not depend on any rese
      - 0x00000021
    * - 2.1.1, a metal-only change on the base layers of 2.1
      - 0x00000121
+   * - 3.0, with STROBE in the base layers
+     - 0x00000030
 
 Errors
 ~~~~~~

@@ -8,10 +8,11 @@ coarse and a fractional amount per beam, and sums the twelve delayed streams
 into ``NUM_BEAMS`` beams (planned 4, accepted 2 to 4). It is built on ASAP7 and
 closed at the slow corner (SS, 0.63 V, 100 C).
 
-This note is the specification. It covers releases 1.0 to 2.1, and its last
-three sections say what release 1.1 added to release 1.0, how release 2.0
-gates the clock to save power, and what release 2.1 adds for metal-only
-changes. Ports and registers are in
+This note is the specification. It covers releases 1.0 to 3.0, and its last
+sections say what release 1.1 added to release 1.0, how release 2.0 gates
+the clock to save power, what release 2.1 adds for metal-only changes, the
+flag that release 2.1.1 added in metal, and how release 3.0 closes the same
+block at 1.50 GHz, which also meets the 1.40 GHz clock. Ports and registers are in
 the interface notes (Arborg-DBF interface), and the findings of the plan
 review in the review table (Arborg-DBF design review).
 
@@ -795,3 +796,225 @@ can't hold M1 while V1 changes, and the GDS comparison judges M1.
   clock tap, scan-enable net and chain link included: their candidates are
   filtered by it, the gate list uses another net of the same function or
   register outputs, and the patch script fails if a touched net breaks it.
+
+Release 3.0: a 1.50 GHz speed grade
+-----------------------------------
+
+Release 3.0 is the same block closed at a core clock of 0.666 ns (1.50 GHz),
+for converters that run at 3.0 GS/s, two samples a cycle. Function, ports,
+die, pins, keep-out, bumps and every limit of the specification stay as they
+are. A part that meets 0.666 ns also meets the specification's 0.714 ns, so
+one layout serves both grades. Release 2.1.1's STROBE flag is ordinary RTL
+in release 3.0, and REVISION reads 0x00000030 (MAJOR 3, MINOR 0, METAL 0).
+The spare clusters and revision ties stay as release 2.1 placed them.
+
+The clock moves in the design descriptions, the functional constraints and
+the flow of both levels. Setup uncertainty (21 ps), hold uncertainty (8 ps),
+the 5% derates and the top's port delays keep their values in ps, so the port
+paths lose the whole 48 ps. APB and scan shift stay at 10 ns. Each level's
+sign-off configuration holds the core clock's period at 0.666 ns at most.
+
+Budgets at 0.666 ns
+~~~~~~~~~~~~~~~~~~~
+
+A register-to-register stage keeps 666 - 21 ps of uncertainty, about 60 ps
+of clock to QN and 30 ps of setup, or 555 ps, and 528 ps of logic and wire
+once the 5% late derate is taken. At 0.714 ns that was 574 ps, so every
+stage loses about 46 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - at 0.714 ns
+     - at 0.666 ns
+   * - ingress port to edge register (290 ps input delay)
+     - 403
+     - 355
+   * - strobe port to its register (320 ps)
+     - 373
+     - 325
+   * - egress and scan outputs, clock to port (360 ps output delay)
+     - 333
+     - 285
+   * - SRAM read (240 ps derated) to the window register, for select and wire
+     - 423
+     - 375
+   * - tile boundary, each side (40% of the period)
+     - 285.6
+     - 266.4
+   * - tile boundary, skew and uncertainty between the sides
+     - 142.8
+     - 133.2
+
+Port budgets count from the mean clock arrival at the registers. Flat
+timing takes that mean over the tiles' registers and the macros too, which
+at SS comes 22 ps earlier than over the top's own registers (9 ps at FF).
+Every port path therefore needs about 22 ps more setup and 10 ps more hold
+in sign-off's reading of the top than the margin asks, so that flat timing
+keeps the margin as well.
+
+Trial
+~~~~~
+
+Both levels were laid out at full size with release 2.1's floorplan and
+settings and only the clock changed (Speed grade trial at 0.666 ns, in
+runs/). The tile meets at +19.8 ps setup and +9.8 ps hold at sign-off. The
+top misses setup by 23.7 ps at 28 endpoints and meets hold at +3.4 ps. Flat
+timing misses setup by 38.1 ps and hold by 0.7 ps at FF. SLVT stands at
+9.0% in the tile and 13.5% at the top. Every failing register lies in the
+spine near column 4, where the configuration bus, the combiner's later
+levels and the ends of four scan chains stand.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+The gap is to +10 ps in sign-off's reading. The gains are estimates from
+the stages of each worst path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - trial
+     - gap
+     - cause
+     - fix
+     - expected gain
+   * - configuration bus
+     - -23.7, 7 endpoints
+     - 34
+     - one set of bus registers at column 4, 230 um from the west tiles, on a
+       leaf 14 buffers deep (512 ps) against the tiles' early clock pins
+       (238 ps)
+     - two copies of the bus's output registers, for columns 0 to 2 and 3 to
+       5, each at the middle of its tiles' pins; their leaf up to 40 ps
+       earlier, which their inputs' +51.9 ps allows
+     - 70 to 100 from the shorter wire, up to 40 from the leaf
+   * - combiner total sum
+     - -20.1, 15 endpoints (41 under +10)
+     - 30
+     - 157 ps of wire from the quarter sums, a three-input sum that synthesis
+       builds as a ripple of MAJ gates (380 ps), and a capture clock 44.5 ps
+       ahead of the launch
+     - a 3:2 stage and a parallel-prefix adder in the RTL in place of the
+       ripple, SLVT on the combiner's adders, and the combiner's registers of
+       each beam on one branch of the tree
+     - 60 from the adder, 30 from SLVT, 20 to 40 from the skew
+   * - gather
+     - -4.2, 3 endpoints
+     - 14
+     - the second quarter sum adds tiles 4 to 7, the east end of the north row
+       with the west end of the south row, so tile 6's capture registers stand
+       200 um from the tile
+     - quarter sums by column pair: tiles 0, 1, 6, 7; 2, 3, 8, 9; 4, 5, 10,
+       11 (the spine's order), and capture registers held within 30 um of
+       their tile's pins
+     - 60 on the gather, 30 on the quarter sums
+   * - scan outputs in function mode
+     - -17.1, 3 endpoints; flat -38.1
+     - 27; 48 flat
+     - chains end on spine registers 110 to 250 um from their pins on the
+       south edge
+     - the stitcher ends each core chain on a top register within 20 um of its
+       scan_out pin, and starts it likewise near its scan_in pin
+     - 140 (233 to about 90 ps from clock to port)
+   * - scan inputs in function mode
+     - +3.5, 1 endpoint
+     - 7
+     - a chain starts on a capture register in the spine
+     - as above
+     - 50
+   * - ingress ports
+     - +0.6, 3 under +10; flat hold -0.7 at FF, +1.2 at SS
+     - 10 setup, 4 hold
+     - the edge registers of columns 4 and 5 stand beside their delay line,
+       270 um from the west pins, behind 262 ps of buffered wire
+     - SLVT and wider repeaters on those nets, and hold delay cells on the
+       bits of columns 2 and 3 that are short in flat timing, only where
+       their setup keeps +40 ps
+     - 40 setup, 10 hold
+   * - egress ports
+     - +18.6; about -3 by the flat reference (estimate, not read)
+     - 13 flat
+     - the flat reference comes 22 ps earlier
+     - the egress registers' leaf up to 30 ps earlier, which their inputs'
+       +106 ps allows
+     - 30
+
+The tile needs no fix at 0.666 ns. Its recursion keeps +30.0 ps in the
+product cycle and +19.6 ps in the sum cycle, the section sums +18.7 ps.
+SLVT in the tile goes only to cells whose swap keeps hold at FF above
++8 ps, since flat timing reads hold inside a block 4 to 6 ps worse than the
+block alone.
+
+SRAM reads (+36.5 ps), the window select to the tiles (+104.5 ps) and the
+strobe (+131.4 ps) keep their margin and are left as they are.
+
+Cycle behaviour
+~~~~~~~~~~~~~~~
+
+Release 3.0 moves no cycle at any port or register that the testbench
+reads. We weighed three changes that would:
+
+- A pipeline stage in the combiner (latency 22 to 23 edges, against 25). It
+  would cover the combiner, but the combiner already has 106 ps to spare
+  before its egress registers and the fixes above gain more than its 30 ps
+  gap, so a stage would add 41 to 110 registers a beam, by where it sits, for
+  nothing.
+- A register stage on the configuration bus, which would write the tile
+  shadows one cycle later. The copies and the earlier leaf close it without.
+- Sampling the strobe a cycle later, or moving the swap or lock edges. The
+  strobe has +131.4 ps, and no swap path fails.
+
+The fixes change logic only inside a stage (the quarter-sum grouping, the
+adder's structure, duplicated registers) or the layout (placement, clock,
+threshold, the scan order). The quarter sums and the total are exact
+integer sums, so grouping the tiles by column changes no egress sample.
+Every port, every register that the testbench or the four-state bench reads,
+the latency of 21 and 22 edges, the swap and the strobe keep their cycles,
+and the testbench, the model and the interface stay as they are.
+
+Budgets of the closure
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - trial
+   * - setup, each level and flat
+     - +10 ps at least
+     - tile +19.8, top -23.7, flat -38.1
+   * - hold, each level and flat
+     - +3 ps at least
+     - tile +9.8, top +3.4, flat -0.7
+   * - power on the steered run at TT, tile
+     - 23.1 mW (release 2.1's 20.52 mW times 714/666, plus 5%)
+     - not measured
+   * - power on the steered run at TT, top
+     - 588 mW (521.8 mW times 714/666, plus 5%)
+     - not measured
+   * - static drop, tile and top
+     - 0.5% and 2.5% (release 2.1's 0.20% and 1.91% scale to about 0.21% and
+       2.05%)
+     - not measured
+   * - SLVT share, each level
+     - 35% at most
+     - 9.0%, 13.5%
+   * - tile outline, 1:2.5 at 68% of the synthesized cells and spares
+     - 5,650 um2 (a core of 45.38 um, or 3,501 um2 of cells)
+     - 47.304 x 118.26 um, 5,594 um2, from 3,442 um2 of cells
+   * - top die, keep-out, channels, pin sides, bumps
+     - release 2.1's
+     - release 2.1's
+
+The tile's outline leaves 59 um2 of synthesized cells, or 1.7%, before the
+68% rule passes the specification's 5,650 um2. Fixes in the tile therefore
+swap thresholds rather than sizes, since an SLVT cell has the footprint of
+its LVT or RVT twin.
+
+SLVT leaks more than the other flavours. Dynamic power scales with the
+clock, 7.2% up, and the 5% above that is what leakage and repair may add,
+about 1.1 mW in a tile and 28 mW at the top.
