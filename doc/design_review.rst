@@ -424,3 +424,105 @@ written.
      - The plan anchors the flag at the drivers of the nets that the list reads and writes
        rst_n with the net named, and the interface counts from edge S + 25.
      - ``strobe`` tests of the bench
+
+Release 3.0
+-----------
+
+The plan for the 1.50 GHz grade was read by one reviewer who had no part in it and got only
+the requirements, the plan and the trial's record with its picture. The reviewer recomputed
+the stage, port and tile-boundary budgets, the gaps, the power and drop budgets, the SLVT share
+and the outline sums, worked each fix through the stages next to it and at both corners, and
+tested the claim that no cycle moves. Seven findings came back, two of them high. The budgets,
+gaps, power, drop, SLVT share, outline sums, the latency with the lock release (S + 23 against
+S + 25, S + 24 with one more stage) and the exactness of the regrouped sums held as written.
+The plan was edited once while the review ran, to take the two copies of the bus registers
+out (the reviewer read the earlier text), and was fixed after it as below. R3-2 also showed a
+wrong line in the trial's record, which gave the timer's output hold as if it were sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A copy of the bus registers for columns 0 to 2 at the middle of its tiles (x = 80 um)
+       moves 174 um of wire from the output to the input, 147 to 172 ps, and with a leaf
+       40 ps earlier the input stage ends at -135 ps. A fix without a cycle can only move slack
+       between the two stages, so closing both at +10 needs at least +43.7 ps on the input
+       today, and the plan gave no reading of it.
+     - high
+     - No copies. The bus's output registers stay at column 4 and take a leaf up to 40 ps
+       earlier. Their inputs read +51.9 ps on the routed trial (worst from
+       ``u_bridge_core.access_strobe[0]``), which the record now gives, so both stages end at
+       +11.9 and +16.3 ps. Wider repeaters on the west nets come on top.
+     - class reading of the routed top, ``u_config_bus`` D pins and ``u_tile_*/cfg_*`` pins
+       at or above +10 in sign-off's reading and in flat timing
+   * - R3-2
+     - Sign-off's top hold of +3.4 ps at FF sits on the egress ports, whose registers are
+       clocked 56 ps ahead of the reference at FF. A leaf 30 ps earlier takes about 12 ps more
+       at FF and gives -8.9 ps. Flat timing, whose reference comes 22 ps earlier at SS, needs
+       13.4 ps less clock to port at SS, while hold allows 0.4 ps less at FF, so no change of
+       delay closes egress in both readings.
+     - high
+     - The egress leaf move is out. The case rested on a line of the record that was wrong:
+       sign-off's +3.4 ps at FF is the SRAM write data from the ingress spine register, and
+       sign-off's own output check gives the egress ports +50.6 ps of hold at FF and every
+       output +28.4 ps or more of setup, since it counts an output budget from the other edge
+       of the reference's arrival. The +1.1 ps was the timer's reading. The record now gives
+       sign-off's items. The conflict between the two readings stands for flat timing, which
+       read ports with the timer's rule and an earlier reference, so flat timing is to judge
+       port paths that touch no tile by sign-off's rule and reference, and every other path
+       flat.
+     - sign-off's output hold at FF and output setup at SS at or above +3 and +10; the flat
+       check's port rule with a case that fails on a port miss
+   * - R3-3
+     - Putting each beam's combiner registers on one branch moves the 44.5 ps of skew into a
+       neighbouring stage: the quarter sums to -18.9 ps or the shift stage to -35.9 ps. It also
+       contradicts an earlier egress leaf, since the egress registers are combiner registers.
+     - medium
+     - The skew item is out. The total sum closes on the adder and SLVT gains (-20.1 + 100 in
+       the estimate).
+     - class reading of the routed top: capture, quarter sums, total, shift and egress input
+       stages at or above +10 at SS
+   * - R3-4
+     - Re-stitched chain ends cut clock to port from 233 to about 90 ps, and with an earlier
+       leaf the scan outputs, whose minimum output delay is 0 like egress, could miss hold at
+       FF by tens of ps. The scan inputs shorten the same way with no hold figure.
+     - medium
+     - The chain ends stay as they are: sign-off's output check passes the scan outputs at
+       +28.4 ps or more, and their flat miss is the port rule of R3-2. The chains' first
+       stages still move near the scan inputs, so hold on every ``scan_in`` path at FF in
+       function and shift is part of the closure's budget, with delay cells where a path is
+       short, out of the 100 ps or more of setup that the move leaves.
+     - sign-off and flat timing at FF, both modes; the scan shift simulation through every
+       chain
+   * - R3-5
+     - The tile's SLVT rule kept FF hold above +8 ps, and flat timing reads hold inside a block
+       up to 6 ps worse, so a path left at +8.1 ps reads +2.1 ps flat.
+     - medium
+     - The floor is +10 ps (3 + 6, and 1 ps for the difference between the class reading and
+       sign-off).
+     - tile sign-off hold at or above +10; flat hold inside the tiles at or above +3
+   * - R3-6
+     - After the re-stitch every ``scan_out`` shows another register in function mode, so
+       "every port keeps its cycles" is false for it.
+     - low
+     - The chain ends no longer move. The interface now says all the same that ``scan_out``
+       in function mode shows the last stage of its chain, which the layout's stitch order
+       sets, so its value is not specified there, and no bench reads it. First stages with a
+       reset are taken, so that the four-state check stays clean.
+     - four-state simulation after reset; scan shift simulation
+   * - R3-7
+     - The top power budget computes to 587.4 mW, the egress flat gap to 13.4 ps, the port
+       rule ignored direction (an earlier reference costs outputs setup and inputs hold), the
+       plan's 9 ps at FF is the mean's shift while the ingress path measured 4.9 ps, and the
+       record gave no flat row at FF in shift, where SS shift already reads +1.2 ps of hold.
+     - low
+     - The goal is 588 mW, 587.4 rounded up. The plan gives the gap and the rule by direction
+       with both figures, and the record adds the FF shift row (hold -0.7 ps, setup
+       +516.7 ps). Flat hold at SS (+1.2 ps, ingress) is listed open with FF.
+     - flat timing at both corners in both modes, in the run record

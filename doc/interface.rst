@@ -96,7 +96,9 @@ Top ports
      - 16, 16
      - ``clk``
      - south
-     - scan chains. Chain 15 carries the ``pclk`` domain
+     - scan chains. Chain 15 carries the ``pclk`` domain. In function mode
+       ``scan_out`` shows the last stage of its chain, which the layout's
+       stitch order sets, so its value there is not specified
 
 Ingress samples are accepted on every edge from R + 4 on. There is no
 back-pressure. A sample whose valid is low is taken as zero. ``sym_strobe``

@@ -847,12 +847,21 @@ stage loses about 46 ps.
      - 142.8
      - 133.2
 
-Port budgets count from the mean clock arrival at the registers. Flat
-timing takes that mean over the tiles' registers and the macros too, which
-at SS comes 22 ps earlier than over the top's own registers (9 ps at FF).
-Every port path therefore needs about 22 ps more setup and 10 ps more hold
-in sign-off's reading of the top than the margin asks, so that flat timing
-keeps the margin as well.
+Port budgets count from the mean clock arrival at the registers. Sign-off
+takes that mean over the top's own registers, and judges outputs by its own
+rule, which counts the budget from the reference's arrival on the other edge.
+The flat timing check took the mean over the tiles' registers and the macros
+as well, 22 ps earlier at SS and 9 ps earlier at FF, and read outputs with
+the timer's rule, 22 to 44 ps under sign-off's. In flat timing an output
+therefore lost up to 66 ps of setup (``scan_out[1]``: +28.4 ps at sign-off,
+-38.1 ps flat) and an input lost hold (4.9 ps on the ingress path that was
+read at FF). A port path that touches no tile is the same path flat and in
+sign-off's reading of the top, which judges it exactly. Flat timing is to
+judge such port paths by sign-off's rule and reference, and keep judging
+every path that crosses a tile boundary, and every path inside the tiles,
+flat. That change to the flat check comes with the closure, with a case
+that still fails on a port miss. The trial's flat figures were read with the
+old rule.
 
 Trial
 ~~~~~
@@ -860,11 +869,13 @@ Trial
 Both levels were laid out at full size with release 2.1's floorplan and
 settings and only the clock changed (Speed grade trial at 0.666 ns, in
 runs/). The tile meets at +19.8 ps setup and +9.8 ps hold at sign-off. The
-top misses setup by 23.7 ps at 28 endpoints and meets hold at +3.4 ps. Flat
-timing misses setup by 38.1 ps and hold by 0.7 ps at FF. SLVT stands at
-9.0% in the tile and 13.5% at the top. Every failing register lies in the
-spine near column 4, where the configuration bus, the combiner's later
-levels and the ends of four scan chains stand.
+top misses setup by 23.7 ps at 28 endpoints and meets hold at +3.4 ps. Its
+outputs pass sign-off's own check with +28.4 ps of setup and +50.6 ps of
+hold. Flat timing misses setup by 38.1 ps, at a scan output, and hold by
+1.8 ps at SS and 3.7 ps at FF against the +3 ps margin, at ingress ports.
+SLVT stands at 9.0% in the tile and 13.5% at the top. Every failing register
+lies in the spine near column 4, where the configuration bus, the combiner's
+later levels and the ends of four scan chains stand.
 
 Fixes by class
 ~~~~~~~~~~~~~~
@@ -884,23 +895,26 @@ the stages of each worst path.
    * - configuration bus
      - -23.7, 7 endpoints
      - 34
-     - one set of bus registers at column 4, 230 um from the west tiles, on a
+     - the bus registers stand at column 4, 230 um from the west tiles, on a
        leaf 14 buffers deep (512 ps) against the tiles' early clock pins
        (238 ps)
-     - two copies of the bus's output registers, for columns 0 to 2 and 3 to
-       5, each at the middle of its tiles' pins; their leaf up to 40 ps
-       earlier, which their inputs' +51.9 ps allows
-     - 70 to 100 from the shorter wire, up to 40 from the leaf
+     - the bus's 27 output registers on a leaf up to 40 ps earlier, which
+       their inputs' +51.9 ps (read on the routed trial, worst from the
+       bridge's ``access_strobe[0]``) allows while keeping +11.9; wider SLVT
+       repeaters on the nets to columns 0 and 1. A copy nearer the west
+       tiles would move the wire to the input stage and is not taken
+     - 40 from the leaf, 10 to 20 from the repeaters
    * - combiner total sum
      - -20.1, 15 endpoints (41 under +10)
      - 30
-     - 157 ps of wire from the quarter sums, a three-input sum that synthesis
-       builds as a ripple of MAJ gates (380 ps), and a capture clock 44.5 ps
-       ahead of the launch
-     - a 3:2 stage and a parallel-prefix adder in the RTL in place of the
-       ripple, SLVT on the combiner's adders, and the combiner's registers of
-       each beam on one branch of the tree
-     - 60 from the adder, 30 from SLVT, 20 to 40 from the skew
+     - 107 ps of buffers from the quarter sums, then 429 ps of adder (two 3:2
+       levels and a carry network of AO and OA gates, half of them L and R
+       cells at size x1 and below), with the capture clock 44.5 ps ahead of
+       the launch
+     - SLVT and larger sizes on the combiner's adders; in the RTL, the total
+       as a 3:2 stage and a parallel-prefix adder of its own, as the tile's
+       section sums are written
+     - 40 from SLVT and sizes, 60 from the adder
    * - gather
      - -4.2, 3 endpoints
      - 14
@@ -909,22 +923,25 @@ the stages of each worst path.
        200 um from the tile
      - quarter sums by column pair: tiles 0, 1, 6, 7; 2, 3, 8, 9; 4, 5, 10,
        11 (the spine's order), and capture registers held within 30 um of
-       their tile's pins
+       their tile's pins. The west quarter sum stands about 100 um east of
+       its tiles, toward the total, so that the 217 um from tiles 0 and 6 to
+       the total is shared between the quarter and total stages
      - 60 on the gather, 30 on the quarter sums
    * - scan outputs in function mode
-     - -17.1, 3 endpoints; flat -38.1
-     - 27; 48 flat
-     - chains end on spine registers 110 to 250 um from their pins on the
-       south edge
-     - the stitcher ends each core chain on a top register within 20 um of its
-       scan_out pin, and starts it likewise near its scan_in pin
-     - 140 (233 to about 90 ps from clock to port)
+     - -17.1 by the timer at 3 endpoints, +28.4 at sign-off; flat -38.1
+     - none at sign-off; 48 flat by the old rule
+     - the timer's output rule and the earlier flat reference
+     - no change in the layout; flat timing to judge these paths, which
+       touch no tile, by sign-off's rule
+     - 66 in flat
    * - scan inputs in function mode
      - +3.5, 1 endpoint
      - 7
      - a chain starts on a capture register in the spine
-     - as above
-     - 50
+     - each core chain starts on a control-unit register at the spine's south
+       edge, above its pin, with delay cells where hold at FF falls under +3
+       (the shorter path leaves 100 ps or more of setup for them)
+     - 30
    * - ingress ports
      - +0.6, 3 under +10; flat hold -0.7 at FF, +1.2 at SS
      - 10 setup, 4 hold
@@ -935,18 +952,17 @@ the stages of each worst path.
        their setup keeps +40 ps
      - 40 setup, 10 hold
    * - egress ports
-     - +18.6; about -3 by the flat reference (estimate, not read)
-     - 13 flat
-     - the flat reference comes 22 ps earlier
-     - the egress registers' leaf up to 30 ps earlier, which their inputs'
-       +106 ps allows
-     - 30
+     - +28.4 or more at sign-off, output hold +50.6 at FF
+     - none
+     - the registers stand at the pins
+     - none
+     -
 
 The tile needs no fix at 0.666 ns. Its recursion keeps +30.0 ps in the
 product cycle and +19.6 ps in the sum cycle, the section sums +18.7 ps.
-SLVT in the tile goes only to cells whose swap keeps hold at FF above
-+8 ps, since flat timing reads hold inside a block 4 to 6 ps worse than the
-block alone.
+SLVT in the tile goes only to cells whose swap keeps hold at FF at +10 ps
+or more, since flat timing reads hold inside a block up to 6 ps worse than
+the block alone, and the class reading differs from sign-off by up to 1 ps.
 
 SRAM reads (+36.5 ps), the window select to the tiles (+104.5 ps) and the
 strobe (+131.4 ps) keep their margin and are left as they are.
@@ -963,17 +979,22 @@ reads. We weighed three changes that would:
   gap, so a stage would add 41 to 110 registers a beam, by where it sits, for
   nothing.
 - A register stage on the configuration bus, which would write the tile
-  shadows one cycle later. The copies and the earlier leaf close it without.
+  shadows one cycle later and return read data two cycles later, so that an
+  APB access could end a ``pclk`` cycle later. The earlier leaf closes the
+  bus without it.
 - Sampling the strobe a cycle later, or moving the swap or lock edges. The
   strobe has +131.4 ps, and no swap path fails.
 
-The fixes change logic only inside a stage (the quarter-sum grouping, the
-adder's structure, duplicated registers) or the layout (placement, clock,
-threshold, the scan order). The quarter sums and the total are exact
+The fixes change logic only inside a stage (the quarter-sum grouping and the
+adder's structure) or the layout (placement, clock, threshold, the scan
+order). The quarter sums and the total are exact
 integer sums, so grouping the tiles by column changes no egress sample.
 Every port, every register that the testbench or the four-state bench reads,
 the latency of 21 and 22 edges, the swap and the strobe keep their cycles,
-and the testbench, the model and the interface stay as they are.
+and the testbench and the model stay as they are. Only the first stage of
+each core scan chain changes. In function mode ``scan_out`` shows the last
+stage of its chain, which the layout's stitch order sets, so the interface
+leaves its value unspecified there and no bench reads it.
 
 Budgets of the closure
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -984,17 +1005,17 @@ Budgets of the closure
    * - item
      - budget
      - trial
-   * - setup, each level and flat
+   * - setup, each level and flat, both modes
      - +10 ps at least
      - tile +19.8, top -23.7, flat -38.1
-   * - hold, each level and flat
+   * - hold, each level and flat, both modes and corners
      - +3 ps at least
-     - tile +9.8, top +3.4, flat -0.7
+     - tile +9.8, top +3.4, flat +1.2 at SS and -0.7 at FF
    * - power on the steered run at TT, tile
      - 23.1 mW (release 2.1's 20.52 mW times 714/666, plus 5%)
      - not measured
    * - power on the steered run at TT, top
-     - 588 mW (521.8 mW times 714/666, plus 5%)
+     - 588 mW (521.8 mW times 714/666, plus 5%, is 587.4 mW)
      - not measured
    * - static drop, tile and top
      - 0.5% and 2.5% (release 2.1's 0.20% and 1.91% scale to about 0.21% and
@@ -1011,7 +1032,8 @@ Budgets of the closure
      - release 2.1's
 
 The tile's outline leaves 59 um2 of synthesized cells, or 1.7%, before the
-68% rule passes the specification's 5,650 um2. Fixes in the tile therefore
+68% rule passes the specification's 5,650 um2. The 3,442 um2 is the trial's
+synthesis at 0.666 ns, read by its floorplan. Fixes in the tile therefore
 swap thresholds rather than sizes, since an SLVT cell has the footprint of
 its LVT or RVT twin.
 

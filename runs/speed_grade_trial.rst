@@ -21,7 +21,7 @@ Stages
 ------
 
 Timing at SS in ps from the flow's stage reports, hold the worst over the corners that the
-stage loads (at FF after the tree). Cell area is the flow's, at the top with the twelve tiles
+stage loads, at FF after the tree; hold is not read before the tree. Cell area is the flow's, at the top with the twelve tiles
 and 24 macros as instances.
 
 .. list-table::
@@ -172,7 +172,7 @@ closure's margin, the failing ones included.
      - 11
      - -23.7
      - -66.1
-   * - scan outputs in function mode
+   * - scan outputs in function mode (timer's reading; sign-off +28.4 or more)
      - 3
      - 7
      - -17.1
@@ -186,9 +186,40 @@ closure's margin, the failing ones included.
 The control unit's own paths (+19.2), the delay lines' read addresses (+51.9) and the rest
 (+80.4) keep more than the margin. At the tree the read addresses (-14.7 ps, 5 endpoints), the
 control unit (-21.9 ps, 9) and the scan inputs (-7.6 ps, 2) failed as well, and repair on
-global routes closed them. Hold at FF passes at sign-off (+3.4 ps). The class reading at FF
-gives +1.1 ps on the egress registers' port paths, 2.3 ps under sign-off's figure, so the
-reading is used for the classes only.
+global routes closed them.
+
+The class reading is the timer's own, as the flow and the flat check read it. Sign-off judges
+output ports by its own rule, which counts an output budget from the reference's arrival on
+the other edge and reads outputs 22 to 44 ps better than the timer does. Its items on the
+routed top, at SS unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - worst
+     - path
+   * - setup, func
+     - -23.7 ps, 28 of 24,616 endpoints
+     - ``u_config_bus.cfg_addr[0]`` to ``u_tile_6/cfg_addr[0]``
+   * - output setup, func
+     - +28.4 ps
+     - ``u_config_bus.cfg_valid[6]`` to ``scan_out[1]``
+   * - hold, func, FF
+     - +3.4 ps
+     - ``u_ingress.spine_data[70]`` to the write data of a delay-line macro
+   * - output hold, func, FF
+     - +50.6 ps
+     - ``beam_egress_data[22]`` of beam 1 to ``egress_data[54]``
+   * - recovery and removal, FF
+     - +11.4 ps
+     - the core reset synchronizer to ``u_control.delay_rst_n[11]``
+
+The 28 endpoints of the class reading are the 28 of sign-off's count. Three of them are scan
+outputs, which the timer reads at -17.1 ps and sign-off's output check passes at +28.4 ps or
+more, so at sign-off the misses are the configuration bus, the combiner's total sums and the
+gather. The class reading at FF gives +1.1 ps on the egress ports, where sign-off's output hold
+reads +50.6 ps, for the same reason.
 
 Classes in the tile
 -------------------
@@ -229,7 +260,8 @@ Worst paths
 Each from the class reading on sign-off's parasitics (``build/trial/top_signoff_slow.paths.txt``).
 
 Configuration bus, -23.7 ps. ``u_config_bus.cfg_addr[0]`` sits in the spine at column 4
-(x = 254 um) and drives tile 6 at the west end of the south row. Its clock leaf is 14 buffers
+(x = 254 um) and drives tile 6 at the west end of the south row. The paths into the bus's
+registers read +51.9 ps (worst from the bridge's ``access_strobe[0]``). Its clock leaf is 14 buffers
 deep and arrives at 511.9 ps, while the tile's clock pin, tapped early for the tile's own
 insertion, sees 238.0 ps. The address takes 227 ps through ten buffers to the pin, where the
 tile's view asks 126.3 ps of setup::
@@ -263,7 +295,7 @@ tiles 0 to 3, the second 4 to 7 and the third 8 to 11, so the second mixes the e
 north row with the west end of the south row and pulls the capture registers of tiles 6 and 7
 about 200 um from their tiles.
 
-Scan outputs, -17.1 ps. Chain 5 ends on a window register of delay line 9 (x = 242 um, in
+Scan outputs, -17.1 ps in the timer's reading and +28.4 ps or more in sign-off's. Chain 5 ends on a window register of delay line 9 (x = 242 um, in
 the spine), and ``scan_out[5]`` is on the south edge at x = 353 um. Its clock arrives at
 509.5 ps and the port sees the output 233 ps later, where the 360 ps output delay, counted from
 the register nearest the mean arrival, leaves 216 ps::
@@ -278,6 +310,23 @@ Chains 3 and 7 end the same way, and chain 1 ends on a configuration bus registe
 Ingress, +0.6 ps. ``u_ingress.edge_data[120]`` (subarray 5) stands at x = 270 um, beside its
 delay line, while its pin is on the west edge, so the 290 ps input delay is followed by 262 ps
 of buffered wire. Its next stage, the spine register, has +110.8 ps.
+
+The classes that meet, from the reading down to +150 ps (``build/trial/top_signoff_all``):
+
+- SRAM read, +36.5 ps. The macro of delay line 8 is clocked at 493.8 ps, its read data comes
+  239.8 ps later with the 10% derate, and the select and wire take 319 ps to the window
+  register, which asks 14.1 ps of setup.
+- Window select to the tiles, +104.5 ps. ``even_pair_data[3]`` of delay line 6 launches at
+  483.5 ps and reaches ``u_tile_6/in_data[3]`` at 837.1 ps. The tile's view gives the pin a
+  negative setup (-43.9 ps), since its input registers are clocked after its clock pin.
+- Strobe, +131.4 ps into ``strobe_sampled`` at the south edge.
+- Egress, +28.4 ps or more of output setup and +50.6 ps of output hold at FF in sign-off's
+  output check. The egress registers stand at their pins (``beam_egress_data[22]`` of beam 1 is
+  about 10 um from ``egress_data[54]``) and are clocked 56 ps before the reference at FF.
+- Tile: the recursion's sum cycle reads +19.6 ps (``section_w_odd.result[4]`` to
+  ``recursion_odd.y[13]`` of beam 3, through two full adders, a carry network and the
+  saturation), its product cycle +30.0 ps, the inputs +37.0 ps, and sign-off's output check
+  gives the tile's outputs +81.6 ps.
 
 Flat timing
 -----------
@@ -312,11 +361,19 @@ Flat timing
      - +357.9
      - +1.2
      - +19.6
+   * - FF, shift
+     - +516.7
+     - 0
+     - +516.7
+     - -0.7
+     - +4.2
 
 The worst flat setup path is chain 1's end, from ``u_config_bus.cfg_valid[6]`` to
-``scan_out[1]``, as in release 2.1.1. Flat timing takes the mean clock arrival over the tiles'
-registers and the macros as well, 22 ps earlier at SS than over the top's registers alone, and
-every port budget moves with it. The flat hold miss is ``ingress_data[192]`` into its edge
+``scan_out[1]``, as in release 2.1.1, which sign-off's output check passes at +28.4 ps. Flat
+timing reads ports with the timer's rule, and takes the mean clock arrival over the tiles'
+registers and the macros as well, 22 ps earlier at SS than over the top's registers alone, so
+the two add up to the 66.5 ps between -38.1 and +28.4 ps. The flat hold at SS (+1.2 ps) is
+``ingress_data[232]`` into its edge register. The flat hold miss is ``ingress_data[192]`` into its edge
 register at FF, 4.9 ps under the views. Across the tile boundary flat and views differ by 0.4 to
 3.0 ps.
 

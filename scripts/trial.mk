@@ -12,7 +12,8 @@ trial_paths = TRIAL_LEVEL=$(1) TRIAL_STAGE=$(2) TRIAL_CORNER=$(3) TRIAL_SLACK=$(
 
 .PHONY: trial-paths
 
-# The tile meets timing, so its classes are read down to +40 ps.
+# The tile meets timing, so its classes are read down to +40 ps, and the routed top's down to
+# +150 ps as well, so that every class shows its worst path.
 trial-paths:
 	@mkdir -p $(TRIAL_OUT)
 	$(call trial_paths,tile,3_place,slow,40,,tile_place_slow)
@@ -23,6 +24,7 @@ trial-paths:
 	$(call trial_paths,top,4_clock,slow,10,,top_clock_slow)
 	$(call trial_paths,top,6_final,slow,10,build/signoff/trial_top.slack/parasitics/SS.spef,top_signoff_slow)
 	$(call trial_paths,top,6_final,fast,5,build/signoff/trial_top.slack/parasitics/FF.spef,top_signoff_fast)
+	$(call trial_paths,top,6_final,slow,150,build/signoff/trial_top.slack/parasitics/SS.spef,top_signoff_all)
 
 # The placed top with the failing endpoints of the routed trial marked, as sign-off reads them.
 .PHONY: trial-picture
