@@ -375,7 +375,8 @@ It uses 13 spares of the top, in clusters 19, 21 and 23 of the east strip's midd
 revision tie of bit 8. ``build/dbf_top_eco/spares_used.tsv`` lists each with its pins' nets,
 and ``patch_record.txt`` beside it the clock tap, the scan link and the scan-enable net.
 
-A further metal-only change starts from release 2.1.1's routed database, in the same way:
+A further metal-only change starts from release 2.1.1's routed database, built at its commit
+ff93c83 whose patch stage, gate list and layer comparison it reuses, in the same way:
 
 - Write the new gates into a gate list like ``flow/dbf_top_eco/gates.txt``: each gate's cell,
   its pins' nets and its function, taking inputs from nets whose wiring stays on the layers

@@ -66,7 +66,10 @@ The ECO of release 1.1 (the patches in eco/, the ECO stage and planner in flow/d
 and scripts/, and signoff/dbf_top_eco.toml with its make and CI targets) stays in release
 1.1's commit 8b45336. The commit that applied the patches to rtl/, tb/ and designs/ took the
 ECO out of the tree, so that HEAD builds one design. Release 2.1.1's eco/ and
-flow/dbf_top_eco/ are its own, written afresh for a metal-only change.
+flow/dbf_top_eco/ are its own, written afresh for a metal-only change. They stay in release
+2.1.1's commit ff93c83 in the same way: commit 7c11a94 applied its patches to rtl/, tb/ and
+designs/ for release 3.0 and took the metal fix, its configuration, make and CI targets and the
+layer comparison out of the tree.
 
 Release procedure
 -----------------
