@@ -502,3 +502,23 @@ router's. The record named in the last column has the paths and the reasons.
      -
      -
      - speed_grade_trial.rst
+   * - ``dbf_tile``
+     - release 3.0 trial: whole sign-off run
+     - SIGNOFF OPEN (record)
+     - +19.8
+     - 0
+     - +9.8
+     -
+     - 0
+     - 3,590
+     - speed_grade_trial.rst
+   * - ``dbf_top``
+     - release 3.0 trial: whole sign-off run
+     - SIGNOFF FAIL (record; slack and levels open)
+     - -23.7
+     - -182
+     - +3.4
+     -
+     - 0
+     - 7,835
+     - speed_grade_trial.rst

@@ -385,14 +385,67 @@ sign-off marked: a register endpoint at its register, a path that ends on a tile
 at its launching register. All of them lie in the spine within 60 um of column 4, where the
 configuration bus, the combiner's later levels and the ends of chains 1, 3, 5 and 7 stand.
 
+Whole sign-off runs
+-------------------
+
+After the slack runs, one whole sign-off run of each level read the same layouts at 0.666 ns,
+the tile first (``build/signoff/dbf_tile``, 9 minutes) and then the top
+(``build/signoff/dbf_top``, 22 minutes), with the misses above in signoff/pending and the
+record of each level listed there too, since runs/signoff.csv holds the figures of 0.714 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile
+     - top
+     - budget
+   * - verdict
+     - OPEN (27 passed, record open)
+     - FAIL (28 passed; slack and levels open; record failed, now listed)
+     -
+   * - power on the steered run, TT
+     - 22.59 mW
+     - 560.4 mW (estimate, SRAM view)
+     - 23.1, 588 mW
+   * - static drop, VDD and VSS
+     - 0.199%, 0.186%
+     - 2.09%, 1.88% (estimate)
+     - 0.5%, 2.5%
+   * - register clock skew at SS
+     - 10.1 ps
+     - 60.6 ps (35.4 ps at release 2.1)
+     -
+   * - port skew at SS
+     - 6.1 ps
+     - 26.5 ps
+     - 33.3 ps (5% of the period)
+   * - mutants, all and control
+     - 96.7%, 95.0%
+     - 100%, 100%
+     - 
+   * - cell area, placed cells
+     - 3,590 um2, 22,449
+     - 7,835 um2, 54,840 (284,030 at all levels)
+     -
+   * - DRC, LVS, clocks, IR, gatesim, equiv, rtl
+     - passed
+     - passed
+     -
+
+The tile draws 2.7% more than release 2.1's 20.52 mW scaled by the clock (22.0 mW), the top
+0.2% more than 521.8 mW scaled (559.4 mW). The top's register skew rose from 35.4 to 60.6 ps
+with the repair at the new clock and was not traced. The top's record failed on period_ns,
+max_delays_ns, power_mw and setup_slack_ns, the tile's on period_ns and power_mw.
+
 Read and not read
 -----------------
 
 - Read: the flow's stage reports, sign-off's slack and electrical at both levels, the class
   reading at placement, after the tree and routed, flat timing at both corners and modes.
-- Not run at 0.666 ns: a whole sign-off run of either level, so power, static drop, clocks,
-  DRC, LVS and the run record are not measured at this clock. The power and drop budgets of
-  the plan are scaled from release 2.1's figures.
+- Read at 0.666 ns: one whole sign-off run of each level. Not run on the trial: the own checks
+  other than flat timing (scan shift, four-state, IR estimate, SLVT count, routed floorplan,
+  clock report, spares, hand-off).
 - The class reading after the tree gives the scan outputs -50.7 ps, where the flow's own
   report of that stage gives -38.2 ps. The difference was not traced, and the routed classes
   come from sign-off's parasitics.
