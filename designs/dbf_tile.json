@@ -41,6 +41,7 @@
       "rtl/dbf_sram_64x64.sv",
       "rtl/dbf_window_select.sv",
       "rtl/dbf_delay_line.sv",
+      "rtl/dbf_prefix_adder.sv",
       "rtl/dbf_combiner.sv",
       "rtl/dbf_top.sv",
       "tb/dbf_model_pkg.sv",

@@ -42,7 +42,8 @@ module dbf_combiner
 
   for (genvar beam = 0; beam < NUM_BEAMS; beam++) begin : gen_beam
     // FIRST ADDER LEVELS
-    // Three sums of four tiles per sample.
+    // Three sums of four tiles per sample, each over one column pair of both rows (tiles 2g,
+    // 2g+1, 2g+6 and 2g+7), so that the four tiles of a sum stand together.
     logic [1:0][2:0][17:0] quarter_sum;
     logic                  quarter_valid;
     logic                  quarter_swap;
@@ -59,10 +60,10 @@ module dbf_combiner
     always_ff @(posedge clk) begin
       for (int phase = 0; phase < 2; phase++) begin
         for (int group = 0; group < 3; group++) begin
-          quarter_sum[phase][group] <= 18'(signed'(capture_data[4*group][32*beam+16*phase +: 16]))
-                                     + 18'(signed'(capture_data[4*group+1][32*beam+16*phase +: 16]))
-                                     + 18'(signed'(capture_data[4*group+2][32*beam+16*phase +: 16]))
-                                     + 18'(signed'(capture_data[4*group+3][32*beam+16*phase +: 16]));
+          quarter_sum[phase][group] <= 18'(signed'(capture_data[2*group][32*beam+16*phase +: 16]))
+                                     + 18'(signed'(capture_data[2*group+1][32*beam+16*phase +: 16]))
+                                     + 18'(signed'(capture_data[2*group+6][32*beam+16*phase +: 16]))
+                                     + 18'(signed'(capture_data[2*group+7][32*beam+16*phase +: 16]));
         end
       end
     end
@@ -78,15 +79,38 @@ module dbf_combiner
     end
 
     // SECOND ADDER LEVELS
+    // The total is written as one 3:2 row and a prefix adder, because synthesis made two 3:2
+    // levels and a slow carry network of the plain three-input sum.
+    logic [1:0][19:0] total_next;
     logic [1:0][19:0] total_sum;
     logic             total_valid;
 
-    always_ff @(posedge clk) begin
-      for (int phase = 0; phase < 2; phase++) begin
-        total_sum[phase] <= 20'(signed'(quarter_sum[phase][0]))
-                          + 20'(signed'(quarter_sum[phase][1]))
-                          + 20'(signed'(quarter_sum[phase][2]));
+    for (genvar phase = 0; phase < 2; phase++) begin : gen_total
+      logic [2:0][19:0] quarter_extended;
+      logic [19:0]      partial_sum;
+      logic [19:0]      partial_carry;
+
+      for (genvar group = 0; group < 3; group++) begin : gen_extend
+        assign quarter_extended[group] = 20'(signed'(quarter_sum[phase][group]));
       end
+
+      dbf_carry_save_adder #(.WIDTH(20)) compress (
+        .in_a  (quarter_extended[0]),
+        .in_b  (quarter_extended[1]),
+        .in_c  (quarter_extended[2]),
+        .sum   (partial_sum),
+        .carry (partial_carry)
+      );
+
+      dbf_prefix_adder #(.WIDTH(20)) resolve (
+        .in_a (partial_sum),
+        .in_b (partial_carry),
+        .sum  (total_next[phase])
+      );
+    end
+
+    always_ff @(posedge clk) begin
+      total_sum <= total_next;
     end
 
     always_ff @(posedge clk) begin

@@ -21,6 +21,16 @@ Changes past freeze
   714) until the views held their outputs by case analysis. The change also leaves out 80
   product sum bits a tile that could then no longer reach a result, and keeps every output
   of the tile as it was. The tile has 3,514 registers in place of 3,802.
+- The combiner's quarter sums add the tiles by column pair (0, 1, 6, 7; 2, 3, 8, 9; 4, 5, 10,
+  11), and each beam's total is one 3:2 row followed by a Kogge-Stone prefix adder of its own
+  (``rtl/dbf_prefix_adder.sv``). The reason is the routed top of the trial at 0.666 ns
+  (Speed grade trial at 0.666 ns, in runs/). Its total sums missed setup by 20.1 ps at
+  15 endpoints, after 107 ps of buffers from the quarter sums and 429 ps of adder, which
+  synthesis had built as two 3:2 levels and a carry network of AO and OA gates. The gather
+  from tile 6 missed by 4.2 ps, because the second quarter sum joined tiles 4 to 7, the east
+  end of the north row with the west end of the south row. The quarter sum registers now hold
+  other partial sums, but the total is an exact integer sum, so ``total_sum`` and every output
+  keep their values. No register moves a cycle, and the testbench and the model are unchanged.
 
 Carried past freeze
 -------------------

@@ -12,7 +12,8 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # The tile is a black box of the top, timed by its slow view once that exists.
 TOP_RTL       := $(addprefix rtl/,dbf_pkg.sv dbf_clock_gate.sv dbf_sync2.sv dbf_reset_sync.sv \
-	dbf_sram_64x64.sv dbf_window_select.sv dbf_delay_line.sv dbf_ingress.sv dbf_combiner.sv \
+	dbf_sram_64x64.sv dbf_window_select.sv dbf_delay_line.sv dbf_ingress.sv \
+	dbf_carry_save_adder.sv dbf_prefix_adder.sv dbf_combiner.sv \
 	dbf_revision.sv dbf_apb_regs.sv dbf_bridge_core.sv dbf_core_regs.sv dbf_config_bus.sv dbf_control.sv \
 	dbf_tile.sv dbf_top.sv)
 TOP_SDC       := constraints/dbf_top.func.sdc
