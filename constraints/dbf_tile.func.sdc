@@ -1,5 +1,7 @@
 # CLOCK
-set period 666
+# The core clock runs at 0.666 ns. CORE_PERIOD_PS in the environment rates a finished layout
+# at another period, as the specification's 0.714 ns.
+set period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 666}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -90,14 +90,18 @@ proc arrivals {pin} {
 }
 
 # SINKS
-set groups {registers {} macros {} tile_pins {} tiles {} apb {}}
+# The configuration bus's registers hang on a leaf of their own that runs ahead of the tree on
+# purpose, so they are a group of their own and the registers' skew is the tree's.
+set groups {registers {} early_leaf {} macros {} tile_pins {} tiles {} apb {}}
 set unclocked 0
 foreach pin [get_pins -hierarchical */CLK] {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set clocks [get_property $pin clocks]
     if {![llength $clocks]} { incr unclocked; continue }
     set name [get_full_name [lindex $clocks 0]]
-    dict lappend groups [expr {$name eq "pclk" ? "apb" : "registers"}] [arrivals $pin]
+    set group [expr {$name eq "pclk" ? "apb" : "registers"}]
+    if {[get_full_name [get_nets -of_objects $pin]] eq "clk_early_leaf"} { set group early_leaf }
+    dict lappend groups $group [arrivals $pin]
 }
 if {$level eq "top"} {
     foreach pin [concat [get_pins -hierarchical */rclk] [get_pins -hierarchical */wclk]] {
@@ -184,22 +188,22 @@ proc masters {counts} {
 puts "CLOCK REPORT $level, corner $corner, [expr {$spef ne "" ? "extracted" : "estimated"}] parasitics, no OCV derate, ps from the clock port"
 puts "layout $layout"
 puts [format "%-10s %6s %8s %8s %8s %8s" group sinks earliest latest mean skew]
-set rows [expr {$level eq "top" ? {registers macros tile_pins tiles apb} : {registers}}]
+set rows [expr {$level eq "top" ? {registers early_leaf macros tile_pins tiles apb} : {registers}}]
 foreach group $rows {
     set sinks [dict get $groups $group]
     if {![llength $sinks]} continue
     lassign [summary $sinks] count earliest latest mean skew
     puts [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f" $group $count $earliest $latest $mean $skew]
 }
-set core [concat [dict get $groups registers] [dict get $groups macros] [dict get $groups tiles]]
+set core [concat [dict get $groups registers] [dict get $groups early_leaf] [dict get $groups macros] [dict get $groups tiles]]
 lassign [summary $core] count earliest latest mean skew
 puts [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f" clk_all $count $earliest $latest $mean $skew]
 if {$level eq "top"} {
-    puts "clk_all takes the top's registers, the macros and the tiles' registers through the model."
+    puts "clk_all takes the top's registers, the early leaf, the macros and the tiles' registers through the model."
 }
 puts "registers without a clock: $unclocked"
 foreach group $rows {
-    if {$group in {tile_pins apb}} continue
+    if {$group in {tile_pins apb} || ![llength [dict get $groups $group]]} continue
     lassign [summary [dict get $groups $group]] count earliest latest mean skew first last
     puts "$group: earliest $first, latest $last"
 }

@@ -87,3 +87,67 @@ proc spares_lock {} {
         if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus LOCKED }
     }
 }
+
+# REACH OF THE SPARES
+# Every cell must find a number of spare registers and gates within a radius. The grid of
+# clusters leaves the core's corners a fraction of a micron short of it, so once the spares
+# are locked, the places that lack them are blocked and the cells that stand there are
+# legalized out. Places are judged on a grid of the given pitch, at the radius less half a
+# pitch.
+proc spares_block_short {radius registers gates pitch} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set spare_registers {}
+    set spare_gates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name] || [string match *_tieoff $name]} continue
+        set box [$inst getBBox]
+        set point [list [expr {[$box xCenter] / double($micron)}] [expr {[$box yCenter] / double($micron)}]]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            lappend spare_registers $point
+        } elseif {![string match TIE* $master]} {
+            lappend spare_gates $point
+        }
+    }
+    # Taps, edge cells, slice registers and spares are fixed, and a blockage starts beside them.
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        set box [$inst getBBox]
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set reach [expr {($radius - $pitch / 2.0) ** 2}]
+    set core [$block getCoreArea]
+    set blocked 0
+    for {set y [$core yMin]} {$y < [$core yMax]} {incr y [expr {round($pitch * $micron)}]} {
+        for {set x [$core xMin]} {$x < [$core xMax]} {incr x [expr {round($pitch * $micron)}]} {
+            set centre_x [expr {($x + $pitch * $micron / 2.0) / $micron}]
+            set centre_y [expr {($y + $pitch * $micron / 2.0) / $micron}]
+            set found_registers 0
+            foreach point $spare_registers {
+                if {([lindex $point 0] - $centre_x) ** 2 + ([lindex $point 1] - $centre_y) ** 2 <= $reach} { incr found_registers }
+            }
+            set found_gates 0
+            foreach point $spare_gates {
+                if {([lindex $point 0] - $centre_x) ** 2 + ([lindex $point 1] - $centre_y) ** 2 <= $reach} { incr found_gates }
+            }
+            if {$found_registers >= $registers && $found_gates >= $gates} continue
+            set left $x
+            set right [expr {min($x + round($pitch * $micron), [$core xMax])}]
+            set top [expr {min($y + round($pitch * $micron), [$core yMax])}]
+            foreach box $fixed {
+                lassign $box fixed_left fixed_bottom fixed_right fixed_top
+                if {$fixed_right > $left && $fixed_left < $right && $fixed_top > $y && $fixed_bottom < $top} {
+                    set left [expr {max($left, $fixed_right)}]
+                }
+            }
+            if {$left >= $right} continue
+            odb::dbBlockage_create $block $left $y $right $top
+            incr blocked
+        }
+    }
+    puts [format "spares: %d places of %.2f um blocked, short of %d registers and %d gates within %.1f um" \
+        $blocked $pitch $registers $gates $radius]
+}

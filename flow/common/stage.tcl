@@ -30,3 +30,13 @@ proc report_stage {name} {
     close $channel
     report_cell_usage > $::reports/$name.cells.txt
 }
+
+# ROUTE MARKERS
+# A global route writes every congestion marker that the database holds into its report, those
+# of an earlier route too, and adds none when it ends clean. Markers and report are cleared
+# before each route, so that the report holds that route's overflow alone.
+proc clear_route_markers {report} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+    file delete -force $report
+}

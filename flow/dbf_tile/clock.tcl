@@ -19,7 +19,7 @@ report_clock_latency >> $reports/4_cts.clock.txt
 
 # REPAIR
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -53,6 +53,8 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 spares_lock
+spares_block_short $spare_reach 4 20 0.54
+detailed_placement
 estimate_parasitics -placement
 report_stage 3_place_design
 

@@ -5,10 +5,6 @@ set ::clock_tree_built 1
 tile_constraints
 set period 666
 
-# While the 0.666 ns grade is being closed, the layout is routed and measured with the misses
-# that signoff/pending lists, so detailed routing starts with setup up to 15% of the period short.
-set setup_gate [expr {-0.15 * $period}]
-
 # LAYERS
 # Signals and clocks stay on M2 to M5. M1 holds the cells' pins and the rails, and the router
 # reaches down to it only to enter a pin.
@@ -24,9 +20,9 @@ set_global_routing_layer_adjustment M5 0.20
 
 # GLOBAL ROUTE
 # The router accepts edges a track or two over their adjusted capacity, and reports them
-# only in the congestion file, so the file is cleared before each route and read at the end.
+# only in the congestion file, which is read at the end.
 set congestion $reports/5_global_route.congestion.rpt
-file delete -force $congestion
+clear_route_markers $congestion
 global_route -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
 report_stage 5_global_route_design
@@ -35,19 +31,40 @@ report_stage 5_global_route_design
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+
+# POWER RECOVERY
+# Repair leaves LVT cells on paths that keep far more slack than the margin, and the tile's
+# power budget leaves little room. Each such cell goes back to its RVT twin, which has the same
+# footprint, and is swapped back where its output then falls under the recovery margin.
+set recovery_margin 25              ;# ps, at SS on global routes
+set recovered 0
+foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_L"] {
+    set master [get_property $cell ref_name]
+    if {[regexp {^(TAP|FILL|DECAP|TIE)} $master] || [string match spare_* [get_full_name $cell]]} continue
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {![llength $outputs]} continue
+    set before [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+    if {$before < 2 * $recovery_margin} continue
+    replace_cell $cell [string replace $master end end R]
+    set after [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+    if {$after < $recovery_margin} {
+        replace_cell $cell $master
+    } else {
+        incr recovered
+    }
+}
+puts [format "power recovery: %d cells from LVT to RVT, setup WNS %.1f ps" $recovered [sta::worst_slack -max]]
 detailed_placement
-file delete -force $congestion
+clear_route_markers $congestion
 global_route -end_incremental -congestion_report_file $congestion
 check_placement
 estimate_parasitics -global_routing
 report_stage 5_global_route
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/5_global_route.hold.txt
 
-# Detailed routing starts only with setup within the gate above, hold met and no more than
-# 20 edges over their capacity, each by one track. Such edges lie within the reserve that the
-# adjustments keep for the detailed router. A larger miss is a placement or repair problem to
-# go back to.
+# Detailed routing starts only with no overflow, setup within 2% of the period and hold
+# met. A miss larger than that is a placement or repair problem to go back to.
 set overflow_edges 0
 set overflow_worst 0
 if {[file exists $congestion]} {
@@ -64,10 +81,10 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "global route: %d edges over capacity, by %d tracks at most, setup WNS %.1f ps, hold WNS %.1f ps" \
     $overflow_edges $overflow_worst $setup $hold]
-if {$overflow_edges > 20 || $overflow_worst > 1} {
+if {$overflow_edges > 0} {
     error "global route: overflow left, see $congestion"
 }
-if {$setup < $setup_gate || $hold < 0} {
+if {$setup < -0.02 * $period || $hold < 0} {
     error "global route: timing too far from closure for detailed routing"
 }
 

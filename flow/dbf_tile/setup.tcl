@@ -6,11 +6,18 @@ set vts $::env(TILE_VTS)
 set sdc $::env(TILE_SDC)
 set signal_layers M2-M5
 
+# REPAIR
+# Flat timing reads hold inside a block up to 6 ps worse than the block alone, so hold at FF
+# is kept at 10 ps or more after the threshold swaps of setup repair, and 1 ps over that for
+# the flow's reading against sign-off's.
+set hold_margin 11                  ;# ps
+
 # SPARES
 # One column of clusters at the centre of each beam's band, in six rows from south to north.
 source flow/common/spares.tcl
 set spare_columns 4
 set spare_rows 6
+set spare_reach 20                   ;# um, four registers and twenty gates (Arborg-DBF design plan, Spare cells)
 
 # Opens the tile from the netlist (no stage) or from a saved stage, with Liberty of the
 # corners given as {name kit_corner ...}.

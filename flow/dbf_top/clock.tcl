@@ -143,11 +143,15 @@ detailed_placement
 # TREES
 # The builder makes one tree under each tap, under each clock gate and for pclk. It counts the
 # tiles' insertion delay from their models, so their clock pins are fed that much earlier.
+# The register gates' enables are launched behind the gates and timed at the gate's own clock
+# pin, which the branch move below sets a branch ahead of the registers, so the gate's setup
+# binds them (86 ps in RVT at SS). Those gates are SLVT.
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     if {[lsearch -exact $sram_gates $inst] >= 0} continue
     lappend gated_nets [[$inst findITerm GCLK] getNet]
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_R$} [[$inst getMaster] getName] _SL]]
 }
 set apb_net [$block findNet [get_full_name [get_nets -of_objects [get_ports pclk]]]]
 set tree_nets [concat $column_nets $gated_nets [list $apb_net]]
@@ -279,12 +283,6 @@ proc free_sinks {net} {
     return $pins
 }
 
-proc net_arrival {net} {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {![llength $driver]} { return 0.0 }
-    get_property $driver arrival_max_rise
-}
-
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -295,24 +293,29 @@ foreach inst [$block getInsts] {
     if {![llength $sinks]} continue
     set ancestors [clock_ancestors $clock_pin]
     set column_root [lindex $ancestors end]
-    set target [mean_arrival [free_sinks $column_root]]
-    set offset [expr {[mean_arrival $sinks] - [get_property $clock_pin arrival_max_rise]}]
-    set best [lindex $ancestors 0]
-    set best_error [expr {abs([get_property $clock_pin arrival_max_rise] + $offset - $target)}]
-    foreach net [lrange $ancestors 1 end] {
-        set error [expr {abs([net_arrival $net] + $offset - $target)}]
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
-        }
-    }
     set iterm [$inst findITerm CLK]
     set before [[$iterm getNet] getName]
+    # Each net up the tree is tried with the gate on it and the wires estimated again. The gate's
+    # own wire, its input slew and its load on the branch count, which the driver's arrival left
+    # out (a gate 60 um from its net came 31 ps after the free registers).
+    set best {}
+    foreach net $ancestors {
+        $iterm disconnect
+        $iterm connect [$block findNet [get_full_name $net]]
+        estimate_parasitics -placement
+        set target [mean_arrival [free_sinks $column_root]]
+        set arrival [mean_arrival $sinks]
+        set error [expr {abs($arrival - $target)}]
+        if {![llength $best] || $error < [lindex $best 0]} {
+            set best [list $error $net $target [expr {$arrival - [get_property $clock_pin arrival_max_rise]}]]
+        }
+    }
+    lassign $best best_error best target offset
+    $iterm disconnect
+    $iterm connect [$block findNet [get_full_name $best]]
     # The net that takes a gate gets the trunk buffer as its driver, because gates and their
     # wires on a small buffer slow every register below it (five on a BUFx4f gave a 63 ps slew).
     if {[get_full_name $best] ne $before} {
-        $iterm disconnect
-        $iterm connect [$block findNet [get_full_name $best]]
         set driver [[[$block findNet [get_full_name $best]] getFirstOutput] getInst]
         $driver swapMaster [[ord::get_db] findMaster $clock_trunk_buffer]
     }
@@ -381,6 +384,54 @@ for {set round 0} {$round < 4} {incr round} {
 foreach inst [$block getInsts] {
     if {[regexp {^clk_(root|trunk|tap|pad)_buffer} [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
 }
+
+# CONFIGURATION BUS LEAF
+# The bus's address, data and write registers stand together by the control unit near column 4
+# and drive every tile, the west ones 230 um away, while their own inputs from the bridge keep
+# about 50 ps. They move to a leaf of their own, hung on the ancestor of their column tree that
+# clocks them nearest the lead ahead of where they are now. The tiles' inputs are then repaired
+# for hold below. The valid registers stand by their own tiles and stay on the tree.
+set early_registers [lmap inst [$block getInsts] {
+    if {![regexp $early_leaf_pattern [$inst getName]]} continue
+    set inst
+}]
+estimate_parasitics -placement
+set early_pins [lmap inst $early_registers { get_pins [get_full_name [get_cells [$inst getName]]]/CLK }]
+set early_before [mean_arrival $early_pins]
+set xs [lmap inst $early_registers { lindex [centre $inst] 0 }]
+set ys [lmap inst $early_registers { lindex [centre $inst] 1 }]
+set early_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set early_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+set nearest [lindex [lsort -real -index 0 [lmap inst $early_registers {
+    lassign [centre $inst] x y
+    list [expr {abs($x - $early_x) + abs($y - $early_y)}] $inst
+}]] 0 1]
+set ancestors [clock_ancestors [get_pins [get_full_name [get_cells [$nearest getName]]]/CLK]]
+set early_net [new_net clk_early_leaf]
+set early_buffer [new_buffer $early_leaf_buffer clk_early_leaf_buffer $early_x $early_y \
+    [$block findNet [get_full_name [lindex $ancestors 0]]] $early_net]
+foreach inst $early_registers {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $early_net
+}
+set best {}
+foreach net $ancestors {
+    set input [$early_buffer findITerm A]
+    $input disconnect
+    $input connect [$block findNet [get_full_name $net]]
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $early_pins] - ($early_before - $early_leaf_lead))}]
+    if {![llength $best] || $error < [lindex $best 0]} { set best [list $error [get_full_name $net]] }
+}
+set input [$early_buffer findITerm A]
+$input disconnect
+$input connect [$block findNet [lindex $best 1]]
+detailed_placement
+estimate_parasitics -placement
+set_dont_touch [get_cells clk_early_leaf_buffer]
+puts [format "configuration bus leaf: %d registers from %.1f ps to %.1f ps, on %s" [llength $early_registers] \
+    $early_before [mean_arrival $early_pins] [lindex $best 1]]
 
 # REPAIR BEHIND THE TREE
 # The port budgets follow the tree, so the constraints are read again once it stands. They

@@ -1,8 +1,9 @@
 source flow/dbf_top/setup.tcl
 
-# Hold repair works on global-route estimates, and the extracted layout still shows a few
-# ends, most at macro inputs, short of hold at FF. This round times the routed layout on its
-# extracted parasitics in function and puts delay cells in front of those ends only. Shift
+# Repair works on global-route estimates, and the extracted layout still shows a few ends
+# under the setup margin at SS and short of hold at FF, most of the latter at macro inputs.
+# This round times the routed layout on its extracted parasitics in function, swaps thresholds
+# on the setup paths and puts delay cells in front of the hold ends only. Shift
 # times the same scan inputs with the same hold. It also gives scan-enable loads that placement
 # carried far from their leaf the nearest leaf.
 read_views {slow fast}
@@ -12,16 +13,44 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_wires
 
+# PARASITICS
+# They are read ahead of the constraints, so that the port budgets count from the register
+# that sign-off takes, and again after them for the output loads.
+foreach corner {slow fast} { read_spef -corner $corner $results/5_route.spef }
+read_sdc $func_sdc
+foreach corner {slow fast} { read_spef -corner $corner $results/5_route.spef }
+
+# SETUP SWAPS
+# Ends that the extracted layout reads under the setup margin at SS take the SLVT twins of the
+# cells on their worst path. A swap keeps the footprint and the pins, so no wire changes, and
+# the hold round below pads any end that the faster cells take under its margin.
+set eco_setup_margin 12             ;# ps, at SS
+set swapped 0
+for {set round 0} {$round < 3} {incr round} {
+    set swaps [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+            -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+            set cell [get_cells -of_objects $pin]
+            if {![regexp {^(.+_ASAP7_75t_)(L|R)$} [get_property $cell ref_name] -> stem]} continue
+            if {[regexp {^(TIE|ICG)} [get_property $cell ref_name]]} continue
+            dict set swaps [get_full_name $cell] ${stem}SL
+        }
+    }
+    if {![dict size $swaps]} break
+    dict for {name master} $swaps { replace_cell [get_cells $name] $master }
+    incr swapped [dict size $swaps]
+    puts [format "setup ECO round %d: %d cells to SLVT, setup WNS %.1f ps" $round [dict size $swaps] [sta::worst_slack -max]]
+}
+puts "setup ECO: $swapped cells to SLVT"
+
 # ENDS SHORT OF HOLD
 set eco_margin 6                    ;# ps, at each corner
 set eco_cell_delay 10               ;# ps, of one delay cell at FF
 set eco_cell HB1xp67_ASAP7_75t_R
 set ends [dict create]
-# The parasitics are read ahead of the constraints, so that the port budgets count from the
-# register that sign-off takes, and again after them for the output loads.
-foreach corner {slow fast} { read_spef -corner $corner $results/5_route.spef }
-read_sdc $func_sdc
-foreach corner {slow fast} { read_spef -corner $corner $results/5_route.spef }
 foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
             -endpoint_path_count 1 -slack_max $eco_margin] {

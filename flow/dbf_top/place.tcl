@@ -13,6 +13,24 @@ set_wires
 global_placement -density $place_density
 report_stage 3_1_global
 
+# EDGE REGISTERS
+# The ingress registers belong at the west edge, so that the spine stage carries the data east
+# with a whole cycle and the port path keeps its budget. The first placement drew those of the
+# far columns up to 270 um east, toward their delay lines. Each goes beside its port, is
+# legalized there and locked for the timing-driven placement.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set edge_registers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_ingress\.edge_(data|valid)\\?\[(\d+)\\?\]} [$inst getName] -> kind bit]} continue
+    set box [[$block findBTerm "ingress_$kind\[$bit\]"] getBBox]
+    $inst setLocation [expr {[$box xMax] + round($edge_register_offset * $micron)}] [$box yCenter]
+    lappend edge_registers $inst
+}
+detailed_placement
+foreach inst $edge_registers { $inst setPlacementStatus LOCKED }
+puts "edge registers: [llength $edge_registers] locked beside their ports"
+
 # SCAN CHAINS
 stitch_top_chains
 buffer_tree [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_ports scan_en]]]] \
@@ -24,6 +42,7 @@ buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density -incremental
+foreach inst $edge_registers { $inst setPlacementStatus PLACED }
 
 # SPARE CELLS
 # The spine's clusters stand level with the middles of the south and north macro rows, at
@@ -33,8 +52,6 @@ global_placement -timing_driven -density $place_density -incremental
 # east, which are the spine's most crowded edges at global route. The ingress at
 # the west end gets a column of its own in the bands and on the centre line, and the strip
 # east of the tiles a grid.
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 set tiles {}
 set srams {}
 foreach inst [$block getInsts] {

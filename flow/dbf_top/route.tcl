@@ -8,10 +8,6 @@ set_wires
 set_dont_use $repair_dont_use
 set period 666
 
-# While the 0.666 ns grade is being closed, the layout is routed and measured with the misses
-# that signoff/pending lists, so detailed routing starts with setup up to 15% of the period short.
-set setup_gate [expr {-0.15 * $period}]
-
 # LAYERS
 # Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only supply, and the
 # keep-out bars M1 to M5, so only M6 and M7 cross it.
@@ -28,10 +24,10 @@ set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.20
 
 # GLOBAL ROUTE
-# Edges a track over their adjusted capacity are written only to the congestion file, so the
-# file is cleared before each route and read at the end.
+# Edges a track over their adjusted capacity are written only to the congestion file, which is
+# read at the end.
 set congestion $reports/5_global_route.congestion.rpt
-file delete -force $congestion
+clear_route_markers $congestion
 global_route -congestion_report_file $congestion -verbose
 
 # The port budgets count from the register nearest the mean clock arrival, which the
@@ -53,7 +49,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin {*}$::env(FLOW_HOLD_ARGS)
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
-file delete -force $congestion
+clear_route_markers $congestion
 global_route -end_incremental -congestion_report_file $congestion
 check_placement
 estimate_parasitics -global_routing
@@ -62,7 +58,7 @@ foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 > $reports/5_global_route.hold_$corner.txt
 }
 
-# Detailed routing starts only with setup within the gate above, hold within the margin
+# Detailed routing starts only with setup within 2% of the period, hold within the margin
 # and no more than 90 edges over their capacity, each by three tracks at most. Such misses lie
 # near the reserve that the adjustments keep for the detailed router, which routed 41 edges
 # of one track and 45 of two with no violation, and 73 of one and 5 of two with the spares of
@@ -89,7 +85,7 @@ puts [format "global route: %d edges over capacity, by %d tracks at most, setup 
 if {$overflow_edges > 90 || $overflow_worst > 3} {
     error "global route: overflow left, see $congestion"
 }
-if {$setup < $setup_gate || $hold < -$hold_margin} {
+if {$setup < -0.02 * $period || $hold < -$hold_margin} {
     error "global route: timing too far from closure for detailed routing"
 }
 

@@ -157,6 +157,36 @@ proc keep_sync_from_end {chain} {
     lreplace [linsert $chain end $member] $index $index
 }
 
+# CHAIN ENDS
+# In function mode the scan input is timed to the first stage's scan pin and the last stage to
+# the scan output, so each core chain starts and ends on the top flop nearest its own pin. The
+# registers on the configuration bus's early leaf are clocked ahead, and a port register must
+# stand near the mean clock arrival, so they end no chain.
+proc pin_distance {member port} {
+    set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    expr {abs([lindex $member 3] - [$box xCenter]) + abs([lindex $member 4] - [$box yCenter])}
+}
+
+proc anchor_ends {chain index} {
+    set flops [lsearch -all -index 0 $chain flop]
+    set nearest {}
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+        set best {}
+        foreach position $flops {
+            set member [lindex $chain $position]
+            if {$position in $nearest || [regexp $::early_leaf_pattern [[lindex $member 1] getName]]} continue
+            set distance [pin_distance $member $port]
+            if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $position] }
+        }
+        if {![llength $best]} { error "anchor_ends: chain $index has no flop to start or end on" }
+        lappend nearest [lindex $best 1]
+    }
+    set first [lindex $chain [lindex $nearest 0]]
+    set last [lindex $chain [lindex $nearest 1]]
+    foreach position [lsort -integer -decreasing $nearest] { set chain [lreplace $chain $position $position] }
+    concat [list $first] $chain [list $last]
+}
+
 # STITCH
 proc element_input {member} {
     lassign $member kind inst chain
@@ -207,7 +237,7 @@ proc stitch_top_chains {} {
     set lengths {}
     set index 0
     foreach chain [scan_plan $core $tiles $::scan_core_chains] {
-        lappend lengths [stitch_chain $index [keep_sync_from_end $chain]]
+        lappend lengths [stitch_chain $index [keep_sync_from_end [anchor_ends $chain $index]]]
         incr index
     }
     stitch_chain $index [keep_sync_from_end [snake_order $apb]]

@@ -74,6 +74,7 @@ set bump_pad 16.0
 
 # PLACEMENT
 set place_density 0.60
+set edge_register_offset 2.0       ;# um, ingress port to its edge register
 set scan_en_fanout 24
 set scan_en_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set scan_swap_twins {{^DFFHQNx(\d)_ASAP7_75t_(.*)$} {SDFHx\1_ASAP7_75t_\2}}
@@ -89,6 +90,9 @@ set clock_trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_pad_buffer BUFx4f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_pad_step 17.5             ;# ps, one pad buffer at SS
+set early_leaf_pattern {^u_control\.u_config_bus\.cfg_(write|addr|wdata)}
+set early_leaf_lead 40.0            ;# ps, ahead of the registers' own leaf
+set early_leaf_buffer BUFx8_ASAP7_75t_L
 
 # REPAIR
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
