@@ -1,8 +1,9 @@
 # FLAT TIMING
 # The top's routed netlist with the twelve routed tile netlists in it, at both corners and in
-# both modes, beside the same boundary paths timed on the tile's Liberty views. It times the
-# layouts in build/ as they stand, so the tile and the top are built first.
-FLAT_TIMING_OUT      := build/checks/flat_timing
+# both modes, beside the same boundary paths timed on the tile's Liberty views. Port paths that
+# touch no tile are judged on the views, as sign-off reads the top. It times the layouts in
+# build/ as they stand, so the tile and the top are built first.
+FLAT_TIMING_OUT      ?= build/checks/flat_timing
 FLAT_TIMING_TOP      ?= build/dbf_top
 FLAT_TIMING_TILE     ?= build/dbf_tile
 FLAT_TIMING_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -37,9 +38,9 @@ flat_timing_session = $(FLAT_TIMING_ENV) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SE
 flat_timing_summary = $(FLAT_TIMING_PYTHON) checks/flat_timing.py --folder $(3) --corners $(1) --modes $(2) \
 	--tiles $(FLAT_TIMING_TILES) --tile-netlist $(FLAT_TIMING_TILE)/final.v --top-netlist $(FLAT_TIMING_TOP)/final.v
 
-.PHONY: check-flat-timing check-flat-timing-case
+.PHONY: check-flat-timing check-flat-timing-case check-flat-timing-port-case
 OWN_CHECKS += check-flat-timing
-OWN_CHECK_CASES += check-flat-timing-case
+OWN_CHECK_CASES += check-flat-timing-case check-flat-timing-port-case
 
 check-flat-timing:
 	@mkdir -p $(FLAT_TIMING_OUT)/logs
@@ -59,18 +60,27 @@ check-flat-timing:
 	exit $$status
 
 # BAD INPUT
-# The function SDC with the core clock tightened by a larger setup uncertainty must
-# fail at the slow corner on negative slack, and not for any other reason.
+# Each case runs the slow corner in function mode on an SDC of its own, and must fail on
+# negative slack and for no other reason.
+flat_timing_case = mkdir -p $(2)/logs; rm -f $(2)/*.rpt $(2)/summary.txt $(2)/logs/*.log; \
+	$(FLAT_TIMING_ENV) FLAT_SESSION=pins FLAT_REPORT=$(2)/pins.rpt taskset -c $(FLAT_TIMING_CPUS) \
+		$(PNR_RUN) checks/flat_timing.tcl > $(2)/logs/pins.log 2>&1 || exit 1; \
+	for session in flat views; do \
+		$(call flat_timing_session,slow,func,$${session},$(1),$(2)) || exit 1; \
+	done; \
+	! $(call flat_timing_summary,slow,func,$(2)) > /dev/null || exit 1; \
+	! grep -E '^FAIL' $(2)/summary.txt | grep -v -E '^FAIL slow func (setup|hold): negative slack'
+
+# The function SDC with the core clock tightened by a larger setup uncertainty.
 FLAT_TIMING_CASE := $(FLAT_TIMING_OUT)/case
 
 check-flat-timing-case:
-	@mkdir -p $(FLAT_TIMING_CASE)/logs
-	@rm -f $(FLAT_TIMING_CASE)/*.rpt $(FLAT_TIMING_CASE)/summary.txt $(FLAT_TIMING_CASE)/logs/*.log
-	@$(FLAT_TIMING_ENV) FLAT_SESSION=pins FLAT_REPORT=$(FLAT_TIMING_CASE)/pins.rpt taskset -c $(FLAT_TIMING_CPUS) \
-		$(PNR_RUN) checks/flat_timing.tcl > $(FLAT_TIMING_CASE)/logs/pins.log 2>&1
-	@for session in flat views; do \
-		$(call flat_timing_session,slow,func,$${session},tests/cases/flat_timing_tight_clock.sdc,$(FLAT_TIMING_CASE)) || exit 1; \
-	done
-	@! $(call flat_timing_summary,slow,func,$(FLAT_TIMING_CASE)) > /dev/null
+	@$(call flat_timing_case,tests/cases/flat_timing_tight_clock.sdc,$(FLAT_TIMING_CASE))
 	@grep -E '^FAIL slow func setup: negative slack' $(FLAT_TIMING_CASE)/summary.txt
-	@! grep -E '^FAIL' $(FLAT_TIMING_CASE)/summary.txt | grep -v -E '^FAIL slow func (setup|hold): negative slack'
+
+# The function SDC with an egress output delay over its budget must fail on the port paths.
+FLAT_TIMING_PORT_CASE := $(FLAT_TIMING_OUT)/port_case
+
+check-flat-timing-port-case:
+	@$(call flat_timing_case,tests/cases/flat_timing_egress_budget.sdc,$(FLAT_TIMING_PORT_CASE))
+	@grep -E '^FAIL slow func setup: negative slack .* port paths .*, worst .* to egress_' $(FLAT_TIMING_PORT_CASE)/summary.txt

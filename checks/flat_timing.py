@@ -74,7 +74,8 @@ def read_report(path, corner, mode, session, tiles):
     if not path.exists():
         return None, [f"{path.name} is missing"]
     text = path.read_text()
-    report = {"results": {}, "worst": {check: [] for check in CHECKS}, "boundary": {}, "references": {}}
+    report = {"results": {}, "worst": {check: [] for check in CHECKS}, "ports": {check: {} for check in CHECKS},
+              "boundary": {}, "references": {}}
     lines = text.splitlines()
     if not lines or lines[0] != f"FLAT TIMING {corner} {mode} {session}":
         problems.append(f"{path.name} has no heading for {corner} {mode} {session}")
@@ -83,6 +84,10 @@ def read_report(path, corner, mode, session, tiles):
             report["results"][match[1]] = (float(match[2]), float(match[3]), int(match[4]))
         elif match := re.fullmatch(r"WORST (setup|hold) (\d+) (\S+) (\S+) (\S+)", line):
             report["worst"][match[1]].append((float(match[3]), match[4], match[5]))
+        elif match := re.fullmatch(r"PORT (setup|hold) (\S+) (\S+) (\S+)", line):
+            ports = report["ports"][match[1]]
+            if match[4] not in ports or float(match[2]) < ports[match[4]][0]:
+                ports[match[4]] = (float(match[2]), match[3])
         elif match := re.fullmatch(r"BOUNDARY (\S+) (in|out) (setup|hold) none", line):
             report["boundary"][match[1], match[2], match[3]] = None
         elif match := re.fullmatch(r"BOUNDARY (\S+) (in|out) (setup|hold) (\S+) (\S+) (\S+) (\S+)", line):
@@ -102,6 +107,8 @@ def read_report(path, corner, mode, session, tiles):
     for check in CHECKS:
         if not report["worst"][check]:
             problems.append(f"{path.name} lists no worst {check} path")
+        if not report["ports"][check]:
+            problems.append(f"{path.name} lists no {check} port path")
     if "unannotated" not in report:
         problems.append(f"{path.name} does not count unannotated drivers")
     elif report["unannotated"]:
@@ -119,6 +126,12 @@ def read_report(path, corner, mode, session, tiles):
 
 def number(value):
     return "-" if value is None else f"{value:.1f}"
+
+
+# Worst, TNS and failing count of the port paths, by endpoint.
+def port_slack(ports):
+    slacks = [slack for slack, _ in ports.values()]
+    return min(slacks), sum(slack for slack in slacks if slack < 0), sum(slack < 0 for slack in slacks)
 
 
 def main():
@@ -146,7 +159,7 @@ def main():
                 sessions[corner, mode, session] = report
                 failures += problems
 
-    out += ["", "Slack of the flat design in ps, and of the top on the tile views beside it", ""]
+    out += ["", "Slack of the flat design in ps, port paths that touch no tile aside, and of the top on the tile views beside it", ""]
     out.append(f"{'corner':7} {'mode':6} {'check':6} {'worst':>8} {'TNS':>10} {'failing':>8} {'views':>8}")
     for corner in options.corners:
         for mode in options.modes:
@@ -163,6 +176,26 @@ def main():
                     _, start, end = (flat["worst"][check] or [(None, "?", "?")])[0]
                     failures.append(f"{corner} {mode} {check}: negative slack {worst:.1f} ps at {count} endpoints, "
                                     f"worst {start} to {end}")
+
+    # PORT PATHS
+    out += ["", "Port paths that touch no tile in ps, read as sign-off reads the top (tile views, mean arrival over the",
+            "top's own registers, sign-off's output rule), and by the old rule (flat reference, timer's output rule)", ""]
+    out.append(f"{'corner':7} {'mode':6} {'check':6} {'worst':>8} {'TNS':>10} {'failing':>8} {'old rule':>9} {'failing':>8}")
+    for corner in options.corners:
+        for mode in options.modes:
+            flat = sessions[corner, mode, "flat"]
+            views = sessions[corner, mode, "views"]
+            for check in CHECKS:
+                if not views or not views["ports"][check]:
+                    out.append(f"{corner:7} {mode:6} {check:6} {'missing':>8}")
+                    continue
+                worst, tns, count = port_slack(views["ports"][check])
+                old_worst, _, old_count = port_slack(flat["ports"][check]) if flat and flat["ports"][check] else (None, None, 0)
+                out.append(f"{corner:7} {mode:6} {check:6} {worst:8.1f} {tns:10.1f} {count:8d} {number(old_worst):>9} {old_count:8d}")
+                if worst < 0:
+                    end, (_, start) = min(views["ports"][check].items(), key=lambda item: item[1][0])
+                    failures.append(f"{corner} {mode} {check}: negative slack {worst:.1f} ps at {count} port paths read as "
+                                    f"sign-off reads the top (old rule {number(old_worst)}), worst {start} to {end}")
 
     # PORT BUDGET REFERENCES
     out += ["", "Core clock reference of the port budgets (at_mean_arrival), ps", ""]
@@ -203,7 +236,7 @@ def main():
     out += ["", "Flat less view, by corner, mode, check and direction, ps", ""] + spread
 
     # WORST PATHS
-    out += ["", "Ten worst flat paths, ps"]
+    out += ["", "Ten worst flat paths, port paths that touch no tile aside, ps"]
     for corner in options.corners:
         for mode in options.modes:
             flat = sessions[corner, mode, "flat"]
@@ -212,6 +245,20 @@ def main():
             for check in CHECKS:
                 out += ["", f"{corner} {mode} {check}"]
                 out += [f"  {slack:8.1f}  {start} -> {end}" for slack, start, end in flat["worst"][check]]
+
+    out += ["", "Ten worst port paths that touch no tile, ps, read as sign-off reads the top, with the old rule's figure beside"]
+    for corner in options.corners:
+        for mode in options.modes:
+            flat = sessions[corner, mode, "flat"]
+            views = sessions[corner, mode, "views"]
+            if not views:
+                continue
+            for check in CHECKS:
+                out += ["", f"{corner} {mode} {check}", f"  {'sign-off':>8} {'old rule':>9}"]
+                ranked = sorted(views["ports"][check].items(), key=lambda item: item[1][0])[:10]
+                for end, (slack, start) in ranked:
+                    old = flat["ports"][check].get(end, (None,))[0] if flat else None
+                    out.append(f"  {slack:8.1f} {number(old):>9}  {start} -> {end}")
 
     # VERDICT
     runs = [f"{corner}_{mode}.{session} {report['end'][0]:.0f} s {report['end'][1]:.1f} GB"

@@ -136,6 +136,58 @@ foreach clock {clk pclk} {
     puts $report [format "reference %s: %s, mean arrival %.1f" $clock $pin [mean_clock_arrival $clock]]
 }
 
+proc paths_heading {text} {
+    set channel [open $::paths_file a]
+    puts $channel "\n$text\n"
+    close $channel
+}
+
+close [open $paths_file w]
+
+# PORT PATHS
+# A path between a port and a cell of the top touches no tile, so it is judged as sign-off reads
+# the top: in the view session, against the mean arrival over the top's own registers. The flat
+# session lists the same paths by the old rule for the record.
+set inputs [all_inputs -no_clocks]
+set top_cells [get_cells * -filter "ref_name != dbf_tile"]
+set port_paths [list [list -from $inputs -to $top_cells] [list -from $top_cells -to [all_outputs]] \
+    [list -from $inputs -to [all_outputs]]]
+foreach {check side} {setup max hold min} {
+    set worst {}
+    foreach query $port_paths {
+        foreach end [find_timing_paths -path_delay $side -endpoint_path_count 1 -group_path_count 1000000 {*}$query] {
+            set slack [get_property $end slack]
+            # At an output, sign-off counts the budget from the reference pin's late arrival for
+            # setup and its early arrival for hold, with no reconvergence credit. The timer takes
+            # the other side and the credit, so the reference's window less the credit is added.
+            if {$session eq "views" && [$end is_output_delay]} {
+                set reference [[$end target_clk_path] pin]
+                set window [expr {[get_property $reference arrival_max_rise] - [get_property $reference arrival_min_rise]}]
+                set slack [expr {$slack + $window - abs([sta::time_sta_ui [$end check_crpr]])}]
+            }
+            puts $report [format "PORT %s %.2f %s %s" $check $slack \
+                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+            if {![llength $worst] || $slack < [lindex $worst 0]} {
+                set worst [list $slack [lindex $query 1] [get_property $end endpoint]]
+            }
+        }
+    }
+    if {[llength $worst]} {
+        lassign $worst slack from to
+        if {$session eq "views"} {
+            paths_heading [format "WORST %s PORT PATH, %.1f PS AS SIGN-OFF READS THE TOP (THE TIMER'S FIGURE BELOW)" $check $slack]
+        } else {
+            paths_heading "WORST $check PORT PATH, FLAT REFERENCE AND THE TIMER'S OUTPUT RULE"
+        }
+        report_checks -path_delay $side -from $from -to $to -format full_clock_expanded -digits 1 >> $paths_file
+    }
+}
+
+# The flat reading leaves out the port paths, which the view session judges.
+if {$session eq "flat"} {
+    foreach query $port_paths { set_false_path {*}$query }
+}
+
 # SLACK
 foreach {check side} {setup max hold min} {
     puts $report [format "RESULT %s worst %.2f tns %.2f violators %d" $check \
@@ -154,7 +206,8 @@ proc path_line {end} {
 }
 
 # The tile pin on the path: the net of its first leaf pin in the tile going in, or of its last
-# going out, since the tile's port nets carry the port names.
+# going out, since the tile's port nets carry the port names. Each point gives its pin by its own
+# method, because get_property refuses the pin of a point once the port paths have been searched.
 proc crossing {end tile direction} {
     if {$::session eq "views"} {
         set pin [get_property $end [expr {$direction eq "in" ? "endpoint" : "startpoint"}]]
@@ -162,7 +215,7 @@ proc crossing {end tile direction} {
     }
     set inside {}
     foreach point [get_property $end points] {
-        set pin [get_property $point pin]
+        set pin [$point pin]
         if {[string match $tile/* [get_full_name $pin]]} {
             set inside $pin
             if {$direction eq "in"} break
@@ -173,13 +226,6 @@ proc crossing {end tile direction} {
     return [get_name $net]
 }
 
-proc paths_heading {text} {
-    set channel [open $::paths_file a]
-    puts $channel "\n$text\n"
-    close $channel
-}
-
-close [open $paths_file w]
 foreach {check side} {setup max hold min} {
     set rank 0
     foreach end [lrange [worst_ends $side -group_path_count 10] 0 9] {
