@@ -1,37 +1,37 @@
 name,figure,value
 dbf_tile,bench_latency_cycles,22
 dbf_tile,bench_samples_per_beam_cycle,2
-dbf_tile,bench_steered_from_ns,22172.2
-dbf_tile,bench_steered_to_ns,22886.2
-dbf_tile,cell_area_um2,3568.91
-dbf_tile,core_area_um2,5167.62
-dbf_tile,die_area_um2,5543.2
+dbf_tile,bench_steered_from_ns,22184.8
+dbf_tile,bench_steered_to_ns,22850.8
+dbf_tile,cell_area_um2,3595.65
+dbf_tile,core_area_um2,5241.22
+dbf_tile,die_area_um2,5594.17
 dbf_tile,excepted_endpoints,0
 dbf_tile,exceptions,2
-dbf_tile,hold_slack_ns,0.00854
-dbf_tile,period_ns,0.714
-dbf_tile,power_mw,20.5176
-dbf_tile,setup_slack_ns,0.027968
-dbf_tile,synth_cells,20200
+dbf_tile,hold_slack_ns,0.011416
+dbf_tile,period_ns,0.666
+dbf_tile,power_mw,22.9067
+dbf_tile,setup_slack_ns,0.023354
+dbf_tile,synth_cells,20468
 dbf_tile,timed_endpoints,14484
-dbf_tile,wire_length_um,113841
+dbf_tile,wire_length_um,115096
 dbf_top,bench_latency_cycles,22
 dbf_top,bench_samples_per_beam_cycle,2
-dbf_top,bench_steered_from_ns,22172.2
-dbf_top,bench_steered_to_ns,22886.2
-dbf_top,cell_area_um2,7768.34
+dbf_top,bench_steered_from_ns,22184.8
+dbf_top,bench_steered_to_ns,22850.8
+dbf_top,cell_area_um2,7828.53
 dbf_top,core_area_um2,97653.8
 dbf_top,die_area_um2,126547
 dbf_top,excepted_endpoints,348
 dbf_top,exceptions,18
-dbf_top,hold_slack_ns,0.004622
-dbf_top,max_delays_ns,0.714
-dbf_top,period_ns,0.714
-dbf_top,power_mw,521.822
-dbf_top,setup_slack_ns,0.022669
-dbf_top,synth_cells,37841
-dbf_top,timed_endpoints,49656
-dbf_top,wire_length_um,600876
+dbf_top,hold_slack_ns,0.003707
+dbf_top,max_delays_ns,0.666
+dbf_top,period_ns,0.666
+dbf_top,power_mw,562.584
+dbf_top,setup_slack_ns,0.015023
+dbf_top,synth_cells,38560
+dbf_top,timed_endpoints,49660
+dbf_top,wire_length_um,572694
 dbf_top_eco,bench_latency_cycles,22
 dbf_top_eco,bench_samples_per_beam_cycle,2
 dbf_top_eco,bench_steered_from_ns,22172.2

@@ -36,3 +36,26 @@ trial-picture: $(TRIAL_OUT)/top_signoff_slow.endpoints.tsv
 	python3 scripts/trial_marks.py --marks $(TRIAL_OUT)/top_failing_marks.tsv --image $(TRIAL_OUT)/top_placed.png \
 		--die 397.872,318.06 --output PNG8:runs/speed_grade_trial_failing.png \
 		--title "Setup misses at sign-off of the routed trial, marked on the placed top"
+
+# CLOSURE READING
+# The classes of the closed top at placement, after the tree and routed, on the parasitics of
+# the last whole sign-off run, and the distance from each combiner capture register to the
+# tile pin that it samples.
+CLOSURE_OUT  ?= build/closure
+CLOSURE_SPEF ?= build/signoff/dbf_top/parasitics
+
+.PHONY: closure-paths capture-distance
+
+closure-paths: TRIAL_OUT = $(CLOSURE_OUT)
+closure-paths:
+	@mkdir -p $(CLOSURE_OUT)
+	$(call trial_paths,top,3_place,slow,10,,top_place_slow)
+	$(call trial_paths,top,4_clock,slow,10,,top_clock_slow)
+	$(call trial_paths,top,6_final,slow,150,$(CLOSURE_SPEF)/SS.spef,top_signoff_all)
+	$(call trial_paths,top,6_final,fast,10,$(CLOSURE_SPEF)/FF.spef,top_signoff_fast)
+
+capture-distance:
+	@mkdir -p $(CLOSURE_OUT)
+	CAPTURE_DB=build/dbf_top/6_final.odb CAPTURE_LIMIT=30 taskset -c $(TRIAL_CPUS) $(PNR_RUN) \
+		scripts/capture_distance.tcl > $(CLOSURE_OUT)/capture_distance.log 2>&1
+	grep -E '^capture' $(CLOSURE_OUT)/capture_distance.log
