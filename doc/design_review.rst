@@ -497,9 +497,11 @@ wrong line in the trial's record, which gave the timer's output hold as if it we
        +28.4 ps or more, and their flat miss is the port rule of R3-2. The chains' first
        stages still move near the scan inputs, so hold on every ``scan_in`` path at FF in
        function and shift is part of the closure's budget, with delay cells where a path is
-       short, out of the 100 ps or more of setup that the move leaves.
+       short, out of the 100 ps or more of setup that the move leaves. In the closure the
+       chain ends moved as well (R3-6).
      - sign-off and flat timing at FF, both modes; the scan shift simulation through every
-       chain
+       chain. In the release sign-off gives every output +44.3 ps of hold at FF and the scan
+       inputs keep +62.0 ps of setup
    * - R3-5
      - The tile's SLVT rule kept FF hold above +8 ps, and flat timing reads hold inside a block
        up to 6 ps worse, so a path left at +8.1 ps reads +2.1 ps flat.
@@ -514,8 +516,11 @@ wrong line in the trial's record, which gave the timer's output hold as if it we
      - The chain ends no longer move. The interface now says all the same that ``scan_out``
        in function mode shows the last stage of its chain, which the layout's stitch order
        sets, so its value is not specified there, and no bench reads it. First stages with a
-       reset are taken, so that the four-state check stays clean.
-     - four-state simulation after reset; scan shift simulation
+       reset are taken, so that the four-state check stays clean. In the closure the last
+       stages moved as well, without the reset rule, since first stages alone left the
+       global route 13.4 ps short (Release 3.0 closure at 0.666 ns, in runs/).
+     - four-state simulation after reset and scan shift simulation, both passed on the
+       release layouts
    * - R3-7
      - The top power budget computes to 587.4 mW, the egress flat gap to 13.4 ps, the port
        rule ignored direction (an earlier reference costs outputs setup and inputs hold), the

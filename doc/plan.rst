@@ -1042,3 +1042,53 @@ clock, 7.2% up, and the 5% above that is what leakage and repair may add,
 about 1.1 mW in a tile and 28 mW at the top. The trial's whole runs used
 0.6 mW of it in the tile and 1 mW at the top. The top's drop leaves 0.41
 points of its 2.5% share.
+
+Closure as built
+~~~~~~~~~~~~~~~~
+
+The closure took the classes above at their causes, with three departures
+from the fixes as first planned. The run record is "Release 3.0 closure at
+0.666 ns" in runs/.
+
+- Configuration bus. The address, data and write registers (15) hang on a
+  leaf of their own, driven from the ancestor of their column tree that
+  clocks them about 40 ps ahead of the tree. The twelve valid registers
+  stand beside their own tiles and stay on the tree, since on one leaf with
+  the others their clock pins reached 184 ps of slew at TT.
+- Combiner. The total is one 3:2 row and a Kogge-Stone adder of its own, and
+  the quarter sums add the tiles by column pair. Holding the capture
+  registers within a few microns of their tile's pins was tried and not
+  taken: it moved the gather's wire into the quarter-sum stage, and after the
+  tree the top read -102.2 ps at 156 endpoints, against -31.6 ps at 21 with
+  the registers where placement puts them.
+- Ingress. The edge registers are placed beside their ports and locked for
+  the timing-driven placement, as the ingress is drawn, in place of SLVT and
+  wider repeaters on the far columns' wires. The spine stage then carries the
+  data east with a whole cycle. The first layout left one port path at
+  +7.4 ps behind hold padding that it did not need at FF, so the routed
+  top's ECO round swaps the cells of paths under +12 ps at SS to their SLVT
+  twins before it pads hold.
+- Scan inputs. Each core chain starts on the flop with a reset nearest its
+  scan input. The last stages stay where the stitch order puts them.
+- Flat timing. Port paths that touch no tile are timed with the tiles as
+  their views and the reference over the top's own registers, and outputs
+  count their budget from the reference's late arrival for setup and its
+  early arrival for hold, with no reconvergence credit, as sign-off reads
+  them. Paths that cross a tile boundary and paths inside the tiles stay flat.
+  The summary gives the old rule's figure beside the new one, and a case with
+  an egress budget overrun must fail.
+- Clock tree. A clock gate's branch is hung by trying each net up its column
+  tree with the gate on it and the wires estimated again, so that the gate's
+  own wire, its input slew and its load count.
+- Tile. Hold is repaired to +11 ps in the flow (the +10 ps floor of SLVT
+  swaps and 1 ps for the flow's reading). LVT cells whose output keeps
+  twice the 25 ps recovery margin on global routes go back to RVT where they
+  keep that margin, since the power budget leaves the tile about 0.5 mW. The
+  spare grid reaches the core's corners with no margin, so the places short
+  of the spare rule are blocked once the spares are locked (13 places of
+  0.54 um).
+
+Against the budgets of the closure, the release layouts give +23.4 and +11.4 ps in the tile
+and +15.0 and +3.7 ps at the top at sign-off, flat timing +22.8 ps of setup (+15.0 ps on port
+paths) and +4.6 ps of hold, 22.91 and 562.6 mW, drops of 0.187% and 2.12%, and SLVT shares of
+8.5% and 12.0%. Read at 0.714 ns, the same layouts give +60.1 and +63.0 ps of setup.

@@ -61,6 +61,19 @@ clone of that commit, whose record names the runs and their figures.
        release 2.1.1's top with ``lock`` passed and ``[frozen]`` passed against release 2.1's
        top, and every own check passed, the layer comparison among them, in 66 minutes
        (runs/release_2.1.1_eco.rst); the flat setup margin stays open in signoff/pending
+   * - 3.0
+     - 30480f2
+     - The 1.50 GHz speed grade: the core clock at 0.666 ns at both levels, release 2.1.1's
+       STROBE in the base RTL, REVISION 0x00000030, the combiner's quarter sums by column pair
+       and its total on a prefix adder, both levels laid out anew in release 2.1's die, pins
+       and bumps; tile 22.91 mW, top 562.6 mW; the 1.40 GHz grade's slack read on the same
+       layouts
+     - whole sign-off runs of both levels with ``--record`` in the working build wrote
+       runs/signoff.csv (committed in 30480f2), then ``make signoff`` from a clean clone of
+       30480f2 beside the working checkout gave SIGNOFF PASS at both levels with ``lock``
+       passed against the locked testbench, and every own check passed, the slice check and
+       the flat timing check among them, in 62 minutes (runs/release_3.0_closure.rst);
+       signoff/pending holds no row
 
 The ECO of release 1.1 (the patches in eco/, the ECO stage and planner in flow/dbf_top_eco/
 and scripts/, and signoff/dbf_top_eco.toml with its make and CI targets) stays in release

@@ -522,3 +522,63 @@ router's. The record named in the last column has the paths and the reasons.
      - 0
      - 7,835
      - speed_grade_trial.rst
+   * - ``dbf_top``
+     - closure run 2: combiner RTL, edge registers locked, bus leaf, chain ends at pins
+     - routed
+     - +4.8 (flow), +7.4 (sign-off)
+     - 0
+     - +5.7
+     - 37 edges, 2 tracks at most
+     - 0
+     - not kept
+     - release_3.0_closure.rst
+   * - ``dbf_top``
+     - closure run 4: capture registers locked at their tile pins, not kept
+     - routed
+     - +16.0 (flow, after ECO)
+     - 0
+     - +6.0
+     - 35 edges, 3 tracks at most
+     - 0
+     - 80,926 (flow)
+     - release_3.0_closure.rst
+   * - ``dbf_top``
+     - closure runs 9 and 10: first stages only, then the new tile views
+     - global route, stopped by the gate
+     - -13.4, -21.3
+     -
+     - +8.1, +7.7
+     - 46 and 51 edges
+     - not routed
+     -
+     - release_3.0_closure.rst
+   * - ``dbf_tile``
+     - release 3.0: whole sign-off run with ``--record``
+     - SIGNOFF PASS
+     - +23.4
+     - 0
+     - +11.4
+     - none
+     - 0
+     - 3,596 (sign-off)
+     - release_3.0_closure.rst
+   * - ``dbf_top``
+     - release 3.0: whole sign-off run with ``--record``
+     - SIGNOFF PASS
+     - +15.0
+     - 0
+     - +3.7
+     - 44 edges, 2 tracks at most
+     - 0
+     - 7,829 (sign-off, top's own cells)
+     - release_3.0_closure.rst
+   * - flat, both levels
+     - release 3.0: flat timing on sign-off's parasitics, port paths as sign-off reads them
+     - passed
+     - +15.0
+     - 0
+     - +4.6
+     -
+     -
+     -
+     - release_3.0_closure.rst
