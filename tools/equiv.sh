@@ -26,6 +26,7 @@ rtl=$(real $(setting EQUIV_RTL))
 liberty=$(real $(setting EQUIV_LIBERTY))
 clocks=$(setting EQUIV_CLOCKS)
 blackboxes=$(setting EQUIV_BLACKBOXES "")
+defines=$(setting EQUIV_DEFINES "")
 constants=$(setting EQUIV_CONSTANTS "")
 removed=$(setting EQUIV_REMOVE_PORTS "")
 ties=$(setting EQUIV_TIES "")
@@ -76,6 +77,7 @@ python3 "$tools/equiv_netlist.py" in/source.v in/netlist.v "${edit[@]}" >> netli
 # REFERENCE
 reference=(--top "$top" --threads "$threads" --findings in/ref.findings -o in/ref.v)
 for file in $liberty; do reference+=(--lib "$file"); done
+for define in $defines; do reference+=(-D "$define"); done
 for module in $blackboxes; do reference+=(--blackbox "$module"); done
 for port in $removed; do reference+=(--remove-port "$port"); done
 $pin $synth ref "${reference[@]}" $rtl > reference.log 2>&1

@@ -30,6 +30,7 @@ foreach list [setting SYNTH_FILE_LISTS] {
 lappend files {*}[setting SYNTH_FILES]
 set options [list -top $top]
 foreach dir [setting SYNTH_INCLUDE_DIRS] { lappend options -include $dir }
+foreach define [setting SYNTH_DEFINES] { lappend options -define $define }
 foreach module [setting SYNTH_BLACKBOXES] { lappend options -blackbox $module }
 foreach parameter [setting SYNTH_PARAMETERS] { lappend options -parameter $parameter }
 read_rtl {*}$options {*}$files
