@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include flow/config.mk
 include flow/dbf_tile/tile.mk
 include flow/dbf_top/top.mk
 include flow/common/equiv.mk
@@ -37,10 +38,10 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function: tile-function top-function
 
 tile-function:
-	signoff run signoff/dbf_tile.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_tile.function
+	signoff run signoff/$(TILE_LEVEL).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$(TILE_LEVEL).function
 
 top-function:
-	signoff run signoff/dbf_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/dbf_top.function
+	signoff run signoff/$(TOP_LEVEL).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$(TOP_LEVEL).function
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 early: tile-early top-early
@@ -54,9 +55,9 @@ floorplan-check: floorplan-check-tile floorplan-check-top floorplan-check-case
 .PHONY: flow-slack flow-slack-case
 
 flow-slack:
-	python3 scripts/flow_slack.py --level dbf_tile --report $(TILE_BUILD)/reports/5_route_extracted.timing.txt \
+	python3 scripts/flow_slack.py --level $(TILE_LEVEL) --report $(TILE_BUILD)/reports/5_route_extracted.timing.txt \
 		--pending signoff/pending
-	python3 scripts/flow_slack.py --level dbf_top --report $(TOP_BUILD)/reports/5_eco_extracted.timing.txt \
+	python3 scripts/flow_slack.py --level $(TOP_LEVEL) --report $(TOP_BUILD)/reports/5_eco_extracted.timing.txt \
 		--pending signoff/pending
 
 flow-slack-case:
@@ -71,26 +72,29 @@ equiv:
 	$(MAKE) equiv-case
 
 # CONTINUOUS INTEGRATION
-# Three groups run side by side, each on cores of its own: the function checks of the tile,
-# those of the top, and the layout with its early sign-off, checks and proofs, which
-# CI_LAYOUT_ARGS pins to the layout group's cores. The function checks read no layout, so they
-# need not wait for it. The layout group keeps six cores, as many threads as the layout tools
-# run. A group stops on its first failure, and the target fails if any did.
+# Both configurations are tested. Three groups run side by side, each on cores of its own: the
+# function checks of the two tiles, those of the two tops, and the layouts of the four-beam
+# design and then of the two-beam derivative, each with its early sign-off, checks and proofs,
+# which CI_LAYOUT_ARGS pins to the layout group's cores. The function checks read no layout, so
+# they need not wait for it. The layout group keeps six cores, as many threads as the layout
+# tools run. A group stops on its first failure, and the target fails if any did.
 CI_LOGS                ?= build/ci
 CI_TILE_FUNCTION_CPUS  ?= 0-3
 CI_TOP_FUNCTION_CPUS   ?= 4-8
 CI_LAYOUT_CPUS         ?= 9-14
 CI_LAYOUT_ARGS = TILE_CPUS=$(CI_LAYOUT_CPUS) TOP_CPUS=$(CI_LAYOUT_CPUS) EQUIV_CPUS=$(CI_LAYOUT_CPUS)
+CI_MAKE = $(MAKE) --no-print-directory
 
 ci:
 	@echo "ci: function checks on cores $(CI_TILE_FUNCTION_CPUS) and $(CI_TOP_FUNCTION_CPUS), logs in $(CI_LOGS)"
 	@mkdir -p $(CI_LOGS); \
-	taskset -c $(CI_TILE_FUNCTION_CPUS) $(MAKE) --no-print-directory tile-function \
-		> $(CI_LOGS)/tile_function.log 2>&1 & tile=$$!; \
-	taskset -c $(CI_TOP_FUNCTION_CPUS) $(MAKE) --no-print-directory top-function \
-		> $(CI_LOGS)/top_function.log 2>&1 & top=$$!; \
+	{ taskset -c $(CI_TILE_FUNCTION_CPUS) $(CI_MAKE) tile-function BEAMS=4 && \
+	  taskset -c $(CI_TILE_FUNCTION_CPUS) $(CI_MAKE) tile-function BEAMS=2; } > $(CI_LOGS)/tile_function.log 2>&1 & tile=$$!; \
+	{ taskset -c $(CI_TOP_FUNCTION_CPUS) $(CI_MAKE) top-function BEAMS=4 && \
+	  taskset -c $(CI_TOP_FUNCTION_CPUS) $(CI_MAKE) top-function BEAMS=2; } > $(CI_LOGS)/top_function.log 2>&1 & top=$$!; \
 	status=0; \
-	taskset -c $(CI_LAYOUT_CPUS) $(MAKE) --no-print-directory ci-layout $(CI_LAYOUT_ARGS) || status=1; \
+	taskset -c $(CI_LAYOUT_CPUS) $(CI_MAKE) ci-layout BEAMS=4 $(CI_LAYOUT_ARGS) && \
+	taskset -c $(CI_LAYOUT_CPUS) $(CI_MAKE) ci-layout BEAMS=2 $(CI_LAYOUT_ARGS) || status=1; \
 	wait $$tile || { echo "ci: tile function checks failed"; status=1; }; \
 	wait $$top || { echo "ci: top function checks failed"; status=1; }; \
 	cat $(CI_LOGS)/tile_function.log $(CI_LOGS)/top_function.log; \
@@ -110,7 +114,7 @@ ci-layout:
 # project's own checks and their failing cases. Every step runs even after a failure, and the
 # target fails if any did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := dbf_tile dbf_top
+SIGNOFF_LEVELS := $(TILE_LEVEL) $(TOP_LEVEL)
 
 own-checks:
 	@failed=; \

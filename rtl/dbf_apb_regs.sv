@@ -1,6 +1,7 @@
 // APB4 completer of the register file, with ID, STATUS, REVISION and the APB side of the core bridge.
 module dbf_apb_regs
   import dbf_pkg::NUM_BEAMS;
+  import dbf_pkg::REVISION;
 (
   input  logic        pclk,
   input  logic        apb_rst_n,          // synchronized presetn
@@ -31,12 +32,12 @@ module dbf_apb_regs
   localparam logic [31:0] ID_VALUE = {24'h0DBF01, 8'(NUM_BEAMS)};
 
   // REVISION
-  // METAL, MAJOR and MINOR of release 3.0. Each bit is a tie cell of its own, so that a
+  // METAL, MAJOR and MINOR of the release. Each bit is a tie cell of its own, so that a
   // metal-only change can flip it.
   logic [11:0] revision;
 
   dbf_revision #(
-    .VALUE (12'h030)
+    .VALUE (REVISION)
   ) u_revision (
     .revision (revision)
   );

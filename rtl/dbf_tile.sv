@@ -1,5 +1,9 @@
 // Fractional-delay tile with one all-pass per beam.
+`ifdef DBF_TWO_BEAMS
+module dbf_b2_tile
+`else
 module dbf_tile
+`endif
   import dbf_pkg::*;
 (
   input  logic                                clk,

@@ -1,5 +1,9 @@
 // Arborg-DBF beamformer top level: ingress, delay lines, twelve tiles, combiner and control.
+`ifdef DBF_TWO_BEAMS
+module dbf_b2_top
+`else
 module dbf_top
+`endif
   import dbf_pkg::NUM_BEAMS;
 (
   input  logic                      clk,
@@ -118,13 +122,19 @@ module dbf_top
   end
 
   // TILES
-  // The tile scan chains are stitched after placement.
+  // The tile scan chains are stitched after placement. The derivative's tile is hardened under
+  // a name of its own.
+`ifdef DBF_TWO_BEAMS
+  `define DBF_TILE dbf_b2_tile
+`else
+  `define DBF_TILE dbf_tile
+`endif
   logic [11:0][32*NUM_BEAMS-1:0] tile_data;
   logic [11:0][NUM_BEAMS-1:0]    tile_valid;
   logic [11:0][NUM_BEAMS-1:0]    tile_swap;
   logic [3:0]                    tile_scan_out [SUBARRAYS];
 
-  dbf_tile u_tile_0 (
+  `DBF_TILE u_tile_0 (
     .clk       (clk),
     .rst_n     (tile_rst_n[0]),
     .in_data   (window_data[0]),
@@ -143,7 +153,7 @@ module dbf_top
     .scan_out  (tile_scan_out[0])
   );
 
-  dbf_tile u_tile_1 (
+  `DBF_TILE u_tile_1 (
     .clk       (clk),
     .rst_n     (tile_rst_n[1]),
     .in_data   (window_data[1]),
@@ -162,7 +172,7 @@ module dbf_top
     .scan_out  (tile_scan_out[1])
   );
 
-  dbf_tile u_tile_2 (
+  `DBF_TILE u_tile_2 (
     .clk       (clk),
     .rst_n     (tile_rst_n[2]),
     .in_data   (window_data[2]),
@@ -181,7 +191,7 @@ module dbf_top
     .scan_out  (tile_scan_out[2])
   );
 
-  dbf_tile u_tile_3 (
+  `DBF_TILE u_tile_3 (
     .clk       (clk),
     .rst_n     (tile_rst_n[3]),
     .in_data   (window_data[3]),
@@ -200,7 +210,7 @@ module dbf_top
     .scan_out  (tile_scan_out[3])
   );
 
-  dbf_tile u_tile_4 (
+  `DBF_TILE u_tile_4 (
     .clk       (clk),
     .rst_n     (tile_rst_n[4]),
     .in_data   (window_data[4]),
@@ -219,7 +229,7 @@ module dbf_top
     .scan_out  (tile_scan_out[4])
   );
 
-  dbf_tile u_tile_5 (
+  `DBF_TILE u_tile_5 (
     .clk       (clk),
     .rst_n     (tile_rst_n[5]),
     .in_data   (window_data[5]),
@@ -238,7 +248,7 @@ module dbf_top
     .scan_out  (tile_scan_out[5])
   );
 
-  dbf_tile u_tile_6 (
+  `DBF_TILE u_tile_6 (
     .clk       (clk),
     .rst_n     (tile_rst_n[6]),
     .in_data   (window_data[6]),
@@ -257,7 +267,7 @@ module dbf_top
     .scan_out  (tile_scan_out[6])
   );
 
-  dbf_tile u_tile_7 (
+  `DBF_TILE u_tile_7 (
     .clk       (clk),
     .rst_n     (tile_rst_n[7]),
     .in_data   (window_data[7]),
@@ -276,7 +286,7 @@ module dbf_top
     .scan_out  (tile_scan_out[7])
   );
 
-  dbf_tile u_tile_8 (
+  `DBF_TILE u_tile_8 (
     .clk       (clk),
     .rst_n     (tile_rst_n[8]),
     .in_data   (window_data[8]),
@@ -295,7 +305,7 @@ module dbf_top
     .scan_out  (tile_scan_out[8])
   );
 
-  dbf_tile u_tile_9 (
+  `DBF_TILE u_tile_9 (
     .clk       (clk),
     .rst_n     (tile_rst_n[9]),
     .in_data   (window_data[9]),
@@ -314,7 +324,7 @@ module dbf_top
     .scan_out  (tile_scan_out[9])
   );
 
-  dbf_tile u_tile_10 (
+  `DBF_TILE u_tile_10 (
     .clk       (clk),
     .rst_n     (tile_rst_n[10]),
     .in_data   (window_data[10]),
@@ -333,7 +343,7 @@ module dbf_top
     .scan_out  (tile_scan_out[10])
   );
 
-  dbf_tile u_tile_11 (
+  `DBF_TILE u_tile_11 (
     .clk       (clk),
     .rst_n     (tile_rst_n[11]),
     .in_data   (window_data[11]),
@@ -368,5 +378,7 @@ module dbf_top
   // SCAN
   // The chains are stitched after placement, which rewires these outputs.
   assign scan_out = '0;
+
+`undef DBF_TILE
 
 endmodule

@@ -12,8 +12,8 @@ equiv_latest = $$(ls -t $(1)/$(2) 2>/dev/null | head -n 1)
 # Scan enable is held low and the scan outputs are left out, because the chains are stitched
 # in layout and the RTL ties them off.
 TILE_EQUIV_NETLIST ?=
-TILE_EQUIV_DIR     ?= $(EQUIV_BUILD)/dbf_tile
-TILE_EQUIV_ENV = EQUIV_TOP=dbf_tile EQUIV_RTL="$(TILE_RTL)" EQUIV_LIBERTY="$(TILE_SS_LIBERTY)" \
+TILE_EQUIV_DIR     ?= $(EQUIV_BUILD)/$(TILE_LEVEL)
+TILE_EQUIV_ENV = EQUIV_TOP=$(TILE_LEVEL) EQUIV_DEFINES="$(RTL_DEFINES)" EQUIV_RTL="$(TILE_RTL)" EQUIV_LIBERTY="$(TILE_SS_LIBERTY)" \
 	EQUIV_CLOCKS=clk EQUIV_CONSTANTS=scan_en=0 EQUIV_REMOVE_PORTS=scan_out \
 	EQUIV_STAGES=$(TILE_BUILD)/synth_stages
 
@@ -26,10 +26,10 @@ tile-equiv: $(TILE_PLACE_STAMP)
 # are put back to the RTL's zero, because a box pin is compared as an output and the stitched
 # chains would differ there. The tile's own proof covers these pins with scan enable low.
 TOP_EQUIV_NETLIST ?=
-TOP_EQUIV_DIR     ?= $(EQUIV_BUILD)/dbf_top
-TOP_EQUIV_SETTINGS = EQUIV_TOP=dbf_top EQUIV_LIBERTY="$(TOP_SS_LIBERTY) $(TOP_SRAM_LIB)" \
-	EQUIV_BLACKBOXES=dbf_tile EQUIV_CLOCKS="clk pclk" EQUIV_CONSTANTS=scan_en=0 \
-	EQUIV_REMOVE_PORTS=scan_out EQUIV_TIES="dbf_tile.scan_in=4'b0000"
+TOP_EQUIV_DIR     ?= $(EQUIV_BUILD)/$(TOP_LEVEL)
+TOP_EQUIV_SETTINGS = EQUIV_TOP=$(TOP_LEVEL) EQUIV_DEFINES="$(RTL_DEFINES)" EQUIV_LIBERTY="$(TOP_SS_LIBERTY) $(TOP_SRAM_LIB)" \
+	EQUIV_BLACKBOXES=$(TILE_LEVEL) EQUIV_CLOCKS="clk pclk" EQUIV_CONSTANTS=scan_en=0 \
+	EQUIV_REMOVE_PORTS=scan_out EQUIV_TIES="$(TILE_LEVEL).scan_in=4'b0000"
 TOP_EQUIV_ENV = $(TOP_EQUIV_SETTINGS) EQUIV_RTL="$(TOP_RTL)" EQUIV_STAGES=$(TOP_BUILD)/synth_stages
 
 top-equiv: $(TOP_PLACE_STAMP)
@@ -42,7 +42,7 @@ top-equiv: $(TOP_PLACE_STAMP)
 # (exit 1). An undecided or refused run fails here too.
 equiv-case:
 	@test -f $(TILE_EQUIV_DIR)/in/source.v || { echo "equiv-case: run tile-equiv first" >&2; exit 1; }
-	@mkdir -p $(EQUIV_BUILD)/case
-	python3 tests/cases/equiv_and_to_or.py $(TILE_EQUIV_DIR)/in/source.v $(EQUIV_BUILD)/case/and_to_or.v
-	status=0; $(TILE_EQUIV_ENV) EQUIV_NETLIST=$(EQUIV_BUILD)/case/and_to_or.v \
-		EQUIV_DIR=$(EQUIV_BUILD)/case/run $(EQUIV_PROVE) || status=$$?; test $$status -eq 1
+	@mkdir -p $(EQUIV_BUILD)/$(TILE_LEVEL).case
+	python3 tests/cases/equiv_and_to_or.py $(TILE_EQUIV_DIR)/in/source.v $(EQUIV_BUILD)/$(TILE_LEVEL).case/and_to_or.v
+	status=0; $(TILE_EQUIV_ENV) EQUIV_NETLIST=$(EQUIV_BUILD)/$(TILE_LEVEL).case/and_to_or.v \
+		EQUIV_DIR=$(EQUIV_BUILD)/$(TILE_LEVEL).case/run $(EQUIV_PROVE) || status=$$?; test $$status -eq 1

@@ -1,7 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 
-set design dbf_tile
+set design $::env(TILE_LEVEL)
 set vts $::env(TILE_VTS)
 set sdc $::env(TILE_SDC)
 set signal_layers M2-M5

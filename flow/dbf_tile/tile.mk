@@ -1,8 +1,11 @@
 ifndef SYNTH
 include tools/tools.mk
 endif
+ifndef TILE_LEVEL
+include flow/config.mk
+endif
 
-TILE_BUILD    := build/dbf_tile
+TILE_BUILD    := build/$(TILE_LEVEL)
 TILE_FLOW     := flow/dbf_tile
 TILE_STAMPS   := $(TILE_BUILD)/stamps
 TILE_LOGS     := $(TILE_BUILD)/logs
@@ -31,7 +34,7 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 tile_key = $(firstword $(shell { echo '$(1)'; cat $(2); } | sha256sum))
 
 TILE_COMMON := $(addprefix flow/common/,kit.tcl stage.tcl spares.tcl) $(TILE_FLOW)/setup.tcl
-TILE_KEY_SYNTH     := $(call tile_key,$(SYNTH_RUN) $(TILE_VTS) $(TILE_DONT_USE),$(TILE_RTL) $(TILE_SDC) tools/synth.tcl)
+TILE_KEY_SYNTH     := $(call tile_key,$(SYNTH_RUN) $(TILE_VTS) $(TILE_DONT_USE) $(TILE_LEVEL) $(RTL_DEFINES),$(TILE_RTL) $(TILE_SDC) tools/synth.tcl)
 TILE_KEY_FLOORPLAN := $(call tile_key,$(TILE_KEY_SYNTH) $(PNR_RUN) $(TILE_DONT_USE),$(TILE_COMMON) flow/common/scan.tcl $(TILE_FLOW)/floorplan.tcl)
 TILE_KEY_PLACE     := $(call tile_key,$(TILE_KEY_FLOORPLAN),$(TILE_COMMON) flow/common/scan.tcl flow/common/slice.tcl \
 	$(TILE_FLOW)/slice_plan.tcl $(TILE_FLOW)/place.tcl)
@@ -52,7 +55,7 @@ TILE_ABSTRACT_STAMP  := $(TILE_STAMPS)/abstract.$(TILE_KEY_ABSTRACT)
 # Layout jobs keep to their own cores of the shared machine.
 TILE_CPUS ?= 3-5,12-14
 TILE_PIN  := taskset -c $(TILE_CPUS)
-TILE_PNR_ENV := RESULTS_DIR=$(TILE_BUILD) PLATFORM_DIR=$(TILE_PLATFORM) FLOW_THREADS=$(TOOL_THREADS) \
+TILE_PNR_ENV := TILE_LEVEL=$(TILE_LEVEL) RESULTS_DIR=$(TILE_BUILD) PLATFORM_DIR=$(TILE_PLATFORM) FLOW_THREADS=$(TOOL_THREADS) \
 	FLOW_CTS_ARGS="$(PNR_CTS_ARGS)" TILE_VTS="$(TILE_VTS)" \
 	TILE_DONT_USE="$(TILE_DONT_USE) DFFHQN*" TILE_SDC=$(TILE_SDC)
 
@@ -70,7 +73,7 @@ tile-abstract: $(TILE_ABSTRACT_STAMP)
 # SYNTHESIS
 $(TILE_SYNTH_STAMP):
 	@mkdir -p $(TILE_STAMPS) $(TILE_LOGS)
-	SYNTH_TOP=dbf_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIRS=/opt/signoff \
+	SYNTH_TOP=$(TILE_LEVEL) SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIRS=/opt/signoff \
 	SYNTH_LIBERTY="$(TILE_SS_LIBERTY)" SYNTH_DONT_USE="$(TILE_DONT_USE) SDF*" SYNTH_RESETS=rst_n \
 	SYNTH_NETLIST=$(TILE_BUILD)/synth.v SYNTH_REPORTS=$(TILE_BUILD)/reports \
 	SYNTH_STAGES=$(TILE_BUILD)/synth_stages SYNTH_THREADS=$(TOOL_THREADS) \
@@ -104,7 +107,7 @@ TILE_LEF := $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 $(TILE_FINAL_STAMP): $(TILE_ROUTE_STAMP)
 	$(TILE_PNR_ENV) FINAL_FROM=5_route $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW)/final.tcl > $(TILE_LOGS)/final.log 2>&1
-	$(TILE_PIN) $(TILE_PYTHON) flow/common/gds.py --def $(TILE_BUILD)/final.def --top dbf_tile \
+	$(TILE_PIN) $(TILE_PYTHON) flow/common/gds.py --def $(TILE_BUILD)/final.def --top $(TILE_LEVEL) \
 		--tech $(TILE_PLATFORM)/KLayout/asap7.lyt --lef $(TILE_LEF) --cells $(TILE_GDS) \
 		--out $(TILE_BUILD)/final.gds > $(TILE_LOGS)/gds.log 2>&1
 	rm -f $(TILE_STAMPS)/final.* && touch $@
@@ -150,10 +153,10 @@ tile-slices-test: $(TILE_SLICE_READY)
 	python3 scripts/check_slices.py $(TILE_SLICE_BUILD)/final.def $(TILE_SLICE_BUILD)/slice_plan.csv
 
 # EARLY SIGN-OFF
-TILE_EARLY_OUT ?= build/signoff/dbf_tile.early
+TILE_EARLY_OUT ?= build/signoff/$(TILE_LEVEL).early
 
 tile-early: $(TILE_PLACE_STAMP)
-	signoff run signoff/dbf_tile.toml --early $(TILE_BUILD)/3_place.def --out $(TILE_EARLY_OUT)
+	signoff run signoff/$(TILE_LEVEL).toml --early $(TILE_BUILD)/3_place.def --out $(TILE_EARLY_OUT)
 
 # PICTURE
 tile-image: $(TILE_FINAL_STAMP)

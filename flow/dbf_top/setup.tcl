@@ -1,7 +1,7 @@
 source flow/common/kit.tcl
 source flow/common/stage.tcl
 
-set design dbf_top
+set design $::env(TOP_LEVEL)
 set build $::env(RESULTS_DIR)
 set func_sdc constraints/dbf_top.func.sdc
 
@@ -12,7 +12,7 @@ set sram_master fakeregfile_64x64
 set sram_slot_pattern {gen_delay_line\[(\d+)\].*gen_port\[(\d+)\]}   ;# subarray, then macro
 set sram_lef $platform/lef/$sram_master.lef
 set sram_lib $platform/lib/NLDM/$sram_master.lib
-set tile_master dbf_tile
+set tile_master $::env(TILE_LEVEL)
 set tile_lef $::env(TILE_LEF)
 set tile_lib $::env(TILE_LIB)
 set tile_fast_lib $::env(TILE_FAST_LIB)

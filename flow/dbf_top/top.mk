@@ -1,10 +1,13 @@
 ifndef SYNTH
 include tools/tools.mk
 endif
+ifndef TOP_LEVEL
+include flow/config.mk
+endif
 
 FLOW_HOME ?= /opt/orfs/flow
 
-TOP_BUILD    := build/dbf_top
+TOP_BUILD    := build/$(TOP_LEVEL)
 TOP_FLOW     := flow/dbf_top
 TOP_STAMPS   := $(TOP_BUILD)/stamps
 TOP_LOGS     := $(TOP_BUILD)/logs
@@ -18,11 +21,11 @@ TOP_RTL       := $(addprefix rtl/,dbf_pkg.sv dbf_clock_gate.sv dbf_sync2.sv dbf_
 	dbf_tile.sv dbf_top.sv)
 TOP_SDC       := constraints/dbf_top.func.sdc
 TOP_SHIFT_SDC := constraints/dbf_top.shift.sdc
-TOP_TILE_LEF  := build/dbf_tile/views/dbf_tile.lef
-TOP_TILE_LIB  := build/dbf_tile/views/dbf_tile_slow.lib
-TOP_TILE_FAST_LIB := build/dbf_tile/views/dbf_tile_fast.lib
+TOP_TILE_LEF  := build/$(TILE_LEVEL)/views/$(TILE_LEVEL).lef
+TOP_TILE_LIB  := build/$(TILE_LEVEL)/views/$(TILE_LEVEL)_slow.lib
+TOP_TILE_FAST_LIB := build/$(TILE_LEVEL)/views/$(TILE_LEVEL)_fast.lib
 TOP_SRAM_LIB  := $(TOP_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
-TOP_TILE_GDS  := build/dbf_tile/final.gds
+TOP_TILE_GDS  := build/$(TILE_LEVEL)/final.gds
 
 TOP_VTS := L R SL
 TOP_SS_LIBERTY := $(foreach vt,$(TOP_VTS),$(addprefix $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_,\
@@ -36,7 +39,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*
 
 # The tile's flops over its four chains, rounded down, counted from its netlist when a recipe
 # runs. The floorplan check counts each tile chain so.
-TOP_TILE_CHAIN = $$(( $$(grep -cE '^\s*(DFFHQN|SDFH)x' build/dbf_tile/synth.v) / 4 ))
+TOP_TILE_CHAIN = $$(( $$(grep -cE '^\s*(DFFHQN|SDFH)x' build/$(TILE_LEVEL)/synth.v) / 4 ))
 
 # Stages in each of the tile's chains, in chain order, traced through its routed netlist. The
 # chains differ by a flop, so the top's stitcher weighs each by its own count.
@@ -59,7 +62,7 @@ top_key = $(firstword $(shell { echo '$(1)'; cat $(2) 2>/dev/null; } | sha256sum
 # their content.
 TOP_COMMON := $(addprefix flow/common/,kit.tcl stage.tcl spares.tcl) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/geometry.tcl
 TOP_KEY_TILE      := $(or $(TILE_KEY_ABSTRACT),$(call top_key,,$(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
-TOP_KEY_SYNTH     := $(call top_key,$(TOP_VTS) $(TOP_DONT_USE) $(TOP_KEY_TILE),$(TOP_RTL) $(TOP_SDC) \
+TOP_KEY_SYNTH     := $(call top_key,$(TOP_VTS) $(TOP_DONT_USE) $(TOP_KEY_TILE) $(TOP_LEVEL) $(RTL_DEFINES),$(TOP_RTL) $(TOP_SDC) \
 	tools/synth.tcl tools/tools.mk)
 TOP_KEY_FLOORPLAN := $(call top_key,$(TOP_KEY_SYNTH),$(TOP_COMMON) flow/common/scan.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/grid.tcl)
 TOP_KEY_PLACE     := $(call top_key,$(TOP_KEY_FLOORPLAN),$(TOP_COMMON) flow/common/scan.tcl \
@@ -82,7 +85,7 @@ TOP_ECO_STAMP       := $(TOP_STAMPS)/eco.$(TOP_KEY_ECO)
 TOP_FINAL_STAMP     := $(TOP_STAMPS)/final.$(TOP_KEY_FINAL)
 
 # ENVIRONMENT OF THE LAYOUT SCRIPTS
-TOP_PNR_ENV := RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) FLOW_THREADS=$(TOOL_THREADS) \
+TOP_PNR_ENV := TOP_LEVEL=$(TOP_LEVEL) TILE_LEVEL=$(TILE_LEVEL) RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) FLOW_THREADS=$(TOOL_THREADS) \
 	FLOW_CTS_ARGS="$(PNR_CTS_ARGS)" FLOW_HOLD_ARGS="$(PNR_HOLD_ARGS)" \
 	TOP_NETLIST=$(TOP_BUILD)/synth.v TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) \
 	TILE_CHAIN_LENGTH=$(TOP_TILE_CHAIN)
@@ -101,8 +104,8 @@ top-final: $(TOP_FINAL_STAMP)
 # SYNTHESIS
 $(TOP_SYNTH_STAMP): $(TILE_ABSTRACT_STAMP)
 	@mkdir -p $(TOP_STAMPS) $(TOP_LOGS)
-	SYNTH_TOP=dbf_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIRS=/opt/signoff \
-	SYNTH_LIBERTY="$(TOP_LIBERTY)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_BLACKBOXES=dbf_tile \
+	SYNTH_TOP=$(TOP_LEVEL) SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIRS=/opt/signoff \
+	SYNTH_LIBERTY="$(TOP_LIBERTY)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_BLACKBOXES=$(TILE_LEVEL) \
 	SYNTH_RESETS="rst_n presetn" SYNTH_NETLIST=$(TOP_BUILD)/synth.v SYNTH_REPORTS=$(TOP_BUILD)/reports \
 	SYNTH_STAGES=$(TOP_BUILD)/synth_stages SYNTH_THREADS=$(TOOL_THREADS) \
 	$(TOP_PIN) $(SYNTH_RUN) > $(TOP_LOGS)/synth.log 2>&1
@@ -115,7 +118,7 @@ $(TOP_FLOORPLAN_STAMP): $(TOP_SYNTH_STAMP)
 
 $(TOP_TILE_TRACE): $(TILE_ABSTRACT_STAMP) checks/scan_shift.py
 	@mkdir -p $(TOP_LOGS)
-	$(TOP_PIN) python3 checks/scan_shift.py trace build/dbf_tile/final.v dbf_tile $@ $(TOP_BUILD)/tile_chains.plusargs \
+	$(TOP_PIN) python3 checks/scan_shift.py trace build/$(TILE_LEVEL)/final.v $(TILE_LEVEL) $@ $(TOP_BUILD)/tile_chains.plusargs \
 		> $(TOP_LOGS)/tile_chains.log
 
 # The trace is ordered only: the tile's own key already stands in the stages' keys.
@@ -147,7 +150,7 @@ $(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
 
 $(TOP_FINAL_STAMP): $(TOP_ECO_STAMP)
 	$(TOP_PNR_ENV) FINAL_FROM=$(TOP_FINAL_FROM) $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/final.tcl > $(TOP_LOGS)/final.log 2>&1
-	$(TOP_PIN) $(TOP_PYTHON) flow/common/gds.py --def $(TOP_BUILD)/final.def --top dbf_top \
+	$(TOP_PIN) $(TOP_PYTHON) flow/common/gds.py --def $(TOP_BUILD)/final.def --top $(TOP_LEVEL) \
 		--tech $(TOP_PLATFORM)/KLayout/asap7.lyt --lef $(TOP_GDS_LEF) --cells $(TOP_CELL_GDS) $(TOP_TILE_GDS) \
 		--out $(TOP_BUILD)/final.gds > $(TOP_LOGS)/gds.log 2>&1
 	rm -f $(TOP_STAMPS)/final.* && touch $@
@@ -161,17 +164,17 @@ top-clock-report:
 	for corner in slow fast; do \
 		REPORT_DEF=$(TOP_BUILD)/$(TOP_REPORT_STAGE).def REPORT_SPEF=$(wildcard $(TOP_BUILD)/$(TOP_REPORT_STAGE).spef) \
 		REPORT_CORNER=$$corner PLATFORM_DIR=$(TOP_PLATFORM) TILE_LEF=$(TOP_TILE_LEF) \
-		TILE_LIB=build/dbf_tile/views/dbf_tile_$$corner.lib \
+		TILE_LIB=build/$(TILE_LEVEL)/views/$(TILE_LEVEL)_$$corner.lib \
 		$(TOP_PIN) openroad -exit -no_init scripts/clock_report.tcl \
 		> $(TOP_BUILD)/reports/$(TOP_REPORT_STAGE).clock_$$corner.txt 2>&1 || exit 1; \
 		grep -A40 '^CLOCK REPORT' $(TOP_BUILD)/reports/$(TOP_REPORT_STAGE).clock_$$corner.txt; \
 	done
 
 # CHECKS
-TOP_EARLY_OUT ?= build/signoff/dbf_top.early
+TOP_EARLY_OUT ?= build/signoff/$(TOP_LEVEL).early
 
 top-early: $(TOP_PLACE_STAMP)
-	signoff run signoff/dbf_top.toml --early $(TOP_BUILD)/3_place.def --out $(TOP_EARLY_OUT)
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_BUILD)/3_place.def --out $(TOP_EARLY_OUT)
 
 # FLOORPLAN CHECKS
 # The placed design of each level against its floorplan and scan plan. The case under
@@ -186,7 +189,7 @@ floorplan-check-top: $(TOP_PLACE_STAMP)
 
 floorplan-check-tile:
 	@mkdir -p $(TOP_LOGS)
-	CHECK_LEVEL=tile CHECK_DEF=build/dbf_tile/3_place.def $(TOP_CHECK) > $(TOP_LOGS)/check_floorplan_tile.log 2>&1 \
+	CHECK_LEVEL=tile CHECK_DEF=build/$(TILE_LEVEL)/3_place.def $(TOP_CHECK) > $(TOP_LOGS)/check_floorplan_tile.log 2>&1 \
 		|| { grep -E '^(PASS|FAIL)' $(TOP_LOGS)/check_floorplan_tile.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(TOP_LOGS)/check_floorplan_tile.log
 
@@ -202,11 +205,11 @@ top-image: $(TOP_PLACE_STAMP)
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) IMAGE_STAGE=3_place \
 		IMAGE_LEFS="$(TOP_TILE_LEF)" IMAGE_FILE=$(TOP_BUILD)/3_place.png \
 		openroad -exit $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/image.log 2>&1
-	convert $(TOP_BUILD)/3_place.png -resize 900x -colors 64 runs/dbf_top_placed.png
+	convert $(TOP_BUILD)/3_place.png -resize 900x -colors 64 runs/$(TOP_LEVEL)_placed.png
 
 # The routed picture shows the signal layers and leaves M1 and the supply layers out.
 top-route-image: $(TOP_FINAL_STAMP)
 	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATFORM) IMAGE_STAGE=6_final \
 		IMAGE_LEFS="$(TOP_TILE_LEF)" IMAGE_FILE=$(TOP_BUILD)/6_final.png IMAGE_HIDE="M1 M8 M9 V7 V8" \
 		openroad -exit $(TOP_FLOW)/image.tcl > $(TOP_LOGS)/route_image.log 2>&1
-	convert $(TOP_BUILD)/6_final.png -resize 900x -colors 64 runs/dbf_top_routed.png
+	convert $(TOP_BUILD)/6_final.png -resize 900x -colors 64 runs/$(TOP_LEVEL)_routed.png
