@@ -22,7 +22,7 @@ The die was sized in release 1.0 from that release's tile of 46.656 by 116.64 um
 tiles, a clearance of 4.32 um and the 70 um keep-out made a least width of 397.456 um. The
 ratio set the height from it, 397.456 / 1.25 = 317.96 um, rounded up to two rows, 318.06 um,
 and the width is 1.25 x 318.06, rounded up to the tiles' step of 0.432 um, 397.872 um. The chip keeps that
-outline, so ``flow/dbf_top/setup.tcl`` now fixes the die at 397.872 by 318.06 um and the
+outline, so ``flow/dbf_top/settings.tcl`` now fixes the die at 397.872 by 318.06 um and the
 columns fit the tile to it.
 
 The tile's LEF gives 46.872 by 117.18 um. Tiles stand on a step of 0.432 um, the least common
@@ -352,3 +352,170 @@ port to port. ``make floorplan-check-top`` and ``make floorplan-check-tile`` run
 ``make floorplan-check-case`` shows that it fails on ``tests/cases/check_floorplan_unflipped.def``,
 a floorplan with the south row unflipped, a buffer in the keep-out and an ingress pin on the
 east edge.
+
+Two-beam derivative
+-------------------
+
+The derivative ``dbf_b2_top`` keeps the data flow of the four-beam top. Two rows of six tiles
+face a horizontal spine, column c holds subarrays c (north, R0) and c + 6 (south, MX), samples
+enter on the west edge, and the beams leave on the east edge. Its die is sized from its own
+tiles, which are 73% of the four-beam tile in both width and height, while the monitor keep-out
+stays 70 by 70 um. The north row must end west of the keep-out, so the die is about 78 um wider
+than the tile rows whatever their size. The keep-out therefore takes 24% of the die's width and
+30% of its height, against 18% and 22% at the four-beam top, and 7.1% of its area against 3.9%.
+``flow/dbf_b2_top/floorplan.tcl`` computes the figures below from the tile's LEF, the macro's
+LEF and the netlist's ports, with the settings in ``flow/dbf_b2_top/settings.tcl``. The later
+stages run the four-beam top's scripts, and the level's settings file gives them its spare
+clusters.
+
+.. image:: ../runs/dbf_b2_top_placed.png
+   :width: 600
+
+Outline
+~~~~~~~
+
+The tile's LEF gives 34.344 by 85.86 um, with its 157 pins on the south edge. The die's height
+follows from the two tile rows and the spine, and its width from the ratio.
+
+- Ingress pins: the 300 ingress pins stand on the spine's west edge, half on M4 and half on M6,
+  so that the spine stage carries them straight east. At 0.384 um between pins of one layer,
+  which is eight M4 tracks or six M6 tracks, they span 150 x 0.384 = 57.6 um, and with 1 um
+  kept at each end the spine needs 59.6 um. The four-beam top's 0.5 um rounds up to 0.528 um
+  on the M4 tracks and would need a spine of 81.2 um and a die 21.6 um taller and 27.2 um wider.
+- Macro row: with one macro per subarray the twelve macros stand in a single row of 28 um on
+  the spine's centre line. With a band of 9.5 um on each side for the window and capture
+  registers, as at the four-beam top, the row needs 47 um, so the ingress pins set the spine.
+- Height: 2 x 85.86 + 2 x 1.62 + 59.6 = 234.56 um, rounded up to two rows, 234.9 um.
+- Width: 1.25 x 234.9 = 293.625 um, rounded up to the tiles' step of 0.432 um, 293.76 um. The
+  die is 1.2506:1 and 69,004 um2.
+- Column pitch: the widest pitch on the step that leaves 4.32 um to the keep-out is
+  (293.76 - 70 - 4.32 - 2.16 - 34.344) / 5 = 36.587 um, rounded down to 36.288 um. Its tile
+  edges, taken modulo the 5.4 um spacing of the core's M7 straps, leave a widest gap of
+  0.648 um, which would put a 0.544 um strap 0.052 um from a tile edge. The script steps the
+  pitch down until the straps keep 0.1 um, which gives 35.856 um (a gap of 1.512 um, 0.484 um
+  clear).
+- Channels: 35.856 - 34.344 = 1.512 um. They hold no logic and no wire needs them, since the
+  spine reaches every tile pin and the clock and the supply cross the tiles above their M5.
+- Tile rows: from 2.16 um at the west edge to 2.16 + 5 x 35.856 + 34.344 = 215.784 um, which is
+  7.976 um west of the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x (um)
+     - y (um)
+   * - die
+     - 0 to 293.76
+     - 0 to 234.9
+   * - core (rows)
+     - 1.08 to 292.68
+     - 1.08 to 233.82
+   * - south tile row (MX)
+     - 2.16 to 215.784
+     - 1.62 to 87.48
+   * - spine
+     - 1.08 to 292.68
+     - 87.48 to 147.42 (59.94 um)
+   * - macro row
+     - 2.7 to 215.244
+     - 103.49 to 131.49
+   * - north tile row (R0)
+     - 2.16 to 215.784
+     - 147.42 to 233.28
+   * - keep-out
+     - 223.76 to 293.76
+     - 164.9 to 234.9
+   * - strip east of the tiles
+     - 220.104 to 292.68
+     - 1.08 to 164.9
+
+The strip east of the tiles is the keep-out's cost. It is 72.6 by 163.8 um, 17% of the die
+against 13.5% at the four-beam top, and holds the combiner's last levels and the egress
+registers at the spine's east end, the control unit by the APB pins on the south edge, and
+spare clusters. The spine runs on across it to the east edge, 17.5 um below the keep-out.
+
+Rows, blockages and taps follow the four-beam top. The tile rows with their margins and
+channels, the 4.32 um beside the last column and the keep-out hold no rows. The channels and
+the keep-out get hard placement blockages, and the keep-out bars M1 to M5, M8 and M9.
+
+Delay-line macros
+~~~~~~~~~~~~~~~~~
+
+Each column holds the two ``fakeregfile_64x64`` macros (8.36 by 28 um, all pins on the left
+edge on M4) of its subarrays, side by side in the macro row. The north subarray's macro stands
+0.54 um inside the column's west edge turned R180, so that its pins face east, and the south
+subarray's macro 0.54 um inside the east edge at R0, with its pins facing west. The delay-line
+logic of both lies in the 16.544 um between the two pin edges and in the bands above and below
+the row, which are 16.0 and 15.9 um tall. The macro's read data take the lowest 6 um of its pin
+edge at R0, so each macro's read data come out at the end of the row nearest its own tile, and
+its write data and addresses in the middle. The read pins then lie 22 to 24 um from the inputs
+of the nearer beam of their tile and 34 to 40 um from the farther beam's, so the window
+registers can stand within the 30 um of the read pins that the read path allows and still face
+their tile.
+
+The backs of two columns' macros stand 2.592 um apart across each channel, so the row blocks
+M1 to M4 for 19.3 um at every channel. The spine's east-west wires pass in the bands on M2 and
+M4 and cross the row on M6, which the macros' grid leaves free as at the four-beam top. The
+macros are found by their instance names (``gen_delay_line[i]``) and snapped to the M4 tracks.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge
+     - place
+   * - ``ingress_data``, ``ingress_valid``
+     - 300
+     - west
+     - y from 89.36 to 146.94 um, on M4 and M6
+   * - ``egress_data``, ``egress_valid``
+     - 66
+     - east
+     - within the spine's height (99.7 to 126.2 um), on M4 and M6
+   * - APB, ``pclk``, ``presetn``, ``sym_strobe``, ``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 125
+     - south
+     - under the strip, x from 221.4 to 292.5 um, on M5 and M7
+   * - ``clk``
+     - 1
+     - south
+     - x = 108.94 um, on M7
+
+The clock enters at the foot of the channel between columns 2 and 3, the middle of the tile
+array, and runs north on M7 to the root at the spine's centre, as at the four-beam top.
+
+Clock tree, grid and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock tree: the four-beam top's structure, with the root above the clock pin, repeaters on
+  the spine's centre line with a tap for each column and one for the strip, pad buffers that
+  balance the taps, the macros' gates four levels up their column tree, gated branches hung
+  by trial and the configuration bus's early leaf. The centre line is now the macro row, so
+  the trunk's buffers are legalized into the logic between the pin edges or into the nearest
+  band. The root's place above the clock pin falls where two macros' backs meet, so it is
+  legalized into the nearest free rows.
+- Power grid: the four-beam top's layers, widths and pitches. The core's M7 straps stand
+  5.292 um into the core, 0.484 um clear of the tile edges, and the tiles' M6 straps cross
+  their M5 pins as at the four-beam top. The bumps keep their 50 um grids: 22 VDD and 23 VSS
+  bumps lie outside the keep-out, against 44 and 47, for a power goal of 294 mW against
+  588 mW. The floorplan writes them to ``build/dbf_b2_top/bumps.toml``, and
+  ``flow/dbf_b2_top/bumps.toml`` keeps the present copy.
+- Spare cells: release 2.1's rule of 4 spare registers and 20 spare gates within 40 um of
+  every cell. A cluster stands on the centre line at each column's centre, between the pin
+  edges (6), in each band at each channel's centre, between two tiles' pin edges (10), in each
+  band at the west end for the ingress, where the first macro blocks the centre line (2), and
+  on a grid of 4 by 5 in the strip, 18.1 by 32.8 um apart (20). The 38 clusters hold 86 um2.
+- Scan: 16 chains as at the four-beam top. The 48 tile chains of 442 flops are dealt out west
+  to east, three to twelve chains and four to three, the top's own core flops level the 15
+  core chains at about 1,810 stages each, and chain 15 holds the ``pclk`` domain.
+
+``scripts/check_floorplan.tcl`` holds the placed derivative to this plan. It takes the design's
+name from the layout, and checks the 12 macros in one row across the spine's centre line, each
+in its own column and half (the north subarray's in the west half at R180, the south
+subarray's in the east half at R0), with the four-beam top's rules for the rest.

@@ -12,7 +12,9 @@ This note is the specification. It covers releases 1.0 to 3.0, and its last
 sections say what release 1.1 added to release 1.0, how release 2.0 gates
 the clock to save power, what release 2.1 adds for metal-only changes, the
 flag that release 2.1.1 added in metal, and how release 3.0 closes the same
-block at 1.50 GHz, which also meets the 1.40 GHz clock. Ports and registers are in
+block at 1.50 GHz, which also meets the 1.40 GHz clock. The note also covers
+the two-beam derivative, the same design built with two beams per tile, and
+its last section gives what that configuration changes. Ports and registers are in
 the interface notes (Arborg-DBF interface), and the findings of the plan
 review in the review table (Arborg-DBF design review).
 
@@ -1092,3 +1094,358 @@ Against the budgets of the closure, the release layouts give +23.4 and +11.4 ps 
 and +15.0 and +3.7 ps at the top at sign-off, flat timing +22.8 ps of setup (+15.0 ps on port
 paths) and +4.6 ps of hold, 22.91 and 562.6 mW, drops of 0.187% and 2.12%, and SLVT shares of
 8.5% and 12.0%. Read at 0.714 ns, the same layouts give +60.1 and +63.0 ps of setup.
+
+Two-beam derivative
+-------------------
+
+The two-beam derivative is the same block built with ``NUM_BEAMS`` = 2, for a
+radio unit that forms two beams per polarization. It is a configuration of
+the one design, so the RTL, model, testbench, constraints and flow library are
+shared, and it is full size for its configuration, with twelve subarrays,
+twelve tiles and twelve macros. It runs at release 3.0's core clock of
+0.666 ns and is rated at the specification's 0.714 ns on the same layouts.
+Each beam's function, the formats, the swap, the latency and the clocks,
+resets and crossings are those of the sections above.
+
+Configuration
+~~~~~~~~~~~~~
+
+- Defining ``DBF_TWO_BEAMS`` sets ``NUM_BEAMS`` to 2 in the package. The tile
+  is then hardened as ``dbf_b2_tile`` (twelve copies, ``u_tile_0`` to
+  ``u_tile_11``) and the top as ``dbf_b2_top``, so the views of both
+  configurations can stand side by side.
+- Each delay line has one 1R1W 64 x 64 macro (``gen_port[0]``), which serves
+  beams 0 and 1 as macro 0 does in four beams. Its read port alternates
+  between the two beams, so the addressing, fill, window and valid rules of
+  the section Delay line hold as written.
+- The egress narrows to ``egress_data[63:0]`` and ``egress_valid[1:0]``, and
+  the tile's beam buses to two beams. Every other port of the top is
+  unchanged.
+- The register map keeps its four-beam layout. ID reads 0x0DBF0102 and
+  REVISION 0x00000031 (release 3.1, the derivative's first), and what
+  the fields of beams 2 and 3 do is given in the interface notes
+  (Arborg-DBF interface, Two-beam derivative).
+- The steered run takes the first two beams of its table, each with its own
+  tone, direction, delays and shift.
+- Make selects the configuration with ``BEAMS=2``. That chooses the levels'
+  names, the definition, the build folders and the sign-off configurations
+  ``signoff/dbf_b2_tile.toml`` and ``signoff/dbf_b2_top.toml``, which hold
+  the specification's limits for the derivative. The constraint files are
+  the four-beam files. Without the variable make builds ``dbf_tile`` and
+  ``dbf_top``, whose netlists, layouts and DEFs do not change.
+
+The flow computes the tile's outline, pins and slice plan from its netlist,
+and the top's columns from the tile's view, as it does for four beams. Only
+these settings differ by configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - four beams
+     - two beams
+   * - tile spare grid (columns by rows)
+     - 4 x 6
+     - 2 x 7
+   * - rows a slice word is staggered over
+     - 6
+     - 4
+   * - top die (um)
+     - 397.872 x 318.06
+     - 293.76 x 234.9
+   * - macro rows in the spine
+     - 2
+     - 1
+   * - ingress pins, least distance on one layer
+     - 0.5 um
+     - 0.384 um
+   * - spare clusters of the top's ingress
+     - 3
+     - 2
+   * - spare grid of the top's east strip
+     - 3 x 7
+     - 4 x 5
+   * - delay-line macros
+     - 24
+     - 12
+
+Tile outline
+~~~~~~~~~~~~
+
+The first synthesis of the two-beam tile at 0.666 ns gives 10,298 cells, 1,768
+of them registers, in 1,577.6 um2 (four beams: 20,468 cells, 3,526 registers,
+3,130.7 um2). We size the outline from it as the floorplan script does, with
+cell areas from the kit's LEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - synthesized cells
+     - 1,577.6 um2
+   * - scan twins, 1,768 flops at 0.0729 um2 each (DFFHQNx1 and x2 to SDFHx1
+       and x2)
+     - 128.9 um2
+   * - spares, 14 clusters at 2.26 um2 with their tie-offs
+     - 31.6 um2
+   * - cells to place
+     - 1,738.1 um2
+   * - core at 68%
+     - 2,556.0 um2
+   * - core width, sqrt(2,556.0 / 2.5) = 31.975 um rounded up to four sites
+     - 32.184 um
+   * - die, with 1.08 um of margin on each side and 1:2.5 exactly
+     - 34.344 x 85.86 um, 2,948.8 um2
+   * - core height, in row pairs
+     - 154 pairs, 308 rows, 83.16 um
+   * - utilization of the rows
+     - 64.9%
+
+The margins would leave room for 155 row pairs, since (85.86 - 2.16) / 0.54
+is 155. The script takes the floor of that quotient, which falls just under
+155 in floating point, so it gets 154 pairs and the core ends 1.62 um below
+the die's north edge. The four-beam quotient, 215, came out whole.
+
+The width sits 0.8 um2 of cells above a step of four sites. A final netlist
+whose cells to place come to 0.8 um2 less gives a core 31.968 um wide and a
+die of 34.128 by 85.32 um. The top's die takes either tile (Top outline and
+spine, below).
+
+The spare grid has one column at the centre of each beam's band and seven
+rows at the centres of seven equal parts of the core's height, 11.88 um
+apart, the lowest 5.94 um above the core's south edge. The anchors are at
+x = 9.126 and 25.218 um and y = 7.02 + 11.88 k um (k = 0 to 6) on the die.
+No point of the core is more than 19.55 um from its second nearest anchor
+(the north-west corner), against 19.50 um for the four-beam grid, so the
+blocking step of release 3.0 (Closure as built) handles the corners as it
+does there, on about 40% more corner area (1.78 against 1.24 um2 beyond
+19 um). Six rows would leave the corners 22 um from a second cluster and
+about 42 um2 short of the rule. Eight rows would reach 17.55 um, but the
+spares would be 2.0% of the tile's cells, against 1.7% with seven.
+
+The 157 signal pins stand on the south edge, as in four beams. Each beam has
+60 (``in_data`` 24, ``in_valid``, ``in_swap``, ``out_data`` 32, ``out_valid``,
+``out_swap``), and the control group 37 (``clk``, ``rst_n``, ``scan_en``,
+``cfg_valid``, ``cfg_write``, ``cfg_addr`` 4, ``cfg_wdata`` 10, ``cfg_rdata``
+10, ``scan_in`` 4, ``scan_out`` 4). They are spread over the core's width at
+32.184 / 157 = 0.205 um, alternating between M5 and M3, so pins on one layer
+stand 0.41 um apart. The abstract has 159 pins with the supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, west to east
+     - pins
+     - x of the first and last pin (um)
+   * - beam 0
+     - 60
+     - 1.164 to 13.293
+   * - control, west
+     - 18
+     - 13.5 to 16.965
+   * - ``clk``, on M5 at the track nearest the die's centre (17.172 um)
+     - 1
+     - 17.148
+   * - control, east
+     - 18
+     - 17.361 to 20.844
+   * - beam 1
+     - 60
+     - 21.069 to 33.18
+
+Each beam's pins lie under its own band (1.08 to 17.172 um and 17.172 to
+33.264 um). The M5 straps of the tile's grid keep their width and pitch, which
+gives 11 pairs in place of 15.
+
+A beam's band is 16.092 um wide and holds the 29 slice columns at 0.555 um.
+We stagger each word over four rows rather than six, so that flops in one row
+stand 2.22 um apart, near the four-beam tile's 2.34 um, and a word
+takes 1.08 um. A row of a full word then holds columns 0, 4 and so on to 28,
+which span 16.89 um with the flop's width and so overrun the band by 0.8 um.
+The slice plan's site search moves such a flop along its row to the nearest
+free site, so at a band's east edge a few flops stand some sites from their
+nominal column. The plan lists the site that the search gives, and the slice
+check holds the routed tile to that site. The 42 words of a beam then take 168 of the 308 rows and leave
+140 rows for the logic between stages, 12.6 rows a unit. The stages start on
+rows 2, 34, 74, 106, 146, 182, 222, 232, 284 and 295, from the input to the
+output. At six rows a word the words would take 252 rows and leave about 5
+rows a unit, so the product logic would have to spread into the word rows. The
+slice check's 2 um applies as in four beams.
+
+The four chains hold 442 flops each. The port budgets are those of the same
+constraints, 40% of the period on each side of the boundary: 266.4 ps late at
+0.666 ns (285.6 ps at 0.714 ns), 20 ps early on the inputs and -10 ps early on
+the outputs, a ``BUFx2_ASAP7_75t_L`` on every input and 5 fF on every output.
+
+Top outline and spine
+~~~~~~~~~~~~~~~~~~~~~
+
+The data flow is the four-beam block's, so the arrangement is too. Samples
+enter at the west edge, the macros and the delay-line logic stand in a
+horizontal spine between the tile rows, the tiles face the spine from two
+rows of six, the capture registers stand in front of the tile pins, the
+column-pair sums and the total run east along the spine, and the egress
+registers stand at the east edge. The north row (R0) holds subarrays 0 to 5
+and the south row (MX) subarrays 6 to 11, so column c holds c and c + 6. The
+floorplan of the top (Arborg-DBF floorplan of the top, Two-beam derivative)
+gives the coordinates. What the smaller die changes is this:
+
+- The keep-out does not shrink with the tiles. The north row must end west of
+  it, so the die is about 78 um wider than the tile rows, and the keep-out
+  takes 24% of the die's width, 30% of its height and 7.1% of its area
+  (18%, 22% and 3.9% in four beams).
+- With one macro a subarray the twelve macros stand in a single row on the
+  spine's centre line, two to a column with their pin edges facing each other
+  16.544 um apart, and each macro's read data leave at the end nearest its own
+  tile. A macro row with a 9.5 um band on each side needs 47 um.
+- The 300 ingress pins set the spine instead. Split over M4 and M6 at
+  0.384 um (eight M4 or six M6 tracks), they need 57.6 um and 1 um at each
+  end, so the spine is 59.94 um tall (78.3 um in four beams).
+- Height: 2 x 85.86 + 2 x 1.62 + 59.6 = 234.56 um, rounded up to two rows,
+  234.9 um. Width: 1.25 x 234.9 rounded up to the tiles' step of 0.432 um,
+  293.76 um. The die is 1.2506:1 and 69,004 um2, 55% of the four-beam die.
+- Columns stand 35.856 um apart, the widest pitch on the step that keeps the
+  core's M7 straps 0.1 um clear of every tile edge, so the channels are
+  1.512 um and hold no logic. The tile rows end 7.976 um west of the keep-out.
+- The strip east of the tiles, 72.6 by 163.8 um under the keep-out, holds the
+  combiner's last levels, the egress registers at the spine's east end and the
+  control unit by the APB pins. The combiner's total stays on the spine, so the
+  gather from the westmost tiles is about 200 um, against the 217 um that
+  release 3.0 closed.
+
+The pins keep their edges. The ingress stands on the west edge across the
+spine (y 89.36 to 146.94 um), the egress on the east edge within the spine's
+height, the 125 APB, strobe, reset and scan pins on the south edge under the
+strip, and ``clk`` on M7 at the foot of the channel between columns 2 and 3.
+
+The spares keep release 2.1's rule of four registers and twenty gates within
+40 um of every cell at the top: a cluster between the pin edges at each
+column's centre, one in each band at each channel's centre, two at the west
+end for the ingress, and a grid of 4 by 5 in the strip, 38 clusters in all.
+The revision ties stand in the control unit as in four beams.
+
+Clock tree
+~~~~~~~~~~
+
+The clock structure is release 3.0's. The top has one core tree. Its root
+stands on the spine's centre line above the clock pin, at the centre of the
+tile array (x = 108.94 um). The trunk runs along the centre line, which is
+now the macro row, so its buffers stand between the macros' pin edges or in
+the nearest band, with a tap at each column and one in the strip. The tiles' clock pins are fed
+earlier by the tile's insertion delay, taken from its timing view.
+
+- Each macro's ``rclk`` and ``wclk`` gates (ICGx4) stand at its clock pins
+  behind one pad buffer, hung four levels up the tree from the nearest
+  register of its delay line. There are 24 such gates in place of 48.
+- The configuration bus's 15 address, data and write registers hang on an
+  early leaf about 40 ps ahead of their column's tree. The twelve valid
+  registers stay on the tree beside their tiles.
+- The 13 register gates (twelve delay shadows and the shift) are hung by
+  trying each net up their column's tree, as SLVT cells.
+- Pad buffers ahead of the taps bring each tap's mean register arrival to
+  within 1.25 pads of the latest at SS.
+
+The tile keeps one tree from its ``clk`` pin at the south edge's centre. It
+has 20 clock gates, half the four-beam tile's 40: six on the configuration
+registers, eight on the active coefficients and six on the product registers.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the four-beam grid, with the same layers, widths and pitches at
+both levels and M8 and M9 for supply alone. The script's rule for the top's
+M7 straps takes the widest gap between the tile edges modulo 5.4 um, which is
+1.512 um here, so the straps stand centred 3.996 um into the core, 0.484 um
+clear of the tile edges.
+
+The bumps follow the four-beam rule, a 50 um grid for each rail with 16 um
+pads, VDD a quarter pitch west and south of the die's centre and VSS half a
+pitch further, with the bumps whose pad would overlap the keep-out left out.
+The derivative's die holds 22 VDD and 23 VSS bumps, against 44 and 47 in four
+beams. The top draws about half the current on about half the bumps, so a
+bump carries about the four-beam current (286 mW on 45 bumps against 562.6 mW
+on 91, 1.03 times), and the drop should come out near the four-beam 2.12%.
+The floorplan writes the bump file, of which the flow keeps a copy for
+sign-off.
+
+Budgets
+~~~~~~~
+
+Placed cells are counted as sign-off counts them, taps and fill aside and the
+spares in. We scale the first synthesis by release 3.0's ratio of placed to
+synthesized cells at each level, 21,946 to 20,468 in the tile and 53,515 to
+38,560 at the top with the spares apart, and add the derivative's own spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - expected
+     - basis
+   * - placed cells, tile
+     - 12,000 (the specification's ceiling is 24,000)
+     - about 11,300
+     - 10,298 x 1.072, and 280 spare cells
+   * - placed cells, top
+     - 32,000 (the specification's ceiling is 64,000)
+     - about 30,800
+     - 21,635 x 1.388, and 792 spare cells with the revision spares
+   * - tile die, 1:2.5 at 68%
+     - 34.344 x 85.86 um, 2,948.8 um2
+     - cell area about 1,815 um2 placed, 68% of the rows
+     - release 3.0's routed tile has 4.5% more cell area than its floorplan
+       counts
+   * - top die, 1.25:1
+     - 293.76 x 234.9 um, 69,004 um2
+     - own cells about 4,400 um2
+     - release 3.0's ratio of routed to synthesized cell area, 1.34
+   * - spares, share of cell area
+     - at most 2%
+     - tile 1.7%, top 2.0%
+     - 31.6 and 86 um2
+   * - power on the steered run at TT, tile
+     - 11.6 mW
+     - 11.5 mW
+     - 22.91 mW x 10,298 / 20,468
+   * - power on the steered run at TT, top
+     - 294 mW
+     - 286 mW
+     - tiles 346.9 mW at the top x 0.503, macros 12 x 6.25 mW, own cells
+       65.6 mW x 21,635 / 38,560
+   * - static drop, tile
+     - 0.5%
+     - 0.18%
+     - 0.187% scaled by the power density, 3.9 against 4.1 mW per 1,000 um2
+       of die
+   * - static drop, top
+     - 2.5%
+     - about 2.2%
+     - 2.12% x 1.03 for the current a bump
+   * - latency
+     - 25 edges
+     - 21 and 22 edges (beams 0 and 1)
+     - the pipeline table, unchanged
+   * - throughput
+     - 2 samples per beam and cycle
+     - 2
+     - unchanged
+   * - tile boundary, each side
+     - 266.4 ps (40% of 0.666 ns)
+     - as release 3.0
+     - the same constraints
+   * - SLVT, each level
+     - 35% at most
+     - about 9% and 12%
+     - release 3.0's 8.5% and 12.0%
+
+The macros keep their activity, since each macro is still read on every
+cycle and written on every other, so their power does not halve with the
+beams. The tile's power has 0.1 mW of margin, so the LVT-to-RVT recovery of
+release 3.0 stays in its flow. The expected figures are estimates until the
+derivative's own runs give them.
+
+The top's chains 0 to 14 carry the 48 tile chains of 442 flops and about
+5,970 core flops of the top, about 1,810 stages each, and chain 15 the
+``pclk`` domain alone, as in four beams.
