@@ -54,19 +54,20 @@ proc setting {file name} {
 proc layer_number {name} { scan [string range $name 1 end] %d }
 
 # SETTINGS OF THE LEVEL
-# Each level is held to the outline, routing layers and chains of its plan.
+# Each level is held to the outline, routing layers and chains of its plan. The design's name
+# in the layout tells the four-beam design from the two-beam derivative.
+set design [$block getName]
+set limits signoff/$design.limits.toml
 switch $level {
     top {
         set aspect 1.25
         set chains 16
         set setup flow/dbf_top/setup.tcl
-        set limits signoff/dbf_top.limits.toml
     }
     tile {
         set aspect 0.4
         set chains 4
         set setup flow/dbf_tile/setup.tcl
-        set limits signoff/dbf_tile.limits.toml
     }
     default { error "CHECK_LEVEL must be top or tile" }
 }
@@ -285,8 +286,11 @@ if {$level eq "top"} {
     verdict channels [expr {$widest <= 10.0 && ![llength $filled]}] \
         [format "widest %.3f um, %d cells in channels %s" $widest [llength $filled] [lrange $filled 0 2]]
 
-    # A delay-line macro of subarray s stands in column s mod 6, north of the spine's centre
-    # for s under 6, with its pin edge towards the middle of its column.
+    # A delay-line macro of subarray s stands in column s mod 6. At the four-beam top the two
+    # macros of a subarray stand north of the spine's centre for s under 6, each with its pin
+    # edge towards the middle of its column. The derivative's one macro a subarray stands across
+    # the centre line, the north subarray's in the west half of its column turned R180 and the
+    # south subarray's in the east half at R0, so that both pin edges face the middle.
     set wrong {}
     set count 0
     foreach inst $macros {
@@ -294,6 +298,7 @@ if {$level eq "top"} {
         incr count
         set name [string map {\\ ""} [$inst getName]]
         if {![regexp {gen_delay_line\[(\d+)\].*gen_port\[(\d+)\]} $name -> subarray port]} { lappend wrong "$name unnamed"; continue }
+        if {[dict size $tiles] != 12} { lappend wrong "$name without its tiles"; continue }
         set box [$inst getBBox]
         set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set column_box [[dict get $tiles [expr {$subarray % 6}]] getBBox]
@@ -301,10 +306,18 @@ if {$level eq "top"} {
         set pins_east [expr {[$inst getOrient] in {MY R180}}]
         set middle [expr {([$column_box xMin] + [$column_box xMax]) / 2}]
         if {$centre_x < [$column_box xMin] || $centre_x > [$column_box xMax]} { lappend wrong "$name column" }
-        if {($subarray < 6) != ([$box yMin] >= $spine_centre)} { lappend wrong "$name half" }
-        if {$pins_east != ($centre_x < $middle)} { lappend wrong "$name [$inst getOrient]" }
+        if {$design eq "dbf_b2_top"} {
+            if {[$box yMin] >= $spine_centre || [$box yMax] <= $spine_centre} { lappend wrong "$name off the centre line" }
+            set expected [expr {$subarray < 6 ? "R180" : "R0"}]
+            if {[$inst getOrient] ne $expected || ($subarray < 6) != ($centre_x < $middle)} { lappend wrong "$name [$inst getOrient]" }
+        } else {
+            if {($subarray < 6) != ([$box yMin] >= $spine_centre)} { lappend wrong "$name half" }
+            if {$pins_east != ($centre_x < $middle)} { lappend wrong "$name [$inst getOrient]" }
+        }
     }
-    verdict macros [expr {$count == 24 && ![llength $wrong]}] "$count delay-line macros, [llength $wrong] misplaced [lrange $wrong 0 2]"
+    set expected_count [expr {$design eq "dbf_b2_top" ? 12 : 24}]
+    verdict macros [expr {$count == $expected_count && ![llength $wrong]}] \
+        "$count delay-line macros of $expected_count, [llength $wrong] misplaced [lrange $wrong 0 2]"
 }
 
 # SCAN CHAINS

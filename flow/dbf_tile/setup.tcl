@@ -13,10 +13,11 @@ set signal_layers M2-M5
 set hold_margin 11                  ;# ps
 
 # SPARES
-# One column of clusters at the centre of each beam's band, in six rows from south to north.
+# One column of clusters at the centre of each beam's band, in rows from south to north. The
+# two-beam tile's columns stand farther apart, so they take seven rows to reach its corners.
 source flow/common/spares.tcl
-set spare_columns 4
-set spare_rows 6
+set spare_columns [dict get {dbf_tile 4 dbf_b2_tile 2} $design]
+set spare_rows [dict get {dbf_tile 6 dbf_b2_tile 7} $design]
 set spare_reach 20                   ;# um, four registers and twenty gates (Arborg-DBF design plan, Spare cells)
 
 # Opens the tile from the netlist (no stage) or from a saved stage, with Liberty of the

@@ -9,7 +9,9 @@ set core [$block getCoreArea]
 set row_count [expr {[$core dy] / $row_height}]
 set beams [llength [get_ports in_valid*]]
 set columns 29
-set stagger 6
+# Rows a word is staggered over. The two-beam tile's narrower bands take four, which keeps
+# the flops of a row about as far apart as six do in the four-beam tile.
+set stagger [dict get {dbf_tile 6 dbf_b2_tile 4} $design]
 
 # register source names and their instances, as synthesis recorded them
 set record [open $results/synth.registers.tsv]
@@ -116,9 +118,9 @@ proc free_site {r wanted width} {
 }
 
 # SITES
-# Each beam owns a quarter of the core's width, in pin order. A word's bits are staggered over
-# six rows by their column, counted across the whole core, so that flops of one row stand six
-# column pitches apart.
+# Each beam owns an equal share of the core's width, in pin order. A word's bits are staggered
+# over the stagger's rows by their column, counted across the whole core, so that flops of one
+# row stand that many column pitches apart.
 set band [expr {double([$core dx]) / $beams}]
 set pitch [expr {$band / $columns}]
 set flop_width [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]}]

@@ -45,13 +45,8 @@ global_placement -timing_driven -density $place_density -incremental
 foreach inst $edge_registers { $inst setPlacementStatus PLACED }
 
 # SPARE CELLS
-# The spine's clusters stand level with the middles of the south and north macro rows, at
-# each tile column's centre (the delay-line logic between the macros' pin edges) and at each
-# channel's centre (between the backs of two columns' macros). That keeps them off the
-# register bands in front of the tile pins and off the centre line, where the combiner runs
-# east, which are the spine's most crowded edges at global route. The ingress at
-# the west end gets a column of its own in the bands and on the centre line, and the strip
-# east of the tiles a grid.
+# The level's settings place the clusters from the places of the tile rows, the macros and
+# the strip east of the tiles, which are read here.
 set tiles {}
 set srams {}
 foreach inst [$block getInsts] {
@@ -59,58 +54,32 @@ foreach inst [$block getInsts] {
     if {$master eq $tile_master} { lappend tiles [$inst getBBox] }
     if {$master eq $sram_master} { lappend srams [$inst getBBox] }
 }
+set die_top [expr {double([[$block getDieArea] dy]) / $micron}]
 set spine_south 0
-set spine_north $die_height
-set column_centres {}
+set spine_north $die_top
+set columns {}
 foreach box $tiles {
     set south [expr {double([$box yMin]) / $micron}]
     set north [expr {double([$box yMax]) / $micron}]
-    if {$south > $die_height / 2} {
+    if {$south > $die_top / 2} {
         set spine_north [expr {min($spine_north, $south)}]
-        lappend column_centres [list [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]]
+        lappend columns [list [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]]
     } else {
         set spine_south [expr {max($spine_south, $north)}]
     }
 }
-set column_centres [lsort -real -index 0 $column_centres]
+set columns [lsort -real -index 0 $columns]
 set macro_south 1e9
 set macro_north 0
 foreach box $srams {
     set macro_south [expr {min($macro_south, double([$box yMin]) / $micron)}]
     set macro_north [expr {max($macro_north, double([$box yMax]) / $micron)}]
 }
-set sram_half [expr {double([[lindex $srams 0] dy]) / $micron / 2}]
-set spine_rows [list [expr {$macro_south + $sram_half}] [expr {$macro_north - $sram_half}]]
-set ingress_rows [list [expr {($spine_south + $macro_south) / 2}] [expr {($spine_south + $spine_north) / 2}] \
-    [expr {($macro_north + $spine_north) / 2}]]
-set anchors {}
-foreach y $ingress_rows { lappend anchors [list [lindex $column_centres 0 0] $y] }
-set spare_columns {}
-set previous_east {}
-foreach column $column_centres {
-    lassign $column west east
-    if {$previous_east ne ""} { lappend spare_columns [expr {($previous_east + $west) / 2}] }
-    lappend spare_columns [expr {($west + $east) / 2}]
-    set previous_east $east
-}
-foreach x $spare_columns {
-    foreach y $spine_rows { lappend anchors [list $x $y] }
-}
-
 set core [$block getCoreArea]
-set strip_west [expr {$previous_east + $keepout_clearance}]
-set strip_east [expr {double([$core xMax]) / $micron}]
-set strip_south [expr {double([$core yMin]) / $micron}]
-set strip_north [expr {$die_height - $keepout_size}]
-set strip_columns 3
-set strip_rows 7
-for {set column 0} {$column < $strip_columns} {incr column} {
-    for {set row 0} {$row < $strip_rows} {incr row} {
-        lappend anchors [list [expr {$strip_west + ($column + 0.5) * ($strip_east - $strip_west) / $strip_columns}] \
-            [expr {$strip_south + ($row + 0.5) * ($strip_north - $strip_south) / $strip_rows}]]
-    }
-}
-spares_place $anchors
+set strip [list [expr {[lindex $columns end 1] + $keepout_clearance}] [expr {double([$core yMin]) / $micron}] \
+    [expr {double([$core xMax]) / $micron}] [expr {$die_top - $keepout_size}]]
+spares_place [spare_anchors [dict create columns $columns spine [list $spine_south $spine_north] \
+    macros [list $macro_south $macro_north] macro_height [expr {double([[lindex $srams 0] dy]) / $micron}] strip $strip]]
 
 # REVISION TIES
 # Each bit's tie gets a tie of the other level beside it, so that a change of metal and via

@@ -41,23 +41,14 @@ proc set_wires {} {
 }
 
 # FLOORPLAN
-set die_width 397.872               ;# the chip's outline for the block, 1.25:1, kept since release 1.0
-set die_height 318.06
-set edge_margin 2.16                ;# west die edge to the first tile column
-set row_margin 1.62                 ;# north and south die edges to the tile rows
+# Sizes and margins of the level's own floorplan stand in its settings file.
 set channel_most 10.0               ;# between tiles
 set keepout_size 70.0               ;# monitor square at the north-east corner
-set keepout_clearance 4.32          ;# tile rows to the keep-out
-set spine_least 72.0                ;# two macro rows and their logic bands
-set macro_gap 4.32                  ;# between the north and south macro rows
-set macro_inset 2.16                ;# column edge to the outer macro
-set tile_halo 0.54                  ;# rows kept off the tile's pin edge
-set macro_halo {1.08 0.54}          ;# rows kept off the macros, x and y
 set tap_distance 25
 set tap_master TAPCELL_ASAP7_75t_L
-set pin_spacing 0.5                 ;# least distance between pins of one layer
 set signal_layers M2-M7
 set clock_layers M4-M7
+source flow/$design/settings.tcl
 
 # POWER
 set rail_width 0.018

@@ -9,6 +9,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 TOP_BUILD    := build/$(TOP_LEVEL)
 TOP_FLOW     := flow/dbf_top
+# Each top level has a floorplan and settings of its own, and shares the scripts of the other
+# stages under TOP_FLOW.
+TOP_LEVEL_FLOW := flow/$(TOP_LEVEL)
 TOP_STAMPS   := $(TOP_BUILD)/stamps
 TOP_LOGS     := $(TOP_BUILD)/logs
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -60,11 +63,12 @@ top_key = $(firstword $(shell { echo '$(1)'; cat $(2) 2>/dev/null; } | sha256sum
 
 # The tile's views enter by the tile's own key where its make fragment is loaded, else by
 # their content.
-TOP_COMMON := $(addprefix flow/common/,kit.tcl stage.tcl spares.tcl) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/geometry.tcl
+TOP_COMMON := $(addprefix flow/common/,kit.tcl stage.tcl spares.tcl) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/geometry.tcl \
+	$(TOP_LEVEL_FLOW)/settings.tcl
 TOP_KEY_TILE      := $(or $(TILE_KEY_ABSTRACT),$(call top_key,,$(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
 TOP_KEY_SYNTH     := $(call top_key,$(TOP_VTS) $(TOP_DONT_USE) $(TOP_KEY_TILE) $(TOP_LEVEL) $(RTL_DEFINES),$(TOP_RTL) $(TOP_SDC) \
 	tools/synth.tcl tools/tools.mk)
-TOP_KEY_FLOORPLAN := $(call top_key,$(TOP_KEY_SYNTH),$(TOP_COMMON) flow/common/scan.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/grid.tcl)
+TOP_KEY_FLOORPLAN := $(call top_key,$(TOP_KEY_SYNTH),$(TOP_COMMON) flow/common/scan.tcl $(TOP_LEVEL_FLOW)/floorplan.tcl $(TOP_FLOW)/grid.tcl)
 TOP_KEY_PLACE     := $(call top_key,$(TOP_KEY_FLOORPLAN),$(TOP_COMMON) flow/common/scan.tcl \
 	$(TOP_FLOW)/scan.tcl $(TOP_FLOW)/place.tcl)
 TOP_KEY_CLOCK     := $(call top_key,$(TOP_KEY_PLACE) $(PNR_CTS_ARGS),$(TOP_COMMON) $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/clock.tcl)
@@ -113,7 +117,7 @@ $(TOP_SYNTH_STAMP): $(TILE_ABSTRACT_STAMP)
 
 # LAYOUT
 $(TOP_FLOORPLAN_STAMP): $(TOP_SYNTH_STAMP)
-	$(TOP_PNR_ENV) $(TOP_PIN) $(PNR_RUN) $(TOP_FLOW)/floorplan.tcl > $(TOP_LOGS)/floorplan.log 2>&1
+	$(TOP_PNR_ENV) $(TOP_PIN) $(PNR_RUN) $(TOP_LEVEL_FLOW)/floorplan.tcl > $(TOP_LOGS)/floorplan.log 2>&1
 	rm -f $(TOP_STAMPS)/floorplan.* && touch $@
 
 $(TOP_TILE_TRACE): $(TILE_ABSTRACT_STAMP) checks/scan_shift.py
@@ -177,9 +181,11 @@ top-early: $(TOP_PLACE_STAMP)
 	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_BUILD)/3_place.def --out $(TOP_EARLY_OUT)
 
 # FLOORPLAN CHECKS
-# The placed design of each level against its floorplan and scan plan. The case under
-# tests/cases must fail.
+# The placed design of each level against its floorplan and scan plan. The configuration's
+# case under tests/cases must fail.
 TOP_CHECK := PLATFORM_DIR=$(TOP_PLATFORM) openroad -exit -no_init scripts/check_floorplan.tcl
+TOP_CHECK_CASE_dbf_top    := tests/cases/check_floorplan_unflipped.def
+TOP_CHECK_CASE_dbf_b2_top := tests/cases/check_floorplan_b2_stacked.def
 
 floorplan-check-top: $(TOP_PLACE_STAMP)
 	CHECK_LEVEL=top CHECK_DEF=$(TOP_BUILD)/3_place.def CHECK_LEFS=$(TOP_TILE_LEF) \
@@ -195,7 +201,7 @@ floorplan-check-tile:
 
 floorplan-check-case:
 	@mkdir -p $(TOP_LOGS)
-	! CHECK_LEVEL=top CHECK_DEF=tests/cases/check_floorplan_unflipped.def CHECK_LEFS=$(TOP_TILE_LEF) \
+	! CHECK_LEVEL=top CHECK_DEF=$(TOP_CHECK_CASE_$(TOP_LEVEL)) CHECK_LEFS=$(TOP_TILE_LEF) \
 		CHECK_TILE_CHAIN=$(TOP_TILE_CHAIN) $(TOP_CHECK) > $(TOP_LOGS)/check_floorplan_case.log 2>&1
 	@grep -E '^FAIL' $(TOP_LOGS)/check_floorplan_case.log
 
