@@ -24,4 +24,5 @@ PNR_HOLD_ARGS = -hold_missed_only
 
 # SIMULATION AND EQUIVALENCE
 SIM_RUN   = $(SIM) sim
+SIM_DEFINE = +define+
 EQUIV_RUN = $(EQUIV) --config
