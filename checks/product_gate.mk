@@ -1,9 +1,15 @@
+ifndef TILE_LEVEL
+include flow/config.mk
+endif
+
 # PRODUCT GATE
 # The feed-forward section behind its gated stage coefficient against release 1.1's ungated
 # pair: equal results in every cycle from reset, for both operand forms and both signs. The
 # clock is free and the clock gates are modelled as latches. The case drops the held zero flag
-# from the gate's enable and must fail on the result assertion in every form.
-PRODUCT_GATE_OUT     := build/checks/product_gate
+# from the gate's enable and must fail on the result assertion in every form. Both sides are
+# read with the configuration's defines, and the derivative's results go to a folder of their
+# own.
+PRODUCT_GATE_OUT     := build/checks/product_gate$(if $(RTL_DEFINES),.$(TILE_LEVEL))
 PRODUCT_GATE_SBY     := checks/product_gate.sby
 PRODUCT_GATE_TASKS   := sample_0_negate_0 sample_0_negate_1 sample_1_negate_0 sample_1_negate_1
 PRODUCT_GATE_CASE    := $(PRODUCT_GATE_OUT)/zero_held_dropped.sv
@@ -13,7 +19,9 @@ PRODUCT_GATE_TIMEOUT ?= 600
 
 # Coefficient file, folder prefix, log, and edges of the start-up reset (default 1).
 product_gate_run = mkdir -p $(PRODUCT_GATE_OUT) && echo '-G START_RESET_EDGES=$(or $(4),1)' > $(2).start_reset.f && \
+	$(if $(RTL_DEFINES),printf -- '-D %s\n' $(RTL_DEFINES),true) > $(2).defines.f && \
 	PRODUCT_GATE_ROOT=$(CURDIR) PRODUCT_GATE_COEFFICIENT=$(1) PRODUCT_GATE_START_RESET=$(CURDIR)/$(2).start_reset.f \
+	PRODUCT_GATE_DEFINES=$(CURDIR)/$(2).defines.f \
 	timeout $(PRODUCT_GATE_TIMEOUT) taskset -c $(PRODUCT_GATE_CPUS) \
 	sby -f -j $(PRODUCT_GATE_JOBS) --prefix $(2) $(PRODUCT_GATE_SBY) $(PRODUCT_GATE_TASKS) > $(3) 2>&1
 

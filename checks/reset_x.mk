@@ -1,11 +1,16 @@
 ifndef GATE_SIM_ARGS
 include tools/gate_sim.mk
 endif
+ifndef TOP_LEVEL
+include flow/config.mk
+endif
 
 # FOUR-STATE RESET CHECK
 # The top runs from unknown registers through power-on, core, APB and joint resets, and
-# fails on any unknown control output after the first release.
-RESET_X_OUT      := build/checks/reset_x
+# fails on any unknown control output after the first release. The design and the testbench
+# take the configuration's defines, a run must report the configuration's beam count, and the
+# derivative's results go to a folder of their own.
+RESET_X_OUT      := build/checks/reset_x$(if $(RTL_DEFINES),.$(TOP_LEVEL))
 RESET_X_FILES    := checks/reset_x.f
 RESET_X_TOP      := dbf_reset_x_tb
 RESET_X_SEEDS    ?= 1 2
@@ -19,7 +24,8 @@ RESET_X_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7
 	asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 
 RESET_X_SIM_ARGS ?=
-RESET_X_SIM = timeout $(RESET_X_TIMEOUT) taskset -c $(RESET_X_CPUS) $(SIM_RUN) $(RESET_X_SIM_ARGS)
+RESET_X_SIM = timeout $(RESET_X_TIMEOUT) taskset -c $(RESET_X_CPUS) $(SIM_RUN) $(RESET_X_SIM_ARGS) \
+	$(addprefix $(SIM_DEFINE),$(RTL_DEFINES))
 
 OWN_CHECKS += check-reset-x
 OWN_CHECK_CASES += check-reset-x-case
@@ -37,7 +43,8 @@ check-reset-x:
 	    status=$$?; \
 	    echo "power-on $$power_on, seed $$seed, exit $$status, $$log"; \
 	    grep -E 'reset_x: |unknown .* at ' $$log; \
-	    if [ $$status -ne 0 ] || ! grep -q '^reset_x: PASS' $$log; then failed=1; fi; \
+	    if [ $$status -ne 0 ] || ! grep -q '^reset_x: PASS' $$log || ! grep -q '^reset_x: $(BEAMS) beams' $$log; then \
+	      failed=1; fi; \
 	  done; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "check-reset-x: FAIL"; exit 1; fi; \

@@ -2,9 +2,11 @@ Arborg-DBF interface
 ====================
 
 These notes give what is seen at the ports and registers of ``dbf_top`` and of
-its hardened tile ``dbf_tile``. Times are counted in ``clk`` edges as in the
-design plan (Arborg-DBF design plan, Numbering), where edge R is the first
-edge at which the core reset synchronizer samples ``rst_n`` high.
+its hardened tile ``dbf_tile``, and of the two-beam derivative ``dbf_b2_top``
+with its tile ``dbf_b2_tile`` (Two-beam derivative). Times are counted in
+``clk`` edges as in the design plan (Arborg-DBF design plan, Numbering),
+where edge R is the first edge at which the core reset synchronizer samples
+``rst_n`` high.
 
 Top ports
 ---------
@@ -179,8 +181,8 @@ offsets as at the top.
 
 A tile output pair leaves eight edges after its input pair was captured. A
 configuration write to coefficient code 3, or to a beam at or above
-``NUM_BEAMS``, changes nothing. The tile checks no code: the register file
-refuses illegal ones before they reach it.
+``NUM_BEAMS``, changes nothing, and a read of one returns zero. The tile
+checks no code: the register file refuses illegal ones before they reach it.
 
 Registers
 ---------
@@ -204,7 +206,7 @@ reached through the bridge, so its access has wait states.
      - APB
      - RO
      - 31:8 0x0DBF01, 7:0 ``NUM_BEAMS``
-     - 0x0DBF0104
+     - 0x0DBF0104, 0x0DBF0102 in the derivative
    * - 0x004
      - STATUS
      - APB
@@ -241,7 +243,7 @@ reached through the bridge, so its access has wait states.
      - APB
      - RO
      - 3:0 MINOR and 7:4 MAJOR of the base-layer release, 11:8 METAL, added in release 2.1
-     - 0x00000030
+     - 0x00000030, 0x00000031 in the derivative
    * - 0x100 + 4i
      - DELAY_i
      - core
@@ -347,6 +349,8 @@ bit either value. Bits 31:12 read as zero. The value does not depend on any rese
      - 0x00000121
    * - 3.0, with STROBE in the base layers
      - 0x00000030
+   * - 3.1, the two-beam derivative of 3.0
+     - 0x00000031
 
 Errors
 ~~~~~~
@@ -366,6 +370,9 @@ cases:
   one with no byte enabled and one that would only clear STROBE
 - a write that would leave a delay above 240, a shift above 4, code 0x200
   in any coefficient, or a negative a2 or a4
+
+The APB side refuses the first two cases itself. They end in the first
+access cycle with no wait states, whether the core is in reset or not.
 
 A core reset that arrives while a core-side access is in flight ends it with
 PSLVERR, or with the core side's own response if the core side had already
@@ -433,3 +440,69 @@ Where requests meet
   edge, for beams 0 and 2 on R + 8 + 2g and for beams 1 and 3 on R + 9 + 2g.
   The read and write addresses differ in every write cycle at every legal
   delay.
+
+Two-beam derivative
+-------------------
+
+The derivative is the same RTL built with ``DBF_TWO_BEAMS`` defined, so
+``NUM_BEAMS`` is 2 and the levels are ``dbf_b2_top`` and ``dbf_b2_tile``.
+Its ports are those of the tables above at two beams. ``egress_data`` is 64
+bits wide and ``egress_valid`` 2, and the tile's beam buses (``in_data``,
+``in_valid``, ``in_swap``, ``out_data``, ``out_valid`` and ``out_swap``)
+shrink in the same way. Beam 0 keeps the timing given above for beams 0 and
+2, and beam 1 that of beams 1 and 3. Each delay line has one macro, which
+serves both beams in the slots of macro 0.
+
+Software tells the two builds apart by ID, whose bits 7:0 give the beam
+count (0x0DBF0102 here, 0x0DBF0104 in four beams). REVISION reads
+0x00000031 in the derivative and 0x00000030 in the four-beam design of
+release 3.0.
+
+The register map keeps its four-beam layout. In the derivative the places of
+beams 2 and 3 behave as follows, and every other access is as in four beams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - access
+     - outcome in the derivative
+   * - COEF_i_b_k, b = 2 or 3
+     - read
+     - PSLVERR with no wait states and ``prdata`` zero. The address is not in
+       the table, so the APB side refuses it, also while the core is in reset,
+       and no tile sees the access.
+   * - COEF_i_b_k, b = 2 or 3
+     - write
+     - PSLVERR with no wait states. Nothing changes, and no coefficient of
+       beams 0 and 1 is touched.
+   * - DELAY_i, bits 31:16
+     - read
+     - zero
+   * - DELAY_i, bits 31:16
+     - write
+     - ignored, whatever the value and ``pstrb[3:2]``. Only the delays of
+       beams 0 and 1 are held against 240, so a write whose fields of
+       beams 0 and 1 are legal ends OKAY. While LOCKED is set the write ends
+       with PSLVERR, as every DELAY_i write does, also with only
+       ``pstrb[3:2]`` set.
+   * - SHIFT, bits 31:16
+     - read
+     - zero
+   * - SHIFT, bits 31:16
+     - write
+     - ignored as for DELAY_i, so shifts of 5 to 7 there are not refused.
+       While LOCKED is set the write ends with PSLVERR.
+   * - CLIP, bits 3:2
+     - read
+     - zero, because beams 2 and 3 never clip
+   * - CLIP, bits 3:2
+     - write
+     - ignored, so a 1 there clears nothing
+
+Note that the two builds answer some writes differently. A DELAY_i write
+with a delay above 240 in bits 31:16, or a SHIFT write with a shift above 4
+there, ends with PSLVERR and changes nothing in four beams, but ends OKAY in
+the derivative and sets the fields of beams 0 and 1. Software that serves
+both builds reads ID first and writes zero to the fields of beams that the
+build lacks.

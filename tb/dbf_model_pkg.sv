@@ -1,16 +1,25 @@
 package dbf_model_pkg;
 
   // SIZES
-  localparam int NUM_SUBARRAYS = 12;
+  // The two-beam derivative is built with DBF_TWO_BEAMS defined, and reads release 3.1.
+`ifdef DBF_TWO_BEAMS
+  localparam int NUM_BEAMS = 2;
+  localparam logic [31:0] ID_VALUE = 32'h0DBF0102;
+  localparam int REVISION_MINOR = 1;
+`else
   localparam int NUM_BEAMS = 4;
+  localparam logic [31:0] ID_VALUE = 32'h0DBF0104;
+  localparam int REVISION_MINOR = 0;
+`endif
+  localparam int REVISION_MAJOR = 3;
+  localparam int REVISION_METAL = 0;
+  localparam int MAP_BEAMS = 4;                // beam fields in the register map
+  localparam int NUM_SUBARRAYS = 12;
   localparam int NUM_COEFS = 3;
   localparam int MAX_DELAY = 240;
   localparam int MAX_SHIFT = 4;
   localparam int FILL_GROUPS = 63;             // groups 0 to 62 read as zeros, not valid
-  localparam logic [31:0] ID_VALUE = 32'h0DBF0104;
-  localparam int REVISION_MAJOR = 3;
-  localparam int REVISION_MINOR = 0;
-  localparam int REVISION_METAL = 0;
+  localparam logic [31:0] BEAM_BITS = (32'(1) << NUM_BEAMS) - 1;
   localparam logic [31:0] REVISION_VALUE = {20'd0, 4'(REVISION_METAL), 4'(REVISION_MAJOR), 4'(REVISION_MINOR)};
 
   // TIMING, IN EDGES AFTER R
@@ -51,6 +60,18 @@ package dbf_model_pkg;
 
   function automatic logic [11:0] coef_address(int subarray, int beam, int coef);
     return ADDR_COEF + 12'(64 * subarray + 16 * beam + 4 * coef);
+  endfunction
+
+  // A beam that the build has, for tests written for four beams
+  function automatic int live_beam(int beam);
+    return beam % NUM_BEAMS;
+  endfunction
+
+  // DELAY or SHIFT as read back, with the bytes of beams that the build lacks at zero
+  function automatic logic [31:0] live_fields(logic [31:0] value);
+    for (int b = NUM_BEAMS; b < MAP_BEAMS; b++)
+      value[8*b +: 8] = 8'd0;
+    return value;
   endfunction
 
   // ARITHMETIC

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 module dbf_reset_x_tb;
+  import dbf_pkg::NUM_BEAMS;
 
   // BENCH LIMITS
   localparam real CLK_PERIOD_NS = 0.714;
@@ -37,8 +38,8 @@ module dbf_reset_x_tb;
   logic [287:0] ingress_data;
   logic [11:0] ingress_valid;
   logic sym_strobe;
-  wire [127:0] egress_data;
-  wire [3:0] egress_valid;
+  wire [32*NUM_BEAMS-1:0] egress_data;
+  wire [NUM_BEAMS-1:0] egress_valid;
   logic pclk = 1'b0;
   logic presetn = 1'b0;
   logic [11:0] paddr = '0;
@@ -55,7 +56,11 @@ module dbf_reset_x_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
+`ifdef DBF_TWO_BEAMS
+  dbf_b2_top dut (
+`else
   dbf_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .ingress_data(ingress_data),
@@ -81,8 +86,8 @@ module dbf_reset_x_tb;
   );
 
   // TILE FLAGS
-  logic [3:0] tile_valid [12];
-  logic [3:0] tile_swap [12];
+  logic [NUM_BEAMS-1:0] tile_valid [12];
+  logic [NUM_BEAMS-1:0] tile_swap [12];
 
   assign tile_valid[0] = dut.u_tile_0.out_valid;
   assign tile_valid[1] = dut.u_tile_1.out_valid;
@@ -142,8 +147,8 @@ module dbf_reset_x_tb;
   int case_unknown [CASES];
   int case_accesses [CASES];
   int case_errors [CASES];
-  logic [3:0] case_egress_seen [CASES];
-  logic [47:0] case_swap_seen [CASES];
+  logic [NUM_BEAMS-1:0] case_egress_seen [CASES];
+  logic [12*NUM_BEAMS-1:0] case_swap_seen [CASES];
   int case_pready [CASES];
   int case_pslverr [CASES];
   int current_case = -1;
@@ -235,7 +240,7 @@ module dbf_reset_x_tb;
         case_core_edges[current_case]++;
         case_egress_seen[current_case] |= egress_valid;
         for (int tile = 0; tile < 12; tile++)
-          case_swap_seen[current_case][4*tile +: 4] |= tile_swap[tile];
+          case_swap_seen[current_case][NUM_BEAMS*tile +: NUM_BEAMS] |= tile_swap[tile];
       end
     end
     if (apb_checking)
@@ -371,9 +376,13 @@ module dbf_reset_x_tb;
   endtask
 
   // New settings for one subarray and beam, committed and swapped by a strobe, so that the
-  // swap flags run through the delay line, the tiles and the combiner.
+  // swap flags run through the delay line, the tiles and the combiner. DELAY reads back the
+  // fields of the beams that the build has.
+  localparam logic [31:0] DELAY_SETTING = 32'h0311_40F0;
+  localparam logic [31:0] DELAY_FIELDS = 32'((64'd1 << (8 * NUM_BEAMS)) - 1);
+
   task automatic update_and_swap(int subarray, int beam);
-    apb_write(ADDR_DELAY + 12'(4 * subarray), 32'h0311_40F0);
+    apb_write(ADDR_DELAY + 12'(4 * subarray), DELAY_SETTING);
     apb_write(coef_address(subarray, beam, 0), 32'd100);
     apb_write(coef_address(subarray, beam, 1), 32'd20);
     apb_write(coef_address(subarray, beam, 2), 32'd1);
@@ -386,7 +395,7 @@ module dbf_reset_x_tb;
 
     // the strobe that swapped leaves STROBE set
     apb_read_expect(ADDR_CTRL, 32'd4);
-    apb_read_expect(ADDR_DELAY + 12'(4 * subarray), 32'h0311_40F0);
+    apb_read_expect(ADDR_DELAY + 12'(4 * subarray), DELAY_SETTING & DELAY_FIELDS);
     apb_read_expect(coef_address(subarray, beam, 0), 32'd100);
   endtask
 
@@ -397,8 +406,8 @@ module dbf_reset_x_tb;
     apb_read(ADDR_CTRL);
     apb_read(ADDR_ID);
     apb_read(ADDR_STATUS);
-    update_and_swap(next_random() % 12, next_random() % 4);
-    apb_read(coef_address(next_random() % 12, next_random() % 4, 0));
+    update_and_swap(next_random() % 12, next_random() % NUM_BEAMS);
+    apb_read(coef_address(next_random() % 12, next_random() % NUM_BEAMS, 0));
     apb_read(ADDR_DELAY + 12'(4 * (next_random() % 12)));
     apb_write(12'h3FC, 32'd0);
     while (edge_count < stop_edge)
@@ -428,7 +437,7 @@ module dbf_reset_x_tb;
     real offset_ns;
     offset_ns = PCLK_PERIOD_NS * (next_random() % 4) + 0.01 * (next_random() % 1000);
     fork
-      apb_read(coef_address(next_random() % 12, next_random() % 4, 1));
+      apb_read(coef_address(next_random() % 12, next_random() % NUM_BEAMS, 1));
       begin
         @(posedge penable);
         #(offset_ns);
@@ -520,15 +529,16 @@ module dbf_reset_x_tb;
     int failed;
     bit exercised;
     failed = 0;
+    $display("reset_x: %0d beams", NUM_BEAMS);
     $display("reset_x: power-on, core outputs last unknown at %s, APB outputs at %s",
              core_unknown_edge == 0 ? "no clk edge" : $sformatf("clk edge %0d (%0.3f ns)", core_unknown_edge, core_unknown_ns),
              apb_unknown_edge == 0 ? "no pclk edge" : $sformatf("pclk edge %0d (%0.3f ns)", apb_unknown_edge, apb_unknown_ns));
     for (int n = 0; n < CASES; n++) begin
-      exercised = case_egress_seen[n] === 4'hF && case_swap_seen[n] === '1 && case_pready[n] > 0 && case_pslverr[n] > 0;
-      $display("reset_x: %s: %s, checked on %0d clk and %0d pclk edges, %0d transfers, %0d unknown, egress_valid high %b, out_swap high %0d of 48, pready %0d, pslverr %0d",
+      exercised = case_egress_seen[n] === '1 && case_swap_seen[n] === '1 && case_pready[n] > 0 && case_pslverr[n] > 0;
+      $display("reset_x: %s: %s, checked on %0d clk and %0d pclk edges, %0d transfers, %0d unknown, egress_valid high %b, out_swap high %0d of %0d, pready %0d, pslverr %0d",
                case_name[n], (case_unknown[n] == 0 && case_errors[n] == 0 && exercised) ? "PASS" : "FAIL",
                case_core_edges[n], case_apb_edges[n], case_accesses[n], case_unknown[n],
-               case_egress_seen[n], $countones(case_swap_seen[n]), case_pready[n], case_pslverr[n]);
+               case_egress_seen[n], $countones(case_swap_seen[n]), 12 * NUM_BEAMS, case_pready[n], case_pslverr[n]);
       if (!exercised)
         $error("reset_x: %s left a control output untoggled", case_name[n]);
       if (case_unknown[n] != 0 || case_errors[n] != 0 || !exercised)

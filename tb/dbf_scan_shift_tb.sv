@@ -40,7 +40,11 @@ module dbf_scan_shift_tb;
   // DESIGN
   // Shift mode holds scan enable high and both resets inactive. Functional inputs are zero.
 `ifdef SCAN_SHIFT_TOP
+`ifdef DBF_TWO_BEAMS
+  dbf_b2_top dut (
+`else
   dbf_top dut (
+`endif
     .clk           (clk),
     .pclk          (pclk),
     .rst_n         (1'b1),
@@ -65,7 +69,11 @@ module dbf_scan_shift_tb;
     .pslverr       ()
   );
 `else
+`ifdef DBF_TWO_BEAMS
+  dbf_b2_tile dut (
+`else
   dbf_tile dut (
+`endif
     .clk       (clk),
     .rst_n     (1'b1),
     .scan_en   (1'b1),

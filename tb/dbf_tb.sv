@@ -22,8 +22,8 @@ module dbf_tb;
   logic [287:0] ingress_data = '0;
   logic [11:0] ingress_valid = '0;
   logic sym_strobe = 1'b0;
-  wire [127:0] egress_data;
-  wire [3:0] egress_valid;
+  wire [32*NUM_BEAMS-1:0] egress_data;
+  wire [NUM_BEAMS-1:0] egress_valid;
   logic pclk = 1'b0;
   logic presetn = 1'b1;
   logic [11:0] paddr = '0;
@@ -40,7 +40,11 @@ module dbf_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
+`ifdef DBF_TWO_BEAMS
+  dbf_b2_top dut (
+`else
   dbf_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .ingress_data(ingress_data),
@@ -336,12 +340,13 @@ module dbf_tb;
   endfunction
 
   // STEERED TONES
-  // Tone k arrives from beam k's first direction
+  // Tone k arrives from beam k's first direction. The tables hold four beams, and a build
+  // with fewer takes the first ones.
   localparam real PI = 3.141592653589793;
   localparam real TONE_AMPLITUDE = 400.0;
   localparam int TONE_NOISE = 16;
-  real tone_frequency[NUM_BEAMS] = '{0.07, 0.13, 0.19, 0.27};
-  real tone_phase[NUM_BEAMS] = '{0.5, 2.0, 3.5, 5.0};    // fixed, in radians
+  real tone_frequency[MAP_BEAMS] = '{0.07, 0.13, 0.19, 0.27};
+  real tone_phase[MAP_BEAMS] = '{0.5, 2.0, 3.5, 5.0};    // fixed, in radians
   real tone_lag[NUM_BEAMS] = '{default: 0.0};
 
   function automatic logic [11:0] steered_sample(int subarray, int sample);
@@ -540,6 +545,8 @@ module dbf_tb;
         fail($sformatf("%s 0x%03h ended OKAY, expected PSLVERR", write ? "write" : "read", address));
       if (!write && rdata !== 32'd0)
         fail($sformatf("read 0x%03h ended with PSLVERR and data %08h, not zero", address, rdata));
+      if (waits != 0 && !apb_reset_recent)
+        fail($sformatf("%s 0x%03h took %0d wait states, expected none", write ? "write" : "read", address, waits));
       return;
     end
     if (error) begin
@@ -1093,8 +1100,8 @@ module dbf_tb;
   localparam int BEAM_DELAY_STEP = 60;
   localparam int STEERED_SHIFT = 2;
   localparam int STEERED_WINDOW = 1000;
-  real first_directions[NUM_BEAMS] = '{-50.0, -15.0, 20.0, 55.0};
-  real second_directions[NUM_BEAMS] = '{-44.0, -9.0, 26.0, 61.0};
+  real first_directions[MAP_BEAMS] = '{-50.0, -15.0, 20.0, 55.0};
+  real second_directions[MAP_BEAMS] = '{-44.0, -9.0, 26.0, 61.0};
   int steered_delay[NUM_SUBARRAYS][NUM_BEAMS];
   int steered_code[NUM_SUBARRAYS][NUM_BEAMS];
 
@@ -1153,8 +1160,12 @@ module dbf_tb;
   endfunction
 
   task automatic write_steering();
+    logic [31:0] word;
     for (int i = 0; i < NUM_SUBARRAYS; i++) begin
-      write_delays(i, steered_delay[i][0], steered_delay[i][1], steered_delay[i][2], steered_delay[i][3]);
+      word = '0;
+      for (int b = 0; b < NUM_BEAMS; b++)
+        word[8*b +: 8] = 8'(steered_delay[i][b]);
+      write_register(delay_address(i), word);
       for (int b = 0; b < NUM_BEAMS; b++)
         write_coefficients(i, b, steered_code[i][b]);
     end
@@ -1205,7 +1216,7 @@ module dbf_tb;
     power_up();
     write_coefficients(0, 0, 200);
     write_coefficients(3, 1, -300);
-    write_coefficients(6, 3, 90);
+    write_coefficients(6, live_beam(3), 90);
     for (int i = 0; i < NUM_SUBARRAYS; i++) begin
       pattern[0] = (i % 2) ? MAX_DELAY : 0;
       pattern[1] = 2 * i + 1;
@@ -1242,15 +1253,15 @@ module dbf_tb;
     for (int i = 0; i < 2; i++) begin
       write_coefficients(i, 0, 511);
       write_coefficients(i, 1, -511);
-      write_register(coef_address(i, 2, 2), 32'd511);
-      write_register(coef_address(i, 3, 1), 32'd511);
+      write_register(coef_address(i, live_beam(2), 2), 32'd511);
+      write_register(coef_address(i, live_beam(3), 1), 32'd511);
     end
     write_shifts(0, 1, 2, 3);
     commit_and_strobe(1'b0);
     wait_edges(350);
     write_shifts(4, 3, 0, 4);
-    write_register(coef_address(0, 2, 2), 32'd0);
-    write_register(coef_address(0, 3, 0), 32'h201);
+    write_register(coef_address(0, live_beam(2), 2), 32'd0);
+    write_register(coef_address(0, live_beam(3), 0), 32'h201);
     commit_and_strobe(1'b1);
     wait_edges(250);
     data_mode = 0;
@@ -1266,7 +1277,7 @@ module dbf_tb;
     write_delays(5, 0, 1, 2, 7);
     write_delays(8, 3, 0, 240, 4);
     write_coefficients(5, 1, 171);
-    write_coefficients(5, 2, 171);
+    write_coefficients(5, live_beam(2), 171);
     write_coefficients(8, 0, 171);
     commit_and_strobe(1'b0);
     wait_edges(200);
@@ -1321,7 +1332,7 @@ module dbf_tb;
     commit_and_strobe(1'b0);
     wait_edges(40);
 
-    // four-beam update with the strobe high on every cycle
+    // update of every beam with the strobe high on every cycle
     strobe_hold = 1'b1;
     write_delays(0, 3, 100, 240, 0);
     write_delays(4, 17, 0, 9, 233);
@@ -1338,7 +1349,7 @@ module dbf_tb;
 
     // two strobes close together
     write_delays(4, 0, 0, 0, 0);
-    write_coefficients(2, 3, -300);
+    write_coefficients(2, live_beam(3), -300);
     write_register(ADDR_CTRL, 32'h1);
     write_expect(ADDR_SHIFT, 32'h0, 4'hF, 1'b1);
     strobe_edges.push_back(edge_count + 20);
@@ -1403,12 +1414,24 @@ module dbf_tb;
   endtask
 
   // Alternating bits put every bit pair of a coefficient through its patterns. Round 0 uses
-  // a = -341 and -342, and round 1 a = 418 and -418, whose a2 is 341. The last round is random.
+  // a = -341 and -342, and round 1 a = 418 and -418, whose a2 is 341.
   function automatic int round_code(int round, int subarray, int beam);
-    case (round)
-      0: return ((subarray + beam) % 2) ? -342 : -341;
-      1: return ((subarray + beam) % 2) ? -418 : 418;
-      default: return random_range(-511, 511);
+    if (round == 0)
+      return ((subarray + beam) % 2) ? -342 : -341;
+    return ((subarray + beam) % 2) ? -418 : 418;
+  endfunction
+
+  // Rounds 2 and 3 write each field alone. Their codes step the Booth digits through -2 and +2
+  // in turn, -410, 358 and 102 for a, a2 and a4 from digit 0 and 409 in every field from digit 1,
+  // and each subarray and beam takes one set in round 2 and the other in round 3. Every digit
+  // of every stage thus selects both doubles that its position allows.
+  function automatic int double_code(int round, int subarray, int beam, int coef);
+    if ((subarray + beam + round) % 2)
+      return 409;
+    case (coef)
+      0: return -410;
+      1: return 358;
+      default: return 102;
     endcase
   endfunction
 
@@ -1418,17 +1441,22 @@ module dbf_tb;
     power_up();
 
     // new a, a2, a4 and delays on every subarray and beam at each swap
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       for (int i = 0; i < NUM_SUBARRAYS; i++) begin
         for (int b = 0; b < NUM_BEAMS; b++) begin
-          code[i][b] = round_code(round, i, b);
-          write_coefficients(i, b, code[i][b]);
+          if (round < 2) begin
+            code[i][b] = round_code(round, i, b);
+            write_coefficients(i, b, code[i][b]);
+          end else begin
+            for (int k = 0; k < NUM_COEFS; k++)
+              write_register(coef_address(i, b, k), 32'(double_code(round, i, b, k)) & 32'h3FF);
+          end
         end
         write_delays(i, random_range(0, MAX_DELAY), random_range(0, MAX_DELAY), random_range(0, MAX_DELAY),
                      random_range(0, MAX_DELAY));
       end
 
-      // read back all 144 COEF registers
+      // read back every COEF register
       if (round == 0)
         for (int i = 0; i < NUM_SUBARRAYS; i++)
           for (int b = 0; b < NUM_BEAMS; b++) begin
@@ -1481,36 +1509,40 @@ module dbf_tb;
 
     // byte strobes
     write_expect(ADDR_SHIFT, 32'h0403_0201, 4'b0101, 1'b0);
-    read_expect(ADDR_SHIFT, 32'h0003_0001);
+    read_expect(ADDR_SHIFT, live_fields(32'h0003_0001));
     write_expect(ADDR_SHIFT, 32'h0403_0201, 4'b1010, 1'b0);
-    read_expect(ADDR_SHIFT, 32'h0403_0201);
+    read_expect(ADDR_SHIFT, live_fields(32'h0403_0201));
     write_expect(ADDR_SHIFT, 32'hFFFF_FFFF, 4'b0000, 1'b0);
-    read_expect(ADDR_SHIFT, 32'h0403_0201);
+    read_expect(ADDR_SHIFT, live_fields(32'h0403_0201));
     write_expect(ADDR_SHIFT, 32'hF8F8_F8FC, 4'hF, 1'b0);
     read_expect(ADDR_SHIFT, 32'h0000_0004);
     write_expect(delay_address(7), 32'hF0EF_0102, 4'b0011, 1'b0);
     read_expect(delay_address(7), 32'h0000_0102);
     write_expect(delay_address(7), 32'hF0EF_0000, 4'b1100, 1'b0);
-    read_expect(delay_address(7), 32'hF0EF_0102);
-    write_expect(coef_address(3, 2, 0), 32'hFFFF_FF55, 4'b0001, 1'b0);
-    read_expect(coef_address(3, 2, 0), 32'h0000_0055);
-    write_expect(coef_address(3, 2, 0), 32'hFFFF_FEFF, 4'b0010, 1'b0);
-    read_expect(coef_address(3, 2, 0), 32'h0000_0255);
-    write_expect(coef_address(11, 3, 2), 32'hFFFF_FDFF, 4'hF, 1'b0);
-    read_expect(coef_address(11, 3, 2), 32'h0000_01FF);
+    read_expect(delay_address(7), live_fields(32'hF0EF_0102));
+    write_expect(coef_address(3, live_beam(2), 0), 32'hFFFF_FF55, 4'b0001, 1'b0);
+    read_expect(coef_address(3, live_beam(2), 0), 32'h0000_0055);
+    write_expect(coef_address(3, live_beam(2), 0), 32'hFFFF_FEFF, 4'b0010, 1'b0);
+    read_expect(coef_address(3, live_beam(2), 0), 32'h0000_0255);
+    write_expect(coef_address(11, live_beam(3), 2), 32'hFFFF_FDFF, 4'hF, 1'b0);
+    read_expect(coef_address(11, live_beam(3), 2), 32'h0000_01FF);
 
-    // DR-6 delay and shift limits on beams 1 and 3
+    // DR-6 delay and shift limits, one beam at a time with the other fields kept
     write_expect(delay_address(2), 32'h00F0_00F0, 4'hF, 1'b0);
     foreach (illegal_delays[n]) begin
       int code;
+      logic [31:0] base;
       code = illegal_delays[n];
-      write_expect(delay_address(2), {8'd0, 8'(code), 8'd0, 8'd0}, 4'hF, 1'b1);
-      write_expect(delay_address(2), {8'(code), 8'd0, 8'd0, 8'd0}, 4'b1000, 1'b1);
-      read_expect(delay_address(2), 32'h00F0_00F0);
+      for (int b = 0; b < MAP_BEAMS; b++) begin
+        base = 32'h00F0_00F0 & ~(32'hFF << (8 * b));
+        write_expect(delay_address(2), base | (32'(code) << (8 * b)), 4'hF, b < NUM_BEAMS);
+        write_expect(delay_address(2), 32'(code) << (8 * b), 4'(1) << b, b < NUM_BEAMS);
+      end
+      read_expect(delay_address(2), live_fields(32'h00F0_00F0));
     end
     for (int code = 5; code <= 7; code++)
-      for (int b = 0; b < NUM_BEAMS; b++) begin
-        write_expect(ADDR_SHIFT, 32'(code) << (8 * b), 4'hF, 1'b1);
+      for (int b = 0; b < MAP_BEAMS; b++) begin
+        write_expect(ADDR_SHIFT, (32'h4 & ~(32'hFF << (8 * b))) | (32'(code) << (8 * b)), 4'hF, b < NUM_BEAMS);
         read_expect(ADDR_SHIFT, 32'h0000_0004);
       end
 
@@ -1530,6 +1562,33 @@ module dbf_tb;
     read_expect(coef_address(subarray, 1, 1), 32'h1FF);
     read_expect(coef_address(subarray, 1, 2), 32'h1FC);
 
+    // BEAMS ABOVE NUM_BEAMS
+    // Their COEF registers are not in the map, so the APB side refuses them at once and no
+    // tile sees the access. Their DELAY, SHIFT and CLIP fields read as zero and take no
+    // write, so no value in them is refused.
+    for (int b = NUM_BEAMS; b < MAP_BEAMS; b++)
+      for (int k = 0; k < NUM_COEFS; k++) begin
+        subarray = random_range(0, NUM_SUBARRAYS - 1);
+        write_expect(coef_address(subarray, live_beam(b), k), 32'(k == 0 ? -77 : 77) & 32'h3FF, 4'hF, 1'b0);
+        check_register(coef_address(subarray, b, k));
+        write_expect(coef_address(subarray, b, k), 32'h155, 4'hF, 1'b1);
+        write_expect(coef_address(subarray, b, k), 32'h200, 4'hF, 1'b1);
+        read_expect(coef_address(subarray, live_beam(b), k), 32'(k == 0 ? -77 : 77) & 32'h3FF);
+      end
+    if (NUM_BEAMS < MAP_BEAMS) begin
+      write_expect(delay_address(4), 32'hFFF1_0305, 4'hF, 1'b0);
+      read_expect(delay_address(4), 32'h0000_0305);
+      write_expect(delay_address(4), 32'h1111_1111, 4'b1100, 1'b0);
+      read_expect(delay_address(4), 32'h0000_0305);
+      write_expect(ADDR_SHIFT, 32'h0707_0103, 4'hF, 1'b0);
+      read_expect(ADDR_SHIFT, 32'h0000_0103);
+      write_expect(ADDR_SHIFT, 32'h0202_0202, 4'b1100, 1'b0);
+      read_expect(ADDR_SHIFT, 32'h0000_0103);
+      write_expect(ADDR_CLIP, ~BEAM_BITS, 4'hF, 1'b0);
+      check_register(ADDR_CLIP);
+      write_expect(ADDR_SHIFT, 32'h0000_0004, 4'hF, 1'b0);
+    end
+
     // lock
     write_expect(ADDR_CTRL, 32'h0, 4'hF, 1'b0);
     read_expect(ADDR_CTRL, 32'h0);
@@ -1539,8 +1598,10 @@ module dbf_tb;
     read_expect(ADDR_CTRL, 32'h3);
     write_expect(ADDR_SHIFT, 32'h0, 4'hF, 1'b1);
     write_expect(ADDR_SHIFT, 32'h0, 4'h0, 1'b1);
+    write_expect(ADDR_SHIFT, 32'h0, 4'b1100, 1'b1);
     write_expect(delay_address(2), 32'h0, 4'hF, 1'b1);
-    write_expect(coef_address(3, 2, 0), 32'h0, 4'hF, 1'b1);
+    write_expect(delay_address(2), 32'h0, 4'b1100, 1'b1);
+    write_expect(coef_address(3, live_beam(2), 0), 32'h0, 4'hF, 1'b1);
     write_expect(ADDR_CTRL, 32'h0, 4'hF, 1'b1);
     write_expect(ADDR_CTRL, 32'h1, 4'hF, 1'b1);
     read_expect(ADDR_SHIFT, 32'h0000_0004);
@@ -1549,7 +1610,7 @@ module dbf_tb;
     read_expect(ADDR_CTRL, STROBE_BIT);
     read_expect(ADDR_SWAP_COUNT, 32'h1);
     write_expect(ADDR_SHIFT, 32'h0001_0203, 4'hF, 1'b0);
-    read_expect(ADDR_SHIFT, 32'h0001_0203);
+    read_expect(ADDR_SHIFT, live_fields(32'h0001_0203));
     read_expect(ADDR_ID, ID_VALUE);
     read_expect(ADDR_STATUS, 32'h0);
     drain();
@@ -1560,7 +1621,7 @@ module dbf_tb;
     write_delays(7, 0, 2, 99, 150);
     write_shifts(2, 0, 4, 1);
     write_coefficients(3, 0, 300);
-    write_coefficients(10, 2, -410);
+    write_coefficients(10, live_beam(2), -410);
     commit_and_strobe(1'b0);
   endtask
 
@@ -1572,8 +1633,8 @@ module dbf_tb;
       read_expect(delay_address(i), 32'h0);
     for (int k = 0; k < NUM_COEFS; k++) begin
       read_expect(coef_address(3, 0, k), 32'h0);
-      read_expect(coef_address(10, 2, k), 32'h0);
-      read_expect(coef_address(random_range(0, 11), random_range(0, 3), k), 32'h0);
+      read_expect(coef_address(10, live_beam(2), k), 32'h0);
+      read_expect(coef_address(random_range(0, 11), random_range(0, NUM_BEAMS - 1), k), 32'h0);
     end
   endtask
 
@@ -1602,6 +1663,8 @@ module dbf_tb;
         read_expect(ADDR_STATUS, 32'h1);
         check_register(ADDR_SHIFT);
         write_register(ADDR_SHIFT, 32'h4);
+        check_register(coef_address(5, MAP_BEAMS - 1, 1));
+        write_register(coef_address(5, MAP_BEAMS - 1, 1), 32'h10);
         read_expect(ADDR_ID, ID_VALUE);
       end
     join
@@ -1789,7 +1852,7 @@ module dbf_tb;
     write_shifts(0, 0, 0, 0);
     commit_and_strobe(1'b0);
     full_scale_burst(-2048, 4);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
     drain();
   endtask
 
@@ -1843,7 +1906,7 @@ module dbf_tb;
         wait_edges(8);
         level[0] = 0;
         wait_edges(EGRESS_EDGE + 8);
-        read_expect(ADDR_CLIP, clipped ? 32'hF : 32'h0);
+        read_expect(ADDR_CLIP, clipped ? BEAM_BITS : 32'h0);
         if (clipped)
           clear_clip();
       end
@@ -1854,32 +1917,32 @@ module dbf_tb;
   task automatic test_clip_clear();
     clip_setup();
     full_scale_burst(2047, 6);
-    read_expect(ADDR_CLIP, 32'hF);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
+    read_expect(ADDR_CLIP, BEAM_BITS);
 
     // one flag at a time, and a one on a clear flag sets nothing
     write_expect(ADDR_CLIP, 32'h1, 4'hF, 1'b0);
-    read_expect(ADDR_CLIP, 32'hE);
+    read_expect(ADDR_CLIP, BEAM_BITS & 32'hE);
     write_expect(ADDR_CLIP, 32'h4, 4'hF, 1'b0);
-    read_expect(ADDR_CLIP, 32'hA);
+    read_expect(ADDR_CLIP, BEAM_BITS & 32'hA);
     write_expect(ADDR_CLIP, 32'h8, 4'hF, 1'b0);
-    read_expect(ADDR_CLIP, 32'h2);
+    read_expect(ADDR_CLIP, BEAM_BITS & 32'h2);
     write_expect(ADDR_CLIP, 32'h5, 4'hF, 1'b0);
-    read_expect(ADDR_CLIP, 32'h2);
+    read_expect(ADDR_CLIP, BEAM_BITS & 32'h2);
     write_expect(ADDR_CLIP, 32'h2, 4'hF, 1'b0);
     read_expect(ADDR_CLIP, 32'h0);
 
     // byte 0 alone decides, and bits above the beams clear nothing
     full_scale_burst(-2048, 6);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
     write_expect(ADDR_CLIP, 32'hFFFF_FFFF, 4'b1110, 1'b0);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
     write_expect(ADDR_CLIP, 32'hFFFF_FFFF, 4'b0000, 1'b0);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
     write_expect(ADDR_CLIP, 32'hFFFF_FFF0, 4'hF, 1'b0);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
     write_expect(ADDR_CLIP, 32'hFFFF_FF05, 4'b0001, 1'b0);
-    read_expect(ADDR_CLIP, 32'hA);
+    read_expect(ADDR_CLIP, BEAM_BITS & 32'hA);
     write_expect(ADDR_CLIP, 32'h0000_000A, 4'b0001, 1'b0);
     read_expect(ADDR_CLIP, 32'h0);
     write_expect(ADDR_CLIP, 32'h0, 4'hF, 1'b0);
@@ -1915,7 +1978,7 @@ module dbf_tb;
                          offset, half, error ? "PSLVERR" : "OKAY", rdata, expected));
         wait_until_edge(beam0_edge + 4);
         check_pulse_egress(beam0_edge, half, '1);
-        read_expect(ADDR_CLIP, 32'hF);
+        read_expect(ADDR_CLIP, BEAM_BITS);
       end
     drain();
   endtask
@@ -1935,7 +1998,7 @@ module dbf_tb;
         pulse_level = half ? 2047 : -2048;
         pulse_soon(!half, set_edge);
         wait_edges(EGRESS_EDGE + 8);
-        read_expect(ADDR_CLIP, 32'hF);
+        read_expect(ADDR_CLIP, BEAM_BITS);
         wait_timing_edge(reference);
         execute_edge = reference + write_lag;
         beam0_edge = execute_edge + offset;
@@ -1959,16 +2022,16 @@ module dbf_tb;
     bit error;
     clip_setup();
     full_scale_burst(2047, 6);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
 
     // commit pending
     write_expect(ADDR_CTRL, 32'h1, 4'hF, 1'b0);
     read_expect(ADDR_CTRL, 32'h3);
     write_expect(ADDR_SHIFT, 32'h1, 4'hF, 1'b1);
     write_expect(ADDR_CLIP, 32'h6, 4'hF, 1'b0);
-    read_expect(ADDR_CLIP, 32'h9);
+    read_expect(ADDR_CLIP, BEAM_BITS & 32'h9);
     full_scale_burst(-2048, 6);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
     write_expect(ADDR_CLIP, 32'hF, 4'b0001, 1'b0);
     read_expect(ADDR_CLIP, 32'h0);
     read_expect(ADDR_CTRL, 32'h3);
@@ -1999,10 +2062,10 @@ module dbf_tb;
 
     // APB reset alone keeps the flags
     full_scale_burst(2047, 6);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
     apb_reset_pulse(APB_RESET_MIN_NS);
     check_register(ADDR_CLIP);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
 
     // APB reset across a clear, which the core side may still complete
     fork
@@ -2026,14 +2089,14 @@ module dbf_tb;
 
     // core reset alone clears them, and clipping sets them again once the delay line has filled
     full_scale_burst(-2048, 6);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
     core_reset_pulse(CORE_RESET_MIN_NS);
     check_register(ADDR_CLIP);
     wait_edges(100);
     read_expect(ADDR_CLIP, 32'h0);
     wait_until_edge(release_edge + EGRESS_EDGE + 2 * FILL_GROUPS + 8);
     full_scale_burst(2047, 6);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
 
     // core reset while every beam clips
     set_levels(2047);
@@ -2041,14 +2104,14 @@ module dbf_tb;
     core_reset_pulse(CORE_RESET_MIN_NS);
     check_register(ADDR_CLIP);
     wait_until_edge(release_edge + EGRESS_EDGE + 2 * FILL_GROUPS + 8);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
     set_levels(0);
     wait_edges(EGRESS_EDGE + 8);
     clear_clip();
 
     // long core reset: CLIP answers with PSLVERR at once
     full_scale_burst(2047, 6);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
     fork
       core_reset_pulse(200.0);
       begin
@@ -2066,7 +2129,7 @@ module dbf_tb;
     // both resets together
     wait_until_edge(release_edge + EGRESS_EDGE + 2 * FILL_GROUPS + 8);
     full_scale_burst(-2048, 6);
-    read_expect(ADDR_CLIP, 32'hF);
+    read_expect(ADDR_CLIP, BEAM_BITS);
     fork
       core_reset_pulse(CORE_RESET_MIN_NS);
       apb_reset_pulse(APB_RESET_MIN_NS);
@@ -2489,7 +2552,7 @@ module dbf_tb;
   end
 
   // WATCHDOG
-  // The coefficient run makes about 600 register accesses, so it gets longer.
+  // The coefficient run makes about 800 register accesses, so it gets longer.
   initial begin
     string text;
     string names[$];

@@ -7,6 +7,7 @@ module dbf_tile_gate_tb;
   import dbf_model_pkg::saturate;
 
   localparam int EPISODES = 96;
+  localparam int MIN_PAIRS_PER_BEAM = 1250;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int LATENCY = 8;                      // input register to output register
   localparam int SETTLE = 7;                       // edges after a swap that still read the shadows
@@ -42,7 +43,11 @@ module dbf_tile_gate_tb;
   logic [NUM_BEAMS-1:0]                out_swap;
   logic [3:0]                          scan_out;
 
+`ifdef DBF_TWO_BEAMS
+  dbf_b2_tile dut (
+`else
   dbf_tile dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .in_data   (in_data),
@@ -291,10 +296,10 @@ module dbf_tile_gate_tb;
       beam = int'(applied_cfg_addr[3:2]);
       field = int'(applied_cfg_addr[1:0]);
       if (applied_cfg_write) begin
-        if (field < FIELDS)
+        if (field < FIELDS && beam < NUM_BEAMS)
           shadow[beam][field] = int'(signed'(applied_cfg_wdata));
       end else begin
-        read_expected = (field < FIELDS) ? CODE_WIDTH'(shadow[beam][field]) : '0;
+        read_expected = (field < FIELDS && beam < NUM_BEAMS) ? CODE_WIDTH'(shadow[beam][field]) : '0;
       end
     end
   endfunction
@@ -438,6 +443,13 @@ module dbf_tile_gate_tb;
     read_code(pick(0, NUM_BEAMS - 1), pick(0, FIELDS));
     write_code(pick(0, NUM_BEAMS - 1), 3, pick(1, 511));
     read_code(pick(0, NUM_BEAMS - 1), pick(0, FIELDS - 1));
+
+    // A tile with fewer than four beams holds nothing at the addresses of the others.
+    if (NUM_BEAMS < 4) begin
+      write_code(pick(NUM_BEAMS, 3), pick(0, FIELDS), pick(1, 511));
+      read_code(pick(NUM_BEAMS, 3), pick(0, FIELDS - 1));
+      read_code(pick(0, NUM_BEAMS - 1), pick(0, FIELDS - 1));
+    end
   endtask
 
   // Beams swap on their own pairs, up to three cycles apart.
@@ -518,7 +530,7 @@ module dbf_tile_gate_tb;
     if (errors != 0) begin
       $display("%0d mismatches", errors);
       $display("BENCH FAIL");
-    end else if (pairs_checked < 5000) begin
+    end else if (pairs_checked < MIN_PAIRS_PER_BEAM * NUM_BEAMS) begin
       $display("too few pairs checked");
       $display("BENCH FAIL");
     end else begin
