@@ -9,8 +9,8 @@ DIRECTIONS = ("in", "out")
 
 
 # PORTS OF THE TILE AGAINST THE TOP'S INSTANCES
-def port_widths(text):
-    header = re.search(r"^module dbf_tile\b.*?;(.*?)^endmodule", text, re.M | re.S)
+def port_widths(text, module):
+    header = re.search(rf"^module {module}\b.*?;(.*?)^endmodule", text, re.M | re.S)
     if not header:
         return None
     widths = {}
@@ -19,9 +19,9 @@ def port_widths(text):
     return widths
 
 
-def instance_widths(text, tiles):
+def instance_widths(text, module, tiles):
     found = {}
-    for match in re.finditer(r"^\s*dbf_tile\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+    for match in re.finditer(rf"^\s*{module}\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
         connections = {}
         for name, value in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^)]*?)\s*\)", match.group(2)):
             value = value.strip()
@@ -30,12 +30,12 @@ def instance_widths(text, tiles):
     return {tile: found.get(tile) for tile in tiles}
 
 
-def compare_ports(tile_netlist, top_netlist, tiles):
+def compare_ports(tile_netlist, top_netlist, module, tiles):
     lines, failures = [], []
-    ports = port_widths(Path(tile_netlist).read_text())
+    ports = port_widths(Path(tile_netlist).read_text(), module)
     if not ports:
-        return lines, [f"no module dbf_tile in {tile_netlist}"]
-    instances = instance_widths(Path(top_netlist).read_text(), tiles)
+        return lines, [f"no module {module} in {tile_netlist}"]
+    instances = instance_widths(Path(top_netlist).read_text(), module, tiles)
     bits = sum(ports.values())
     for tile, connections in instances.items():
         if connections is None:
@@ -140,12 +140,13 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--tiles", nargs="+", required=True)
+    parser.add_argument("--tile-module", required=True)
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--top-netlist", required=True)
     options = parser.parse_args()
     folder = Path(options.folder)
 
-    out, failures = compare_ports(options.tile_netlist, options.top_netlist, options.tiles)
+    out, failures = compare_ports(options.tile_netlist, options.top_netlist, options.tile_module, options.tiles)
     lines, problems = read_pins(folder / "pins.rpt")
     out += lines
     failures += problems

@@ -2,6 +2,7 @@ source flow/common/kit.tcl
 
 set session $::env(FLAT_SESSION)          ;# flat, views for the tiles as Liberty macros, or pins
 set report_file $::env(FLAT_REPORT)
+set tile_module $::env(FLAT_TILE_MODULE)
 set started [clock milliseconds]
 
 # TILE PINS AS THE TOP WAS ROUTED
@@ -10,7 +11,7 @@ set started [clock milliseconds]
 # that have moved.
 if {$session eq "pins"} {
     read_db $::env(FLAT_TOP_DB)
-    set master [[ord::get_db] findMaster dbf_tile]
+    set master [[ord::get_db] findMaster $tile_module]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     proc microns {values} { lmap value $values { format %.3f [expr {$value / double($::dbu)}] } }
     set routed [dict create]
@@ -74,7 +75,7 @@ if {$session eq "views"} { read_liberty $::env(FLAT_TILE_VIEW) }
 # edge is the top's part and the tile's part joined at the tile pin.
 if {$session eq "flat"} { read_verilog $::env(FLAT_TILE_NETLIST) }
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design -hier dbf_top
+link_design -hier $::env(FLAT_TOP_MODULE)
 if {$session eq "flat"} {
     foreach tile $tiles { read_spef -path $tile $::env(FLAT_TILE_SPEF) }
 }
@@ -149,7 +150,7 @@ close [open $paths_file w]
 # the top: in the view session, against the mean arrival over the top's own registers. The flat
 # session lists the same paths by the old rule for the record.
 set inputs [all_inputs -no_clocks]
-set top_cells [get_cells * -filter "ref_name != dbf_tile"]
+set top_cells [get_cells * -filter "ref_name != $tile_module"]
 set port_paths [list [list -from $inputs -to $top_cells] [list -from $top_cells -to [all_outputs]] \
     [list -from $inputs -to [all_outputs]]]
 foreach {check side} {setup max hold min} {

@@ -1,17 +1,20 @@
 FLOW_HOME ?= /opt/orfs/flow
+ifndef TOP_LEVEL
+include flow/config.mk
+endif
 
 # STATIC IR DROP ESTIMATE
-IR_OUT       := build/checks/ir
+IR_OUT       := build/checks/ir$(if $(RTL_DEFINES),.$(TOP_LEVEL))
 IR_RUN       ?= $(IR_OUT)/design
-IR_TILE_DEF  ?= build/dbf_tile/final.def
-IR_TILE_LEF  ?= build/dbf_tile/views/dbf_tile.lef
-IR_TOP_DEF   ?= build/dbf_top/final.def
-IR_BUMPS     ?= flow/dbf_top/bumps.toml
+IR_TILE_DEF  ?= build/$(TILE_LEVEL)/final.def
+IR_TILE_LEF  ?= build/$(TILE_LEVEL)/views/$(TILE_LEVEL).lef
+IR_TOP_DEF   ?= build/$(TOP_LEVEL)/final.def
+IR_BUMPS     ?= flow/$(TOP_LEVEL)/bumps.toml
 IR_BUMP_FLAGS ?=
 
 # Power of each instance on the steered run's window, from the sign-off power reports of the same layouts
-IR_TILE_POWER_TABLE ?= build/signoff/dbf_tile/power/instances.tsv
-IR_TOP_POWER_TABLE  ?= build/signoff/dbf_top/power/instances.tsv
+IR_TILE_POWER_TABLE ?= build/signoff/$(TILE_LEVEL)/power/instances.tsv
+IR_TOP_POWER_TABLE  ?= build/signoff/$(TOP_LEVEL)/power/instances.tsv
 IR_CPUS      ?= 14
 IR_THREADS   ?= 2
 IR_SECONDS   ?= 2400
@@ -29,11 +32,14 @@ IR_SRAM_POWER_MW := 3.0
 IR_SRAM_ADDED    ?=
 IR_BUMP_PAD      := 16.0
 
-# Each tile's power on the workload, for the layer split, which solves no tile
+# Each tile's power on the workload, for the layer split, which solves no tile. The figure is
+# the four-beam tile's, so the derivative's split must be given its own.
+ifeq ($(TILE_LEVEL),dbf_tile)
 IR_TILE_POWER_MW ?= 14.57
+endif
 
 IR_ENV = IR_THREADS=$(IR_THREADS) IR_SUPPLY=$(IR_SUPPLY) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	IR_VTS="L R SL" IR_TILE_MASTER=dbf_tile IR_SRAM_MASTER=fakeregfile_64x64 \
+	IR_VTS="L R SL" IR_TILE_MASTER=$(TILE_LEVEL) IR_SRAM_MASTER=fakeregfile_64x64 \
 	IR_SRAM_LEF=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef IR_TILE_LEF=$(IR_TILE_LEF) \
 	IR_SRAM_POWER_MW=$(IR_SRAM_POWER_MW) IR_SRAM_ADDED=$(IR_SRAM_ADDED) \
 	IR_TILE_POWER_TABLE=$(IR_TILE_POWER_TABLE) IR_TOP_POWER_TABLE=$(IR_TOP_POWER_TABLE) \
@@ -80,6 +86,7 @@ IR_SPLIT_GROUPS := none M9+V8 M8 V7 M7 V6 M6 V5 M5 V4 M4 M1+V1+M2+V2+M3+V3
 
 .PHONY: ir-split
 ir-split:
+	@test -n "$(IR_TILE_POWER_MW)" || { echo "ir split: set IR_TILE_POWER_MW to each tile's power in mW"; exit 2; }
 	@rm -rf $(IR_SPLIT_OUT) && mkdir -p $(IR_SPLIT_OUT)
 	python3 checks/ir_estimate_sources.py --bumps $(IR_BUMPS) --pad $(IR_BUMP_PAD) --supply $(IR_SUPPLY) --out $(IR_SPLIT_OUT)
 	printf '0\t0\n' > $(IR_SPLIT_OUT)/tile.tsv

@@ -1,10 +1,13 @@
 ifndef PNR_RUN
 include tools/tools.mk
 endif
+ifndef TOP_LEVEL
+include flow/config.mk
+endif
 
-PHYSICAL_OUT      := build/checks/physical
-PHYSICAL_TILE     ?= build/dbf_tile
-PHYSICAL_TOP      ?= build/dbf_top
+PHYSICAL_OUT      := build/checks/physical$(if $(RTL_DEFINES),.$(TOP_LEVEL))
+PHYSICAL_TILE     ?= build/$(TILE_LEVEL)
+PHYSICAL_TOP      ?= build/$(TOP_LEVEL)
 PHYSICAL_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 PHYSICAL_PYTHON   ?= python3
 
@@ -75,7 +78,7 @@ check-clock-report: $(PHYSICAL_TILE)/6_final.odb $(PHYSICAL_TILE)/6_final.spef $
 		for corner in slow fast; do \
 			report=$(PHYSICAL_OUT)/clock_$${level}_$$corner.txt; \
 			REPORT_LEVEL=$$level REPORT_CORNER=$$corner REPORT_DB=$$build/6_final.odb REPORT_SPEF=$$build/6_final.spef \
-			TILE_LIB=$(PHYSICAL_TILE)/views/dbf_tile_$$corner.lib PLATFORM_DIR=$(PHYSICAL_PLATFORM) \
+			TILE_LIB=$(PHYSICAL_TILE)/views/$(TILE_LEVEL)_$$corner.lib PLATFORM_DIR=$(PHYSICAL_PLATFORM) \
 			$(PHYSICAL_PIN) $(PNR_RUN) scripts/clock_report.tcl > $$report 2>&1 \
 				|| { grep -E '^(FAIL|Error|\[ERROR)' $$report; exit 1; }; \
 			grep -q '^END CLOCK REPORT' $$report || { echo "FAIL clock report: $$report ends early"; exit 1; }; \

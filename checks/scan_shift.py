@@ -12,7 +12,6 @@ SPARE = re.compile(r"^\\?spare_")
 PASS = re.compile(r"^(BUF|HB|INV)")
 VT_SUFFIX = "_ASAP7_75t_R"
 VT_VARIANTS = ("_ASAP7_75t_L", "_ASAP7_75t_SL")
-TILE_MASTER = "dbf_tile"
 
 
 class NetlistError(Exception):
@@ -168,7 +167,7 @@ def describe(load):
     return f"port {load[1]}"
 
 
-def trace(netlist, module, tile_chains):
+def trace(netlist, module, tile_module=None, tile_chains=None):
     widths, cells, aliases = read_module(netlist, module)
     loads = {}
     flop_outputs = {}
@@ -195,7 +194,7 @@ def trace(netlist, module, tile_chains):
             add(pins["A"][0], ("pass", master, pins["Y"][0]))
         elif PLAIN_FLOP.match(master):
             plain_flops += 1
-        elif master == TILE_MASTER:
+        elif master == tile_module:
             inputs = pin_bits(pins, "scan_in")
             outputs = pin_bits(pins, "scan_out")
             for chain, net in inputs.items():
@@ -271,11 +270,13 @@ def ports_bits(widths, name):
     return {bit: f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)}
 
 
+# The top's tiles are the instances of the module whose chains the tile's trace gives.
 def command_trace(arguments):
-    tile_chains = None
+    tile_module, tile_chains = None, None
     if arguments.tile:
-        tile_chains = json.loads(Path(arguments.tile).read_text())["chains"]
-    result = trace(arguments.netlist, arguments.module, tile_chains)
+        tile = json.loads(Path(arguments.tile).read_text())
+        tile_module, tile_chains = tile["module"], tile["chains"]
+    result = trace(arguments.netlist, arguments.module, tile_module, tile_chains)
     Path(arguments.output).write_text(json.dumps(result, indent=1) + "\n")
 
     # The simulation window takes a quarter more than the longest chain found here, so that a

@@ -15,18 +15,23 @@ rm -rf "$run"
 mkdir -p "$run"
 
 # NETLIST TRACE
-python3 $script trace "$tile" dbf_tile "$run/dbf_tile.json" "$run/plusargs" > "$run/trace.log" || exit 1
-level=dbf_tile
+tile_module=$SCAN_SHIFT_TILE_MODULE
+top_module=$SCAN_SHIFT_TOP_MODULE
+python3 $script trace "$tile" $tile_module "$run/$tile_module.json" "$run/plusargs" > "$run/trace.log" || exit 1
+level=$tile_module
 core_chains=4
 sources=("$tile")
 defines=()
+for define in ${SCAN_SHIFT_DEFINES:-}; do
+    defines+=("${SCAN_SHIFT_DEFINE}$define")
+done
 if [ -n "$top" ]; then
-    python3 $script trace "$top" dbf_top "$run/dbf_top.json" "$run/plusargs" --tile "$run/dbf_tile.json" \
+    python3 $script trace "$top" $top_module "$run/$top_module.json" "$run/plusargs" --tile "$run/$tile_module.json" \
         >> "$run/trace.log" || exit 1
-    level=dbf_top
+    level=$top_module
     core_chains=15
     sources=("$SCAN_SHIFT_SRAM" "$tile" "$top")
-    defines=("${SCAN_SHIFT_DEFINE}SCAN_SHIFT_TOP")
+    defines+=("${SCAN_SHIFT_DEFINE}SCAN_SHIFT_TOP")
 fi
 
 # SIMULATION

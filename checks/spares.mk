@@ -1,19 +1,23 @@
 ifndef PNR_RUN
 include tools/tools.mk
 endif
+ifndef TOP_LEVEL
+include flow/config.mk
+endif
 
-SPARES_OUT    := build/checks/spares
-SPARES_TILE   ?= build/dbf_tile
-SPARES_TOP    ?= build/dbf_top
+SPARES_OUT    := build/checks/spares$(if $(RTL_DEFINES),.$(TOP_LEVEL))
+SPARES_TILE   ?= build/$(TILE_LEVEL)
+SPARES_TOP    ?= build/$(TOP_LEVEL)
 SPARES_PYTHON ?= python3
 SPARES_CPUS   ?= 14
 SPARES_PIN    := taskset -c $(SPARES_CPUS)
 
 # The radius in which every cell finds four spare registers and twenty spare gates, and the
-# revision that the top's ties must read (Arborg-DBF design plan, Spare cells).
+# revision that the top's ties must read (Arborg-DBF design plan, Spare cells). The two-beam
+# derivative's first release reads 3.1.
 SPARES_TILE_RADIUS := 20
 SPARES_TOP_RADIUS  := 40
-SPARES_REVISION    := 0x030
+SPARES_REVISION    := $(if $(filter DBF_TWO_BEAMS=1,$(RTL_DEFINES)),0x031,0x030)
 
 .PHONY: check-spares check-spares-case
 OWN_CHECKS += check-spares

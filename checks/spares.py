@@ -141,8 +141,7 @@ def main():
     # Every other cell with logic, the macros and hardened blocks aside, needs the stated
     # spares within the radius.
     cells = [(float(row["x"]), float(row["y"])) for name, row in routed.items()
-             if not name.startswith("spare_") and row["status"] != "NONE"
-             and not re.match(r"^(fakeregfile|dbf_tile)", row["cell"])]
+             if not name.startswith("spare_") and row["status"] != "NONE" and row["block"] != "1"]
     registers = Grid([(x, y) for _, cell, x, y in spares if cell in REGISTERS], args.radius)
     gates = Grid([(x, y) for _, cell, x, y in spares if cell not in REGISTERS | TIES], args.radius)
     by_kind = {kind: Grid([(x, y) for _, cell, x, y in spares if cell == kind], args.radius) for kind in MIX}

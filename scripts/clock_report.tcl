@@ -118,12 +118,22 @@ if {$level eq "top"} {
     }
 }
 
-# Every level has registers on clk. The top also has two clock pins on each of its 24
-# macros, twelve tiles and the APB registers.
+# Every level has registers on clk. The top also has two clock pins on each of its
+# delay-line macros, one on each tile, and the APB registers. The macros and tiles are
+# counted in the database, since the configurations differ in the number of macros.
 if {![llength [dict get $groups registers]]} { fail "no registers on clk" }
 if {$level eq "top"} {
-    if {[llength [dict get $groups macros]] != 48} { fail "[llength [dict get $groups macros]] macro clock pins, expected 48" }
-    if {[llength [dict get $groups tile_pins]] != 12} { fail "[llength [dict get $groups tile_pins]] tile clock pins, expected 12" }
+    set macro_count 0
+    set tile_count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        if {[$master getName] eq "fakeregfile_64x64"} { incr macro_count } else { incr tile_count }
+    }
+    set pins [llength [dict get $groups macros]]
+    if {!$macro_count || $pins != 2 * $macro_count} { fail "$pins macro clock pins, expected [expr {2 * $macro_count}]" }
+    set pins [llength [dict get $groups tile_pins]]
+    if {!$tile_count || $pins != $tile_count} { fail "$pins tile clock pins, expected $tile_count" }
     if {![llength [dict get $groups apb]]} { fail "no registers on pclk" }
 }
 

@@ -32,8 +32,7 @@ KINDS = (
     "register clock pins", "register data", "combinational", "repair buffers", "hold buffers", "leakage",
 )
 
-TILE_UNITS = ("beam 0", "beam 1", "beam 2", "beam 3", "config registers", "clock tree", "repair and hold buffers",
-              "other logic")
+TILE_UNITS = ("config registers", "clock tree", "repair and hold buffers", "other logic")   # after the beams
 TILE_SECTIONS = ("input", "section u", "section v", "section w", "recursion", "output", "flags", "coefficients")
 TILE_COLUMNS = ("product registers", "product logic", "sum registers", "sum logic", "other registers", "other logic")
 TOP_UNITS = ("delay lines", "combiner", "ingress", "control", "top glue", "tiles")
@@ -43,11 +42,11 @@ def fail(text):
     sys.exit(f"power_split: {text}")
 
 
-def kind_of(name, cell):
+def kind_of(name, cell, tile_master):
     leaf = name.rsplit(".", 1)[-1]
     if cell.startswith("fakeregfile"):
         return "macros"
-    if cell == "dbf_tile":
+    if cell == tile_master:
         return "tiles"
     if re.match(REGISTER, cell):
         return "registers"
@@ -211,7 +210,7 @@ def breakdown_of(args):
         internal, switching, leakage = row["internal_w"], row["switching_w"], row["leakage_w"]
         if abs(internal + switching + leakage - row["total_w"]) > 1e-12 + 1e-6 * row["total_w"]:
             fail(f"{name}: the parts do not add up to the total")
-        kind = kind_of(name, cell)
+        kind = kind_of(name, cell, args.tile_master)
         kind = {"hold cells": "hold buffers", "fill and ties": "combinational"}.get(kind, kind)
         dynamic = internal + switching
 
@@ -306,9 +305,9 @@ def print_units(breakdown, total_mw, units):
         fail(f"{left:.6f} mW is in no unit")
 
 
-def print_sections(breakdown):
+def print_sections(breakdown, beams):
     print()
-    print(f"{'section, 4 beams (mW)':<24}" + "".join(f"{column.replace(' registers', ' reg').replace(' logic', ' log'):>10}"
+    print(f"{f'section, {len(beams)} beams (mW)':<24}" + "".join(f"{column.replace(' registers', ' reg').replace(' logic', ' log'):>10}"
                                                    for column in TILE_COLUMNS) + f"{'all':>9}")
     for section in TILE_SECTIONS:
         row = [1000 * breakdown.total(section=section, column=column) for column in TILE_COLUMNS]
@@ -369,6 +368,7 @@ def main():
                         help="each tile's power from its own run, where the table gives it none")
     parser.add_argument("--breakdown", help="folder of scripts/power_breakdown.tcl's tables for the same run")
     parser.add_argument("--level", choices=("tile", "top"), default="top")
+    parser.add_argument("--tile-master", default="dbf_tile", help="the tile's module, as the top instantiates it")
     parser.add_argument("--report", help="the run's report.json, whose power_mw the breakdown must match")
     parser.add_argument("--tile-report", help="the tile run's report.json, for each tile's power at the top")
     parser.add_argument("--limits", help="limits file whose [power] macro_mw sign-off adds to each macro")
@@ -379,10 +379,12 @@ def main():
             fail("--breakdown needs --report")
         breakdown, registers, macros, total_mw = breakdown_of(args)
         print_kinds(breakdown, total_mw)
-        print_units(breakdown, total_mw, TILE_UNITS if args.level == "tile" else TOP_UNITS)
+        beams = sorted({int(match[1]) for name in registers if (match := re.match(r"^gen_beam\[(\d+)\]", name))})
+        beam_units = tuple(f"beam {beam}" for beam in beams)
+        print_units(breakdown, total_mw, beam_units + TILE_UNITS if args.level == "tile" else TOP_UNITS)
         clock_rate = max(row["clock_rate"] for row in registers.values())
         if args.level == "tile":
-            print_sections(breakdown)
+            print_sections(breakdown, beams)
         print_idle(registers, clock_rate, args.level == "tile")
         print_macros(macros)
         return
@@ -402,7 +404,7 @@ def main():
                 watts = float(fields[5])
             except ValueError:
                 sys.exit(f"power_split: line {number}: '{fields[5]}' is not a number")
-            kind = kind_of(name, cell)
+            kind = kind_of(name, cell, args.tile_master)
             if kind == "tiles" and args.tile_mw is not None and watts == 0.0:
                 watts = args.tile_mw / 1000.0
             key = (unit_of(name), kind)

@@ -3,6 +3,7 @@ source flow/common/kit.tcl
 set corner $::env(CHECK_CORNER)
 set vts {L R SL}
 set tile_lib $::env(CHECK_TILE_LIB)
+set tile_master $::env(CHECK_TILE)
 set sram_master fakeregfile_64x64
 set failed 0
 
@@ -20,7 +21,7 @@ foreach file [kit_liberty [dict get {slow SS typical TT fast FF} $corner] $vts] 
 read_liberty $platform/lib/NLDM/$sram_master.lib
 read_liberty $tile_lib
 read_verilog $::env(CHECK_NETLIST)
-link_design dbf_top
+link_design $::env(CHECK_TOP)
 
 # LINKED CELLS
 set cells [get_cells *]
@@ -32,12 +33,12 @@ result linked [expr {[llength $cells] > 0 && $unlinked eq ""}] \
     "[llength $cells] cells, [llength $unlinked] without a timing model [join [lrange $unlinked 0 9]]"
 
 # TILE PINS
-set model [get_lib_cells -quiet */dbf_tile]
+set model [get_lib_cells -quiet */$tile_master]
 if {[llength $model] != 1} {
-    result model 0 "[llength $model] library cells named dbf_tile"
+    result model 0 "[llength $model] library cells named $tile_master"
     exit 1
 }
-set tiles [get_cells -quiet -filter "ref_name == dbf_tile" *]
+set tiles [get_cells -quiet -filter "ref_name == $tile_master" *]
 set bare {}
 foreach tile $tiles {
     foreach pin [get_pins -of_objects $tile] {
