@@ -93,6 +93,13 @@ what = "unread_input"
 names = ["pprot"]
 reason = "APB4 protection attributes are accepted and ignored, as the register file has no secure or privileged space"
 
+[[allow]]
+what = "unread_input"
+names = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]",
+         "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]",
+         "pstrb[2]", "pstrb[3]"]
+reason = "with two beams no register has a writable field in bits 31:16, which hold the fields of beams 2 and 3 in DELAY and SHIFT, so these data bits and their byte strobes are accepted and ignored (Arborg-DBF interface, Two-beam derivative)"
+
 # GENERATED FILES
 
 [[rebuilt]]
