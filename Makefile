@@ -73,31 +73,33 @@ equiv:
 
 # CONTINUOUS INTEGRATION
 # Both configurations are tested. Three groups run side by side, each on cores of its own: the
-# function checks of the two tiles, those of the two tops, and the layouts of the four-beam
-# design and then of the two-beam derivative, each with its early sign-off, checks and proofs,
-# which CI_LAYOUT_ARGS pins to the layout group's cores. The function checks read no layout, so
-# they need not wait for it. The layout group keeps six cores, as many threads as the layout
-# tools run. A group stops on its first failure, and the target fails if any did.
-CI_LOGS                ?= build/ci
-CI_TILE_FUNCTION_CPUS  ?= 0-3
-CI_TOP_FUNCTION_CPUS   ?= 4-8
-CI_LAYOUT_CPUS         ?= 9-14
+# function checks of the four-beam top and then of the derivative's tile, those of the
+# derivative's top and then of the four-beam tile, and the layouts of the four-beam design and
+# then of the derivative, each with its early sign-off, checks and proofs, which CI_LAYOUT_ARGS
+# pins to the layout group's cores. The tops' mutant runs take longest, so each function group
+# starts with one. The function checks read no layout, so they need not wait for it. The layout
+# group keeps six cores, as many threads as the layout tools run. A group stops on its first
+# failure, and the target fails if any did.
+CI_LOGS               ?= build/ci
+CI_FUNCTION_CPUS      ?= 0-4
+CI_B2_FUNCTION_CPUS   ?= 5-8
+CI_LAYOUT_CPUS        ?= 9-14
 CI_LAYOUT_ARGS = TILE_CPUS=$(CI_LAYOUT_CPUS) TOP_CPUS=$(CI_LAYOUT_CPUS) EQUIV_CPUS=$(CI_LAYOUT_CPUS)
 CI_MAKE = $(MAKE) --no-print-directory
 
 ci:
-	@echo "ci: function checks on cores $(CI_TILE_FUNCTION_CPUS) and $(CI_TOP_FUNCTION_CPUS), logs in $(CI_LOGS)"
+	@echo "ci: function checks on cores $(CI_FUNCTION_CPUS) and $(CI_B2_FUNCTION_CPUS), logs in $(CI_LOGS)"
 	@mkdir -p $(CI_LOGS); \
-	{ taskset -c $(CI_TILE_FUNCTION_CPUS) $(CI_MAKE) tile-function BEAMS=4 && \
-	  taskset -c $(CI_TILE_FUNCTION_CPUS) $(CI_MAKE) tile-function BEAMS=2; } > $(CI_LOGS)/tile_function.log 2>&1 & tile=$$!; \
-	{ taskset -c $(CI_TOP_FUNCTION_CPUS) $(CI_MAKE) top-function BEAMS=4 && \
-	  taskset -c $(CI_TOP_FUNCTION_CPUS) $(CI_MAKE) top-function BEAMS=2; } > $(CI_LOGS)/top_function.log 2>&1 & top=$$!; \
+	{ taskset -c $(CI_FUNCTION_CPUS) $(CI_MAKE) top-function BEAMS=4 && \
+	  taskset -c $(CI_FUNCTION_CPUS) $(CI_MAKE) tile-function BEAMS=2; } > $(CI_LOGS)/function.log 2>&1 & first=$$!; \
+	{ taskset -c $(CI_B2_FUNCTION_CPUS) $(CI_MAKE) top-function BEAMS=2 && \
+	  taskset -c $(CI_B2_FUNCTION_CPUS) $(CI_MAKE) tile-function BEAMS=4; } > $(CI_LOGS)/function_b2.log 2>&1 & second=$$!; \
 	status=0; \
 	taskset -c $(CI_LAYOUT_CPUS) $(CI_MAKE) ci-layout BEAMS=4 $(CI_LAYOUT_ARGS) && \
 	taskset -c $(CI_LAYOUT_CPUS) $(CI_MAKE) ci-layout BEAMS=2 $(CI_LAYOUT_ARGS) || status=1; \
-	wait $$tile || { echo "ci: tile function checks failed"; status=1; }; \
-	wait $$top || { echo "ci: top function checks failed"; status=1; }; \
-	cat $(CI_LOGS)/tile_function.log $(CI_LOGS)/top_function.log; \
+	wait $$first || { echo "ci: function checks of dbf_top and dbf_b2_tile failed"; status=1; }; \
+	wait $$second || { echo "ci: function checks of dbf_b2_top and dbf_tile failed"; status=1; }; \
+	cat $(CI_LOGS)/function.log $(CI_LOGS)/function_b2.log; \
 	exit $$status
 
 ci-layout:

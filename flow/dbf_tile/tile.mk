@@ -141,14 +141,16 @@ $(TILE_ABSTRACT_STAMP): $(TILE_FINAL_STAMP)
 # read the routed tile in TILE_SLICE_BUILD as it stands and never start a layout run.
 TILE_SLICE_BUILD ?= $(TILE_BUILD)
 TILE_SLICE_READY ?= $(TILE_FINAL_STAMP)
-TILE_SLICE_OUT   ?= build/checks/slices
+TILE_SLICE_OUT   ?= build/checks/slices$(if $(RTL_DEFINES),.$(TILE_LEVEL))
+TILE_SLICE_CASE_BEAM := $(if $(RTL_DEFINES),1,2)
 
 tile-slices: $(TILE_SLICE_READY)
 	python3 scripts/check_slices.py $(TILE_SLICE_BUILD)/final.def $(TILE_SLICE_BUILD)/slice_plan.csv
 
 tile-slices-test: $(TILE_SLICE_READY)
 	@mkdir -p $(TILE_SLICE_OUT)
-	python3 tests/cases/slice_move_register.py $(TILE_SLICE_BUILD)/final.def $(TILE_SLICE_OUT)/slice_moved.def
+	python3 tests/cases/slice_move_register.py $(TILE_SLICE_BUILD)/final.def $(TILE_SLICE_OUT)/slice_moved.def \
+		$(TILE_SLICE_CASE_BEAM)
 	! python3 scripts/check_slices.py $(TILE_SLICE_OUT)/slice_moved.def $(TILE_SLICE_BUILD)/slice_plan.csv
 	python3 scripts/check_slices.py $(TILE_SLICE_BUILD)/final.def $(TILE_SLICE_BUILD)/slice_plan.csv
 

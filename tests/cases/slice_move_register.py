@@ -2,11 +2,13 @@
 import re
 import sys
 
-# Bit 5 of beam 2's recursion state, a register in the middle of the slice columns.
-TARGET = r"gen_beam\[2\].allpass.recursion_even.y\[5\]$_SDFF_PP0_"
+# Bit 5 of a beam's recursion state, a register in the middle of the slice columns: beam 2
+# unless the third argument names another.
 SHIFT_UM = 3.0
 
 source, target = sys.argv[1:3]
+beam = sys.argv[3] if len(sys.argv) > 3 else "2"
+TARGET = rf"gen_beam\[{beam}\].allpass.recursion_even.y\[5\]$_SDFF_PP0_"
 with open(source) as stream:
     text = stream.read()
 units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
