@@ -38,3 +38,19 @@ Carried past freeze
 - Two mutants survive because no port shows them (survivor 91, a reset of an SRAM read enable
   whose extra read no output uses, and the tile's survivor 98, its swap flags in a tile reset
   shorter than any that the top gives). Both are listed in the README.
+
+Two-beam derivative
+-------------------
+
+The derivative's RTL is frozen at commit 7607ab7, which added the configuration: with
+``DBF_TWO_BEAMS`` defined the package sets ``NUM_BEAMS`` to 2 and REVISION to 0x031, and the
+tile and the top take the names ``dbf_b2_tile`` and ``dbf_b2_top``. ``rtl/`` and ``models/`` are
+as that commit left them, and the four-beam netlists that they give are byte-identical to
+release 3.0's. Freeze follows the derivative's first full pass (Two-beam derivative, first full
+pass at 0.666 ns, in runs/), in which both levels went through scan, the clock tree, routing,
+the ECO round and the GDS and had whole sign-off runs. No path, report, review or failing test
+of that pass asked for an RTL change: placed timing was +20.7 ps at the tile and +38.5 ps at
+the top at SS, both within 5% of the period, the routed levels met setup and hold, and the
+misses of the first whole run were a sign-off listing (the unread upper bits of ``pwdata`` and
+``pstrb``) and the record's missing row. The outlines joined the derivative's targets at this
+point, as ``die_area_um2`` goals in its sign-off configurations.

@@ -582,3 +582,63 @@ router's. The record named in the last column has the paths and the reasons.
      -
      -
      - release_3.0_closure.rst
+   * - ``dbf_b2_tile``
+     - derivative, first pass: flow at 0.666 ns
+     - routed, GDS
+     - +10.9
+     - 0
+     - +14.0
+     - no edge short of tracks
+     - 0
+     - 1,822.5 (routed)
+     - dbf_b2_first_pass.rst
+   * - ``dbf_b2_tile``
+     - derivative, first pass: whole sign-off run, recorded
+     - SIGNOFF PASS, 27 passed
+     - +20.2
+     - 0
+     - +8.0
+     -
+     - 0 judged
+     - 1,800.9 (sign-off)
+     - dbf_b2_first_pass.rst
+   * - ``dbf_b2_top``
+     - derivative, first pass: flow at 0.666 ns
+     - ECO round, GDS
+     - +13.4
+     - 0
+     - +7.5
+     - 0 edges
+     - 0
+     - 4,555 (routed)
+     - dbf_b2_first_pass.rst
+   * - ``dbf_b2_top``
+     - derivative, first pass: first whole sign-off run
+     - SIGNOFF FAIL, 29 passed (structure: 18 unread inputs not listed; record: no row)
+     - +17.1
+     - 0
+     - +6.5
+     -
+     - 0 judged
+     - 4,554.8 (sign-off, top's own cells)
+     - dbf_b2_first_pass.rst
+   * - ``dbf_b2_top``
+     - derivative, first pass: whole sign-off run, recorded
+     - SIGNOFF PASS, 30 passed
+     - +17.1
+     - 0
+     - +6.5
+     -
+     - 0 judged
+     - 4,554.8 (sign-off, top's own cells)
+     - dbf_b2_first_pass.rst
+   * - flat, derivative
+     - first pass: flat timing on sign-off's parasitics
+     - passed
+     - +15.8
+     - 0
+     - +6.5
+     -
+     -
+     -
+     - dbf_b2_first_pass.rst
