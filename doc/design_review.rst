@@ -531,3 +531,122 @@ wrong line in the trial's record, which gave the timer's output hold as if it we
        with both figures, and the record adds the FF shift row (hold -0.7 ps, setup
        +516.7 ps). Flat hold at SS (+1.2 ps, ingress) is listed open with FF.
      - flat timing at both corners in both modes, in the run record
+
+Two-beam derivative
+-------------------
+
+The plan's section for the two-beam derivative was read by one reviewer who had no part in it
+and got only the requirements, the plan and the derivative's limits. The top was then
+redesigned around one macro row and a spine set by the ingress pins, and the new top, with its
+floorplan notes (Arborg-DBF floorplan of the top, Two-beam derivative), was read by a second
+reviewer on the same terms. The reviewers recomputed the outline, pins, spare reach, slice
+rows, bumps, budgets and distances with scripts of their own. The tile outline, the pin
+counts, the macro coordinates, the channels, the keep-out clearance, the scan balance, the cell
+counts, the power goals and the latency held as written. Rows B2-1 to B2-7 come from the first
+reading and B2-8 to B2-14 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B2-1
+     - At a stagger of four rows a full word's row holds columns 0, 4 to 28, which span
+       16.89 um with the flop against a band of 16.092 um, so beam 0's column 28 and beam 1's
+       column 0 were given overlapping sites.
+     - medium
+     - The slice plan's site search already moves such a flop to the nearest free site in
+       its row. The plan says so, and lists the site that the search gives.
+     - slice check on the routed derivative tile (1,652 registers, 0.000 um largest distance)
+   * - B2-2
+     - The total of the combiner in the east strip put the gather from tiles 0 and 6 at
+       229 to 264 um, longer than the 217 um that release 3.0 closed at +15.0 ps.
+     - medium
+     - The redesigned top keeps the total on the spine, about 200 um from the westmost tiles,
+       and the strip holds the last levels, the egress and the control unit.
+     - routed top: the gather class at +85.4 ps in the flow, and sign-off setup
+   * - B2-3
+     - The tile grid's reach is 19.55 um at the north-west corner, not 19.3 (four beams
+       19.50), so the corners need about 40% more blocking.
+     - low
+     - Figures corrected. The blocking step of release 3.0 takes the corners (27 places).
+     - own spare check on the routed tile
+   * - B2-4
+     - The distance from beam 1's pins to the macro's pin edge left out the tile's x.
+     - low
+     - Moot with the redesigned top, whose read pins stand 21 to 41 um from the tile inputs
+       (B2-8 to B2-14 reading).
+     - second reading
+   * - B2-5
+     - The bands beside the macro rows were said to stay 9.8 um, where they were 9.0 um in
+       four beams.
+     - low
+     - Moot with the one-row spine, whose bands are 16.0 and 15.9 um.
+     - second reading
+   * - B2-6
+     - The core height floors a floating-point quotient, so a tile one step narrower would
+       get 153 row pairs where 154 fit.
+     - low
+     - No change, since the four-beam tile's outline must not move. The plan states the
+       script's result, and the derivative's tile has the 154 pairs it planned.
+     - the derivative tile's floorplan log (core 32.184 x 83.16 um)
+   * - B2-7
+     - The spares' share sat at the 2% limit, REVISION's value in the derivative was not
+       given, the clock root's place was misnamed, and no SLVT figure was expected.
+     - low
+     - The top's spares are 86 um2 of about 4,400 um2, REVISION 0x00000031 is in the
+       configuration list, the root is at the centre of the tile array, and the SLVT basis is
+       release 3.0's 8.5% and 12.0%.
+     - own SLVT and spare checks
+   * - B2-8
+     - With the bump rule the die's south 55 um have no VDD bump and its north 55 um no VSS
+       bump, and a resistive-sheet estimate put the worst drop at 1.26 and 1.42 times release
+       3.0's, about 2.7% against the 2.5% share.
+     - high (estimate)
+     - Judged by a run before any change. Sign-off's static drop on the routed top reads
+       1.49% on VDD and 1.47% on VSS, so the bump rule stays. The bump file's fixed grid
+       remains the first thing to revisit if the top's power rises.
+     - sign-off ``ir`` of the derivative's first whole run
+   * - B2-9
+     - ``clk`` enters on M7 at x = 108.944 um, under the core M7 strap centred at 108.972 um,
+       so the clock cannot run north on M7 over the channel as the notes say.
+     - medium
+     - The router took the clock off M7 at the pin with no violation, and LVS and DRC pass.
+       The pin moves one track off the strap in the derivative's closure.
+     - sign-off ``lvs`` and ``drc``; open for the closure
+   * - B2-10
+     - 146 of the 300 ingress pins face the macro row, where 1.5 um of row beside column 0's
+       macro holds one flop a row, so at least 43 edge registers must stand in the bands.
+     - medium
+     - The edge registers are placed at their ports and legalized, which put them a median
+       7.7 um and at most 20.0 um from their ports. The ingress paths keep their budget.
+     - routed top: ingress class +33.9 ps in the flow, and sign-off setup
+   * - B2-11
+     - The plan gave the M7 straps 3.996 um into the core, where the rule gives 5.292 um.
+     - low
+     - Corrected.
+     - the floorplan log
+   * - B2-12
+     - The ingress window keeps 1.88 um at its south end and 0.48 um at its north end, not
+       1 um at each.
+     - low
+     - No change. The 1 um at each end was the sizing margin, and every pin lands on its track
+       inside the spine.
+     - routed floorplan check
+   * - B2-13
+     - The strip north of the tile rows' margin, 220.104 to 223.76 um, was not said to hold no
+       rows, and a cell there would stand 41.6 um from its second spare cluster.
+     - low
+     - The floorplan's row cut drops pieces under 5 um, so that strip holds no row. The notes
+       say so.
+     - own spare check on the routed top
+   * - B2-14
+     - "The top's die takes either tile" is not what the script does: it sizes the die from the
+       tile's view, so a narrower tile moves every coordinate.
+     - low
+     - The plan says that the coordinates follow the tile's view.
+     - the floorplan log

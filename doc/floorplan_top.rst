@@ -436,7 +436,9 @@ registers at the spine's east end, the control unit by the APB pins on the south
 spare clusters. The spine runs on across it to the east edge, 17.5 um below the keep-out.
 
 Rows, blockages and taps follow the four-beam top. The tile rows with their margins and
-channels, the 4.32 um beside the last column and the keep-out hold no rows. The channels and
+channels, the 4.32 um beside the last column and the keep-out hold no rows. The pieces of row
+left between that margin and the keep-out (220.104 to 223.76 um) are under 5 um wide and are
+dropped too. The channels and
 the keep-out get hard placement blockages, and the keep-out bars M1 to M5, M8 and M9.
 
 Delay-line macros
@@ -488,7 +490,9 @@ Pins
      - x = 108.94 um, on M7
 
 The clock enters at the foot of the channel between columns 2 and 3, the middle of the tile
-array, and runs north on M7 to the root at the spine's centre, as at the four-beam top.
+array, and runs north to the root at the spine's centre, as at the four-beam top. A core M7
+strap stands over that channel (centred at x = 108.972 um), so the router takes the clock off
+M7 at the pin. The pin moves one track off the strap in the closure.
 
 Clock tree, grid and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1209,8 +1209,9 @@ the die's north edge. The four-beam quotient, 215, came out whole.
 
 The width sits 0.8 um2 of cells above a step of four sites. A final netlist
 whose cells to place come to 0.8 um2 less gives a core 31.968 um wide and a
-die of 34.128 by 85.32 um. The top's die takes either tile (Top outline and
-spine, below).
+die of 34.128 by 85.32 um. The top's floorplan computes its die, columns,
+pins and bumps from the tile's view, so every top coordinate follows such a
+change (a 292.464 by 233.82 um die with 1.728 um channels for that tile).
 
 The spare grid has one column at the centre of each beam's band and seven
 rows at the centres of seven equal parts of the core's height, 11.88 um
@@ -1356,7 +1357,7 @@ Power grid and bumps
 The grid is the four-beam grid, with the same layers, widths and pitches at
 both levels and M8 and M9 for supply alone. The script's rule for the top's
 M7 straps takes the widest gap between the tile edges modulo 5.4 um, which is
-1.512 um here, so the straps stand centred 3.996 um into the core, 0.484 um
+1.512 um here, so the straps stand centred 5.292 um into the core, 0.484 um
 clear of the tile edges.
 
 The bumps follow the four-beam rule, a 50 um grid for each rail with 16 um
