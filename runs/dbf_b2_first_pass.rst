@@ -6,8 +6,11 @@ The two-beam derivative (``dbf_b2_tile``, ``dbf_b2_top``) was built from the sam
 through scan, the clock tree, routing, the ECO round and the GDS. Each level then had a whole
 sign-off run in both modes, flat timing and every own check. The layouts and figures below
 come from commit 6eb8d83 and the working build (build/dbf_b2_tile, build/dbf_b2_top,
-build/signoff/). The four-beam design of release 3.0 was rebuilt from the same checkout, and
-its tile and top DEFs, floorplan to final, are byte-identical to release 3.0's.
+build/signoff/). The four-beam design of release 3.0 was rebuilt from the same checkout at
+six threads, and its tile and top DEFs, floorplan to final, are byte-identical to release
+3.0's (tile final DEF 247fdc67, top b6670341 by MD5). CI from a clean clone of af7f54a
+rebuilt both configurations and gave the same four-beam DEFs and the derivative's DEFs of this
+pass (tile 0ed04c3d, top be707594).
 
 .. image:: dbf_b2_top_routed.png
    :width: 600
