@@ -25,19 +25,19 @@ and the width is 1.25 x 318.06, rounded up to the tiles' step of 0.432 um, 397.8
 outline, so ``flow/dbf_top/settings.tcl`` now fixes the die at 397.872 by 318.06 um and the
 columns fit the tile to it.
 
-The tile's LEF gives 46.872 by 117.18 um. Tiles stand on a step of 0.432 um, the least common
+The tile's LEF gives 47.304 by 118.26 um in release 3.0. Tiles stand on a step of 0.432 um, the least common
 multiple of the cell site (0.054 um) and the M3 and M5 track pitches (0.036 and 0.048 um), so
 that their pins land on the top's tracks.
 
 - Column pitch: the widest on the step that leaves the clearance to the keep-out,
-  (397.872 - 70 - 4.32 - 2.16 - 46.872) / 5 = 54.904 um, rounded down to the step, 54.864 um.
-  The channels are 54.864 - 46.872 = 7.992 um wide, under the 10 um limit. They carry only
+  (397.872 - 70 - 4.32 - 2.16 - 47.304) / 5 = 54.818 um, rounded down to the step, 54.432 um.
+  The channels are 54.432 - 47.304 = 7.128 um wide, under the 10 um limit. They carry only
   routing and supply, so they need no more than the tiles' own spacing.
 - Tile rows: 2.16 um of margin at the west edge and six columns end at
-  2.16 + 6 x 46.872 + 5 x 7.992 = 323.352 um, 4.52 um west of the keep-out.
-- Least height: two rows of tiles, a margin of 2.16 um at the north and south edges and a
+  2.16 + 6 x 47.304 + 5 x 7.128 = 321.624 um, 6.248 um west of the keep-out.
+- Least height: two rows of tiles, a margin of 1.62 um at the north and south edges and a
   spine of at least 72 um (two macros of 28 um, the gap between them and a band of logic on
-  each side) make 310.68 um, under the die's 318.06 um.
+  each side) make 311.76 um, under the die's 318.06 um.
 
 .. list-table::
    :header-rows: 1
@@ -52,24 +52,25 @@ that their pins land on the top's tracks.
      - 1.08 to 396.792
      - 1.08 to 316.98
    * - south tile row (MX)
-     - 2.16 to 323.352
-     - 2.16 to 119.34
+     - 2.16 to 321.624
+     - 1.62 to 119.88
    * - spine
      - 1.08 to 396.792
-     - 119.34 to 198.72 (79.38 um)
+     - 119.88 to 198.18 (78.3 um)
    * - north tile row (R0)
-     - 2.16 to 323.352
-     - 198.72 to 315.90
+     - 2.16 to 321.624
+     - 198.18 to 316.44
    * - keep-out
      - 327.872 to 397.872
      - 248.06 to 318.06
    * - strip east of the tiles
-     - 327.672 to 396.792
+     - 325.944 to 396.792
      - 1.08 to 248.06
 
-The die is 1.2509:1, and the spine is 79.38 um, 7.38 um taller than its least height. It
-narrowed from 80.46 um when the tile grew taller in release 2.0, and the channels from
-8.208 um. The die is 126,547 um2, under the outline goal of 130,000 um2 in the sign-off
+The die is 1.2509:1, and the spine is 78.3 um, 6.3 um taller than its least height. It
+narrowed from 80.46 um when the tile grew taller in release 2.0 and again when the spares came
+in release 2.1, where the tile rows moved to 1.62 um from the die's edges to keep it near
+that, and the channels narrowed from 8.208 um to 7.128 um. The die is 126,547 um2, under the outline goal of 130,000 um2 in the sign-off
 limits.
 
 The keep-out holds no rows, a hard placement blockage covers it, and routing blockages bar
