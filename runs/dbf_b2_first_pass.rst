@@ -10,7 +10,10 @@ build/signoff/). The four-beam design of release 3.0 was rebuilt from the same c
 six threads, and its tile and top DEFs, floorplan to final, are byte-identical to release
 3.0's (tile final DEF 247fdc67, top b6670341 by MD5). CI from a clean clone of af7f54a
 rebuilt both configurations and gave the same four-beam DEFs and the derivative's DEFs of this
-pass (tile 0ed04c3d, top be707594).
+pass (tile 0ed04c3d, top be707594). ``make signoff`` (four beams) from a clean clone of
+af7f54a beside the working checkout then gave SIGNOFF PASS at the tile (28 passed) and the top
+(31 passed) and passed every own check, in 57 minutes, so release 3.0 still signs off as
+released from this checkout.
 
 .. image:: dbf_b2_top_routed.png
    :width: 600
