@@ -13,7 +13,9 @@ rebuilt both configurations and gave the same four-beam DEFs and the derivative'
 pass (tile 0ed04c3d, top be707594). ``make signoff`` (four beams) from a clean clone of
 af7f54a beside the working checkout then gave SIGNOFF PASS at the tile (28 passed) and the top
 (31 passed) and passed every own check, in 57 minutes, so release 3.0 still signs off as
-released from this checkout.
+released from this checkout. ``make signoff BEAMS=2`` from the same clone gave SIGNOFF PASS
+at ``dbf_b2_tile`` (28 passed) and ``dbf_b2_top`` (31 passed, ``record`` within its rows and the
+die-area goals met) and passed every own check, in 36 minutes, on the DEFs of this pass.
 
 .. image:: dbf_b2_top_routed.png
    :width: 600
