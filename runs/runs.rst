@@ -642,3 +642,23 @@ router's. The record named in the last column has the paths and the reasons.
      -
      -
      - dbf_b2_first_pass.rst
+   * - both levels, four beams
+     - ``make signoff`` from a clean clone of af7f54a (the checkout with the derivative)
+     - SIGNOFF PASS at both (28 and 31 passed), every own check passed
+     - +23.4, +15.0
+     - 0
+     - +11.4, +3.7
+     -
+     - 0 judged
+     - as release 3.0
+     - dbf_b2_first_pass.rst
+   * - both levels, derivative
+     - ``make signoff BEAMS=2`` from the same clone
+     - SIGNOFF PASS at both (28 and 31 passed), every own check passed
+     - +20.2, +17.1
+     - 0
+     - +8.0, +6.5
+     -
+     - 0 judged
+     - 1,800.9, 4,554.8
+     - dbf_b2_first_pass.rst
