@@ -26,3 +26,7 @@ uncertainty_ns = [0.008, 0.021]
 [[goal]]
 figure = "period_clk_ns"           # the two-beam derivative runs at the 1.50 GHz grade
 max = 0.666
+
+[[goal]]
+figure = "die_area_um2"           # 1:2.5 outline at 68% utilization
+max = 2990

@@ -73,10 +73,3 @@ to_ns = "steered_to_ns"
 [[goal]]
 figure = "power_mw"
 max = 11.6
-
-# OUTLINE
-# The outline joins the targets at RTL freeze: 34.344 x 85.86 um (2,948.8 um2), with room for
-# one four-site step of the width (34.56 x 86.4 um, 2,986 um2).
-[[goal]]
-figure = "die_area_um2"
-max = 2990

@@ -88,3 +88,7 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 25
+
+[[goal]]
+figure = "die_area_um2"           # 1.25:1 outline around two rows of six tiles, the spine and the keep-out
+max = 70000

@@ -128,10 +128,3 @@ to_ns = "steered_to_ns"
 [[goal]]
 figure = "power_mw"
 max = 294
-
-# OUTLINE
-# The outline joins the targets at RTL freeze: 293.76 x 234.9 um (69,004 um2), with room for the
-# die that a tile one step wider gives (about 69,600 um2).
-[[goal]]
-figure = "die_area_um2"
-max = 70000
