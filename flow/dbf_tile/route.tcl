@@ -25,6 +25,10 @@ set congestion $reports/5_global_route.congestion.rpt
 clear_route_markers $congestion
 global_route -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
+if {$port_reference_refresh} {
+    tile_constraints
+    estimate_parasitics -global_routing
+}
 report_stage 5_global_route_design
 
 # REPAIR ON GLOBAL ROUTES
@@ -112,6 +116,11 @@ stage_save 5_route
 # The database and its DEF are saved first, because extraction drops the router's patches.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_route.spef
+
+# The constraints are read again between two reads of the parasitics, so that the reports
+# count the port budgets from the register that sign-off takes and time the output loads.
+read_spef $results/5_route.spef
+tile_constraints
 read_spef $results/5_route.spef
 report_stage 5_route_extracted
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_route.hold.txt

@@ -9,8 +9,17 @@ set signal_layers M2-M5
 # REPAIR
 # Flat timing reads hold inside a block up to 6 ps worse than the block alone, so hold at FF
 # is kept at 10 ps or more after the threshold swaps of setup repair, and 1 ps over that for
-# the flow's reading against sign-off's.
-set hold_margin 11                  ;# ps
+# the flow's reading against sign-off's. The derivative keeps 2 ps, because sign-off's
+# extraction read its worst register path 0.7 ps under the flow's and detailed routing took
+# another 0.4 ps.
+set hold_margin [dict get {dbf_tile 11 dbf_b2_tile 12} $design]   ;# ps
+
+# Port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick as they are read. Read at the tree on placement estimates, that register stood 2.7 ps
+# late on the routed derivative, and its port ends read that much better than in sign-off.
+# The derivative reads the constraints again on the global routes ahead of their repair.
+# Release 3.0's tile was built without this and keeps its layout.
+set port_reference_refresh [dict get {dbf_tile 0 dbf_b2_tile 1} $design]
 
 # SPARES
 # One column of clusters at the centre of each beam's band, in rows from south to north. The
