@@ -419,7 +419,7 @@ follows from the two tile rows and the spine, and its width from the ratio.
      - 1.08 to 292.68
      - 87.48 to 147.42 (59.94 um)
    * - macro row
-     - 2.7 to 215.244
+     - 8.1 to 215.244
      - 103.49 to 131.49
    * - north tile row (R0)
      - 2.16 to 215.784
@@ -450,7 +450,15 @@ edge on M4) of its subarrays, side by side in the macro row. The north subarray'
 0.54 um inside the column's west edge turned R180, so that its pins face east, and the south
 subarray's macro 0.54 um inside the east edge at R0, with its pins facing west. The delay-line
 logic of both lies in the 16.544 um between the two pin edges and in the bands above and below
-the row, which are 16.0 and 15.9 um tall. The macro's read data take the lowest 6 um of its pin
+the row, which are 16.0 and 15.9 um tall.
+
+Column 0's west macro stands 5.4 um farther in (5.94 um inside the column, from x = 8.1 um),
+because 146 of the 300 ingress pins face it. At 0.54 um in, its halo left one 0.54 um strip of
+row beside the pins, and the edge registers were legalized a median 8.2 um and up to 20.6 um
+from their ports, around the macro and into the bands. The 5.4 um give 5.94 um of row between
+the core's edge and the halo. On the 104 rows beside the macro that is 618 um of row, of which
+the 146 edge registers (SDFHx1, 1.35 um) and their port buffers (BUFx2, 0.27 um) take 237 um. Column 0's delay-line logic keeps 11.144 um
+between the pin edges. The ingress room is a setting of the derivative (``ingress_room``). The macro's read data take the lowest 6 um of its pin
 edge at R0, so each macro's read data come out at the end of the row nearest its own tile, and
 its write data and addresses in the middle. The read pins then lie 22 to 24 um from the inputs
 of the nearer beam of their tile and 34 to 40 um from the farther beam's, so the window
@@ -488,12 +496,15 @@ Pins
    * - ``clk``
      - 1
      - south
-     - x = 108.94 um, on M7
+     - x = 108.432 um, on M7
 
 The clock enters at the foot of the channel between columns 2 and 3, the middle of the tile
 array, and runs north to the root at the spine's centre, as at the four-beam top. A core M7
-strap stands over that channel (centred at x = 108.972 um), so the router takes the clock off
-M7 at the pin. The pin moves one track off the strap in the closure.
+strap stands over that channel (0.544 um wide, centred at x = 108.972 um), and with the pin
+under it the router took the clock off M7 at the pin. The floorplan therefore places the pin
+once the grid stands, on the M7 track at the middle of the widest part of the channel that the
+straps leave free (108.216 to 108.7 um). The clock then leaves its pin on M7 and runs north over
+the channel beside the strap to the spine.
 
 Clock tree, grid and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,10 +512,18 @@ Clock tree, grid and scan
 - Clock tree: the four-beam top's structure, with the root above the clock pin, repeaters on
   the spine's centre line with a tap for each column and one for the strip, pad buffers that
   balance the taps, the macros' gates four levels up their column tree, gated branches hung
-  by trial and the configuration bus's early leaf. The centre line is now the macro row, so
+  by trial and the configuration bus's early leaf (see below). The centre line is now the macro row, so
   the trunk's buffers are legalized into the logic between the pin edges or into the nearest
   band. The root's place above the clock pin falls where two macros' backs meet, so it is
   legalized into the nearest free rows.
+- Configuration bus leaf: the 15 address, data and write registers hang on the net of their
+  column tree whose arrival, with the leaf's own buffer, comes nearest 40 ps at SS ahead of the
+  mean of the tree's registers, the mean that the tiles' registers and the port budgets follow.
+  The levels up the tree are about 21 ps apart, so the lead lands within about 10 ps of the
+  setting. In the first pass the lead was taken from the registers' own leaf, which stood about
+  10 ps later than the tree's mean, and the nearest level gave 21 ps there, which came to
+  11.4 ps ahead of the tree's mean in the routed top. The clock report prints the lead against
+  the setting.
 - Power grid: the four-beam top's layers, widths and pitches. The core's M7 straps stand
   5.292 um into the core, 0.484 um clear of the tile edges, and the tiles' M6 straps cross
   their M5 pins as at the four-beam top. The bumps keep their 50 um grids: 22 VDD and 23 VSS

@@ -1299,7 +1299,9 @@ gives the coordinates. What the smaller die changes is this:
 - With one macro a subarray the twelve macros stand in a single row on the
   spine's centre line, two to a column with their pin edges facing each other
   16.544 um apart, and each macro's read data leave at the end nearest its own
-  tile. A macro row with a 9.5 um band on each side needs 47 um.
+  tile. A macro row with a 9.5 um band on each side needs 47 um. Column 0's
+  west macro stands 5.4 um farther in, so that the ingress edge registers of
+  the 146 pins that face it have rows beside their ports.
 - The 300 ingress pins set the spine instead. Split over M4 and M6 at
   0.384 um (eight M4 or six M6 tracks), they need 57.6 um and 1 um at each
   end, so the spine is 59.94 um tall (78.3 um in four beams).
@@ -1318,7 +1320,8 @@ gives the coordinates. What the smaller die changes is this:
 The pins keep their edges. The ingress stands on the west edge across the
 spine (y 89.36 to 146.94 um), the egress on the east edge within the spine's
 height, the 125 APB, strobe, reset and scan pins on the south edge under the
-strip, and ``clk`` on M7 at the foot of the channel between columns 2 and 3.
+strip, and ``clk`` on M7 at the foot of the channel between columns 2 and 3,
+on the track beside the core's M7 strap that stands over that channel.
 
 The spares keep release 2.1's rule of four registers and twenty gates within
 40 um of every cell at the top: a cluster between the pin edges at each
@@ -1331,7 +1334,7 @@ Clock tree
 
 The clock structure is release 3.0's. The top has one core tree. Its root
 stands on the spine's centre line above the clock pin, at the centre of the
-tile array (x = 108.94 um). The trunk runs along the centre line, which is
+tile array (the pin at x = 108.432 um). The trunk runs along the centre line, which is
 now the macro row, so its buffers stand between the macros' pin edges or in
 the nearest band, with a tap at each column and one in the strip. The tiles' clock pins are fed
 earlier by the tile's insertion delay, taken from its timing view.
@@ -1340,8 +1343,8 @@ earlier by the tile's insertion delay, taken from its timing view.
   behind one pad buffer, hung four levels up the tree from the nearest
   register of its delay line. There are 24 such gates in place of 48.
 - The configuration bus's 15 address, data and write registers hang on an
-  early leaf about 40 ps ahead of their column's tree. The twelve valid
-  registers stay on the tree beside their tiles.
+  early leaf about 40 ps at SS ahead of the mean of the tree's registers. The
+  twelve valid registers stay on the tree beside their tiles.
 - The 13 register gates (twelve delay shadows and the shift) are hung by
   trying each net up their column's tree, as SLVT cells.
 - Pad buffers ahead of the taps bring each tap's mean register arrival to

@@ -101,6 +101,7 @@ for {set column 0} {$column < 6} {incr column} {
 # subarray's at the column's west edge turned (R180), the south subarray's at its east edge
 # (R0). Both pin edges face the delay-line logic in the middle of the column, and each
 # macro's read data, at the foot of its pin edge in R0, comes out on the side of its own tile.
+# The first column's west macro stands in by the ingress room.
 set sram_y [expr {$spine_centre - $sram_height / 2}]
 set placed_srams 0
 foreach inst [$block getInsts] {
@@ -108,7 +109,8 @@ foreach inst [$block getInsts] {
     lassign [sram_slot [$inst getName]] subarray
     set column_x [expr {$row_west + ($subarray % 6) * $column_pitch}]
     if {$subarray < 6} {
-        place_macro -macro_name [$inst getName] -location [list [expr {$column_x + $macro_inset}] $sram_y] -orientation R180
+        set inset [expr {$subarray == 0 ? $macro_inset + $ingress_room : $macro_inset}]
+        place_macro -macro_name [$inst getName] -location [list [expr {$column_x + $inset}] $sram_y] -orientation R180
     } else {
         place_macro -macro_name [$inst getName] \
             -location [list [expr {$column_x + $tile_width - $macro_inset - $sram_width}] $sram_y] -orientation R0
@@ -146,7 +148,8 @@ foreach layer {M1 M2 M3 M4 M5 M8 M9} {
 
 # PINS
 # The clock enters at the foot of the channel between columns 2 and 3, the middle of the tile
-# array, and runs north on M7 to the root at the centre of the spine.
+# array, and runs north on M7 to the root at the centre of the spine. The pin is placed at the
+# channel's centre here and moved beside the core's M7 strap once the grid stands.
 set clock_x [expr {$row_west + 3 * $column_pitch - $channel / 2}]
 place_pin -pin_name clk -layer M7 -location [list $clock_x 0] -force_to_die_boundary
 
@@ -159,6 +162,41 @@ set_io_pin_constraint -pin_names [port_names {pclk presetn rst_n sym_strobe p* s
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance $pin_corner -min_distance $pin_spacing
 
 source flow/dbf_top/grid.tcl
+
+# CLOCK PIN
+# A core M7 strap stands over the clock's channel, and a pin under it sent the clock off M7 at
+# the pin. The pin moves to the M7 track at the middle of the widest part of the channel that
+# the straps leave free, so that the clock leaves it on M7 and runs north beside the strap.
+set m7 [[ord::get_db_tech] findLayer M7]
+set free [list [list [expr {$clock_x - $channel / 2}] [expr {$clock_x + $channel / 2}]]]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+            set strap_west [expr {[$wire xMin] / double($dbu)}]
+            set strap_east [expr {[$wire xMax] / double($dbu)}]
+            set left {}
+            foreach span $free {
+                lassign $span west east
+                if {$strap_east <= $west || $strap_west >= $east} { lappend left $span; continue }
+                if {$strap_west > $west} { lappend left [list $west $strap_west] }
+                if {$strap_east < $east} { lappend left [list $strap_east $east] }
+            }
+            set free $left
+        }
+    }
+}
+set widest [lindex [lsort -real -decreasing -index 0 [lmap span $free {
+    list [expr {[lindex $span 1] - [lindex $span 0]}] {*}$span
+}]] 0]
+if {![llength $widest] || [lindex $widest 0] < 0.2} { error "floorplan: no free M7 track for clk in its channel" }
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] track_origin track_count track_step
+set middle [expr {([lindex $widest 1] + [lindex $widest 2]) / 2 * $dbu}]
+set clock_x [expr {($track_origin + round(($middle - $track_origin) / $track_step) * $track_step) / double($dbu)}]
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0] -force_to_die_boundary
+puts [format "floorplan: clk on M7 at x = %.3f um, in a free span of %.3f um from %.3f to %.3f um" \
+    $clock_x {*}$widest]
+
 write_bumps $build/bumps.toml [list $die_width $die_height] $keepout
 
 # SCAN FLOPS

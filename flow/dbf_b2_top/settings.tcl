@@ -9,6 +9,9 @@ set strap_clearance 0.1             ;# core M7 strap to a tile edge, least
 
 # MACROS
 set macro_inset 0.54                ;# column edge to the back of a macro
+# The first column's west macro faces about half of the ingress pins, so it stands farther in
+# and leaves rows for their edge registers and port buffers beside the pins.
+set ingress_room 5.4                ;# um, beyond the inset
 set band_least 9.5                  ;# macro row to a tile row, for the window and capture registers
 set tile_halo 0.54                  ;# rows kept off the tile's pin edge
 set macro_halo {1.08 0.54}          ;# rows kept off the macros, x and y
@@ -17,6 +20,15 @@ set macro_halo {1.08 0.54}          ;# rows kept off the macros, x and y
 # Eight M4 tracks or six M6 tracks, so that both layers keep one pitch.
 set pin_spacing 0.384               ;# least distance between pins of one layer
 set pin_corner 1.0                  ;# pins kept off the die's corners
+
+# CLOCK TREE
+set early_leaf_lead 40.0            ;# ps at SS, ahead of the mean of the tree's registers
+
+# REPAIR
+# Repair pads hold to 8 ps on the global routes, detailed routing took ends to 7.5 ps, and the
+# round on the routed layout padded only those under 6 ps. It keeps the same 8 ps, since
+# sign-off read the worst register path 1 ps under the flow's extraction.
+set eco_hold_margin 8               ;# ps, at each corner, in the round on the routed layout
 
 # SPARE CELLS
 # The macros stand in one row on the spine's centre line, back to back across each channel.

@@ -389,8 +389,9 @@ foreach inst [$block getInsts] {
 # The bus's address, data and write registers stand together by the control unit near column 4
 # and drive every tile, the west ones 230 um away, while their own inputs from the bridge keep
 # about 50 ps. They move to a leaf of their own, hung on the ancestor of their column tree that
-# clocks them nearest the lead ahead of where they are now. The tiles' inputs are then repaired
-# for hold below. The valid registers stand by their own tiles and stay on the tree.
+# clocks them nearest the lead ahead of the tree's registers, whose mean the tiles' registers
+# and the port budgets follow. The tiles' inputs are then repaired for hold below. The valid
+# registers stand by their own tiles and stay on the tree.
 set early_registers [lmap inst [$block getInsts] {
     if {![regexp $early_leaf_pattern [$inst getName]]} continue
     set inst
@@ -415,13 +416,23 @@ foreach inst $early_registers {
     $iterm disconnect
     $iterm connect $early_net
 }
+set tree_pins {}
+foreach tap $taps {
+    foreach pin [dict get $registers $tap] {
+        if {[get_full_name [get_nets -of_objects $pin]] ne "clk_early_leaf"} { lappend tree_pins $pin }
+    }
+}
+estimate_parasitics -placement
+set tree_mean [mean_arrival $tree_pins]
 set best {}
 foreach net $ancestors {
     set input [$early_buffer findITerm A]
     $input disconnect
     $input connect [$block findNet [get_full_name $net]]
     estimate_parasitics -placement
-    set error [expr {abs([mean_arrival $early_pins] - ($early_before - $early_leaf_lead))}]
+    set lead [expr {$tree_mean - [mean_arrival $early_pins]}]
+    puts [format "configuration bus leaf: on %s, %.1f ps ahead" [get_full_name $net] $lead]
+    set error [expr {abs($lead - $early_leaf_lead)}]
     if {![llength $best] || $error < [lindex $best 0]} { set best [list $error [get_full_name $net]] }
 }
 set input [$early_buffer findITerm A]
@@ -430,8 +441,9 @@ $input connect [$block findNet [lindex $best 1]]
 detailed_placement
 estimate_parasitics -placement
 set_dont_touch [get_cells clk_early_leaf_buffer]
-puts [format "configuration bus leaf: %d registers from %.1f ps to %.1f ps, on %s" [llength $early_registers] \
-    $early_before [mean_arrival $early_pins] [lindex $best 1]]
+puts [format "configuration bus leaf: %d registers from %.1f ps to %.1f ps, %.1f ps ahead of the tree's registers, on %s" \
+    [llength $early_registers] $early_before [mean_arrival $early_pins] [expr {$tree_mean - [mean_arrival $early_pins]}] \
+    [lindex $best 1]]
 
 # REPAIR BEHIND THE TREE
 # The port budgets follow the tree, so the constraints are read again once it stands. They

@@ -47,19 +47,18 @@ for {set round 0} {$round < 3} {incr round} {
 puts "setup ECO: $swapped cells to SLVT"
 
 # ENDS SHORT OF HOLD
-set eco_margin 6                    ;# ps, at each corner
 set eco_cell_delay 10               ;# ps, of one delay cell at FF
 set eco_cell HB1xp67_ASAP7_75t_R
 set ends [dict create]
 foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
-            -endpoint_path_count 1 -slack_max $eco_margin] {
+            -endpoint_path_count 1 -slack_max $eco_hold_margin] {
         set pin [get_full_name [get_property $path endpoint]]
         set slack [get_property $path slack]
         if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} { dict set ends $pin $slack }
     }
 }
-puts "hold ECO: [dict size $ends] ends under $eco_margin ps"
+puts "hold ECO: [dict size $ends] ends under $eco_hold_margin ps"
 
 # INCREMENTAL ROUTING
 remove_fillers
@@ -168,7 +167,7 @@ puts "scan enable ECO: $added_leaves leaves added"
 # Cells stay where they stand; only the new delay cells and leaves are legalised.
 set added 0
 dict for {name slack} $ends {
-    set count [expr {int(ceil(($eco_margin - $slack) / double($eco_cell_delay)))}]
+    set count [expr {int(ceil(($eco_hold_margin - $slack) / double($eco_cell_delay)))}]
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
         puts [format "hold ECO: %s at %.1f ps is a port and is left to the flow" $name $slack]

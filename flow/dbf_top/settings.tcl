@@ -15,6 +15,12 @@ set macro_halo {1.08 0.54}          ;# rows kept off the macros, x and y
 # PINS
 set pin_spacing 0.5                 ;# least distance between pins of one layer
 
+# CLOCK TREE
+set early_leaf_lead 40.0            ;# ps at SS, ahead of the mean of the tree's registers
+
+# REPAIR
+set eco_hold_margin 6               ;# ps, at each corner, in the round on the routed layout
+
 # SPARE CELLS
 # The spine's clusters stand level with the middles of the south and north macro rows, at
 # each tile column's centre (the delay-line logic between the macros' pin edges) and at each

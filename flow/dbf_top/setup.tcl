@@ -82,7 +82,6 @@ set clock_pad_buffer BUFx4f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_pad_step 17.5             ;# ps, one pad buffer at SS
 set early_leaf_pattern {^u_control\.u_config_bus\.cfg_(write|addr|wdata)}
-set early_leaf_lead 40.0            ;# ps, ahead of the registers' own leaf
 set early_leaf_buffer BUFx8_ASAP7_75t_L
 
 # REPAIR
