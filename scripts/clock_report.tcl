@@ -212,6 +212,19 @@ if {$level eq "top"} {
     puts "clk_all takes the top's registers, the early leaf, the macros and the tiles' registers through the model."
 }
 puts "registers without a clock: $unclocked"
+
+# The flow hangs the configuration bus's registers on their leaf to run ahead of the tree's
+# registers by the level's setting, which is read from the flow's settings of this layout.
+if {$level eq "top"} {
+    set settings flow/[[ord::get_db_block] getName]/settings.tcl
+    if {![file exists $settings]} { fail "no flow settings $settings" }
+    source $settings
+    if {![info exists early_leaf_lead]} { fail "$settings sets no early_leaf_lead" }
+    set leaf_mean [lindex [summary [dict get $groups early_leaf]] 3]
+    set register_mean [lindex [summary [dict get $groups registers]] 3]
+    puts [format "early leaf: %.1f ps ahead of the registers' mean, setting %.1f ps at SS" \
+        [expr {$register_mean - $leaf_mean}] $early_leaf_lead]
+}
 foreach group $rows {
     if {$group in {tile_pins apb} || ![llength [dict get $groups $group]]} continue
     lassign [summary [dict get $groups $group]] count earliest latest mean skew first last
