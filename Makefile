@@ -127,15 +127,19 @@ own-checks:
 	echo "own checks passed: $(OWN_CHECKS) $(OWN_CHECK_CASES)"
 
 # Each step is a recipe line of its own that notes its failure and lets the next one run, so
-# that make -n only prints the sign-off runs.
-SIGNOFF_FAILED := $(SIGNOFF_OUT)/make_signoff.failed
+# that make -n only prints the sign-off runs. A whole run of a large level takes up to 36 GB of
+# the machine's 47, so the runs of both levels wait together for a lock, which every make
+# signoff of this build folder takes. The derivative notes its failures in a file of its own.
+SIGNOFF_FAILED := $(SIGNOFF_OUT)/make_signoff$(if $(RTL_DEFINES),.$(TOP_LEVEL)).failed
+SIGNOFF_LOCK   ?= build/signoff.lock
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
+	@mkdir -p $(SIGNOFF_OUT) $(dir $(SIGNOFF_LOCK)) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) -k tile-abstract top-final || echo layout >> $(SIGNOFF_FAILED)
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || echo $$level >> $(SIGNOFF_FAILED); \
-	done
+	{ flock 9 || echo run-lock >> $(SIGNOFF_FAILED); \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level || echo $$level >> $(SIGNOFF_FAILED); \
+	  done; } 9> $(SIGNOFF_LOCK)
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff: every level and every own check passed"
