@@ -118,10 +118,12 @@ ci-layout:
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := $(TILE_LEVEL) $(TOP_LEVEL)
 
+# The configuration is passed on, because the hand-off checks take both where BEAMS is not
+# given.
 own-checks:
 	@failed=; \
 	for target in $(OWN_CHECKS) $(OWN_CHECK_CASES); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  $(MAKE) --no-print-directory $$target BEAMS=$(BEAMS) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS) $(OWN_CHECK_CASES)"

@@ -45,7 +45,11 @@ HANDOFF_TOP_SDC  = constraints/dbf_top.$(1).sdc
 
 .PHONY: handoff handoff-check handoff-check-lef handoff-check-netlist handoff-check-lib handoff-check-case
 
-handoff: $(HANDOFF_TILE_SUMS) $(HANDOFF_TOP_SUMS)
+HANDOFF_VIEWS := $(HANDOFF_TILE_SUMS) $(HANDOFF_TOP_SUMS)
+
+ifdef BEAMS_CHOSEN
+handoff: $(HANDOFF_VIEWS)
+endif
 
 # TILE
 # Every view but the parasitics is the one that the top was built and timed with.
@@ -95,10 +99,12 @@ $(HANDOFF_TOP_SUMS): $(HANDOFF_TOP_READY) $(HANDOFF_TILE_SUMS) $(HANDOFF_SCRIPTS
 	cd $(HANDOFF_TOP) && sha256sum $(TOP_LEVEL)* > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
 # CHECKS
+ifdef BEAMS_CHOSEN
 handoff-check: handoff-check-lef handoff-check-netlist handoff-check-lib
+endif
 
 # Outline, pins and obstructions of each abstract against its routed DEF.
-handoff-check-lef: handoff
+handoff-check-lef: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_CHECKS)
 	set -o pipefail; $(HANDOFF_PIN) $(HANDOFF_PYTHON) flow/handoff/check_lef.py $(HANDOFF_TILE)/$(TILE_LEVEL).lef \
 		$(HANDOFF_TILE_BUILD)/6_final.def | tee $(HANDOFF_CHECKS)/lef_$(TILE_LEVEL).txt
@@ -113,7 +119,7 @@ HANDOFF_EQUIV_ARGS = EQUIV_BUILD=$(HANDOFF_CHECKS)/equiv EQUIV_CPUS=$(HANDOFF_CP
 	TILE_EQUIV_NETLIST=$(HANDOFF_TILE)/$(TILE_LEVEL).v TOP_EQUIV_NETLIST=$(HANDOFF_TOP)/$(TOP_LEVEL).v \
 	$(if $(HANDOFF_TILE_READY),,-o $(TILE_PLACE_STAMP)) $(if $(HANDOFF_TOP_READY),,$(addprefix -o ,$(HANDOFF_TOP_EQUIV_STAMP)))
 
-handoff-check-netlist: handoff
+handoff-check-netlist: $(HANDOFF_VIEWS)
 	$(MAKE) tile-equiv $(HANDOFF_EQUIV_ARGS)
 	$(MAKE) $(HANDOFF_TOP_EQUIV) $(HANDOFF_EQUIV_ARGS)
 
@@ -123,7 +129,7 @@ HANDOFF_LIB_ENV = PLATFORM_DIR=$(TOP_PLATFORM) CHECK_TOP=$(TOP_LEVEL) CHECK_TILE
 	CHECK_UNTIMED="$(HANDOFF_UNTIMED)" CHECK_SDC=$(HANDOFF_TOP)/$(TOP_LEVEL).func.sdc \
 	CHECK_SPEF=$(HANDOFF_TOP)/$(TOP_LEVEL).model0.spef
 
-handoff-check-lib: handoff
+handoff-check-lib: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_CHECKS)
 	for corner in $(HANDOFF_CORNERS); do \
 		$(HANDOFF_LIB_ENV) CHECK_CORNER=$$corner CHECK_TILE_LIB=$(HANDOFF_TILE)/$(TILE_LEVEL)_$$corner.lib \
@@ -136,7 +142,8 @@ handoff-check-lib: handoff
 # Each check runs once on a copy of a view with one fault and must fail on that fault.
 HANDOFF_CASE := $(HANDOFF_CHECKS)/case
 
-handoff-check-case: handoff
+ifdef BEAMS_CHOSEN
+handoff-check-case: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_CASE)
 	$(HANDOFF_PYTHON) tests/cases/handoff_lef_move_pin.py $(HANDOFF_TILE)/$(TILE_LEVEL).lef $(HANDOFF_CASE)/$(TILE_LEVEL).lef
 	! $(HANDOFF_PIN) $(HANDOFF_PYTHON) flow/handoff/check_lef.py $(HANDOFF_CASE)/$(TILE_LEVEL).lef \
@@ -149,6 +156,19 @@ handoff-check-case: handoff
 	grep '^FAIL ports_timed' $(HANDOFF_CASE)/lib.log
 	$(MAKE) tile-equiv $(HANDOFF_EQUIV_ARGS)
 	$(MAKE) equiv-case $(HANDOFF_EQUIV_ARGS)
+endif
 
 OWN_CHECKS += handoff-check
 OWN_CHECK_CASES += handoff-check-case
+
+# BOTH CONFIGURATIONS
+# Each target is made for the four-beam design and then for the derivative. The second still
+# runs if the first fails, and the target fails if either did.
+ifndef BEAMS_CHOSEN
+handoff handoff-check handoff-check-case:
+	@failed=; \
+	for beams in $(CONFIGURATIONS); do \
+	  $(MAKE) --no-print-directory $@ BEAMS=$$beams || failed="$$failed BEAMS=$$beams"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@ failed:$$failed"; exit 1; fi
+endif
