@@ -69,10 +69,14 @@ check-ir:
 
 # BAD INPUT
 # Only the bumps of the westmost column of each rail are kept, so most of the die is fed
-# sideways over the M8 straps. The estimate must run through and end over the limit.
+# sideways over the M8 straps. The estimate must run through and end over the limit. The
+# nested make is named through IR_CASE_MAKE, so that make -n prints it instead of running it
+# into the case's log, where its success would fail the case.
+IR_CASE_MAKE = $(MAKE) --no-print-directory
+
 check-ir-case:
 	@mkdir -p $(IR_OUT)
-	! $(MAKE) --no-print-directory check-ir IR_RUN=$(IR_OUT)/case IR_BUMP_FLAGS=--west-only \
+	! $(IR_CASE_MAKE) check-ir IR_RUN=$(IR_OUT)/case IR_BUMP_FLAGS=--west-only \
 		> $(IR_OUT)/case.log 2>&1
 	@grep -E '^(sum|top) ' $(IR_OUT)/case.log
 	@grep -E '^IR ESTIMATE FAIL: ' $(IR_OUT)/case.log
