@@ -114,7 +114,7 @@ ci-layout:
 # SIGN-OFF
 # The tile and the top to GDS, a whole sign-off run of each level one after another, then the
 # project's own checks and their failing cases. Every step runs even after a failure, and the
-# target fails if any did.
+# target fails if any did. Without BEAMS both configurations are signed off side by side.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := $(TILE_LEVEL) $(TOP_LEVEL)
 
@@ -130,13 +130,14 @@ own-checks:
 
 # Each step is a recipe line of its own that notes its failure and lets the next one run, so
 # that make -n only prints the sign-off runs. A whole run of a large level takes up to 36 GB of
-# the machine's 47, so the runs of both levels wait together for a lock, which every make
-# signoff of this build folder takes. The derivative notes its failures in a file of its own.
+# the machine's 47, so every make signoff of this build folder waits for a lock and holds it
+# over both levels' runs. The derivative notes its failures in a file of its own.
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/make_signoff$(if $(RTL_DEFINES),.$(TOP_LEVEL)).failed
 SIGNOFF_LOCK   ?= build/signoff.lock
 
+ifdef BEAMS_CHOSEN
 signoff:
-	@mkdir -p $(SIGNOFF_OUT) $(dir $(SIGNOFF_LOCK)) && rm -f $(SIGNOFF_FAILED)
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) -k tile-abstract top-final || echo layout >> $(SIGNOFF_FAILED)
 	{ flock 9 || echo run-lock >> $(SIGNOFF_FAILED); \
 	  for level in $(SIGNOFF_LEVELS); do \
@@ -145,3 +146,53 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff: every level and every own check passed"
+
+else
+# BOTH CONFIGURATIONS
+# Each configuration runs a make signoff of its own on cores of its own, and every layout, check
+# and proof of it is pinned to them. The lock lets one configuration's whole runs go at a time,
+# while the other's layouts and own checks go on beside them: the own checks peak at 4.5 GB with
+# four beams and 2.6 GB with two (the IR estimate), against a whole run's 36 GB. Every result
+# stays where make signoff BEAMS=4 or BEAMS=2 puts it, and the target fails if either failed.
+SIGNOFF_CPUS    ?= 0-7
+SIGNOFF_B2_CPUS ?= 8-14
+SIGNOFF_PINNED  := TILE_CPUS TOP_CPUS EQUIV_CPUS HANDOFF_CPUS FLAT_TIMING_CPUS IR_CPUS PHYSICAL_CPUS \
+	PRODUCT_GATE_CPUS RESET_X_CPUS SCAN_SHIFT_CPUS SPARES_CPUS
+
+# Beams, cores.
+signoff_configuration = signoff BEAMS=$(1) $(foreach variable,$(SIGNOFF_PINNED),$(variable)=$(2))
+
+ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+# make -n prints each configuration's steps in turn.
+signoff:
+	$(MAKE) --no-print-directory $(call signoff_configuration,4,$(SIGNOFF_CPUS))
+	$(MAKE) --no-print-directory $(call signoff_configuration,2,$(SIGNOFF_B2_CPUS))
+
+else
+SIGNOFF_LOG    := $(SIGNOFF_OUT)/make_signoff.log
+SIGNOFF_B2_LOG := $(SIGNOFF_OUT)/make_signoff.dbf_b2_top.log
+SIGNOFF_MAKE    = $(MAKE) --no-print-directory
+
+# Jobs that a recipe starts in the background ignore the terminal's interrupt, so each
+# configuration runs in a session of its own, which the trap ends as a whole.
+# Beams, cores, log.
+signoff_start = setsid taskset -c $(2) $(SIGNOFF_MAKE) $(call signoff_configuration,$(1),$(2)) > $(3) 2>&1 &
+
+# Beams, log.
+signoff_summary = grep -E '^SIGNOFF [A-Z]+ ' $(2); echo "BEAMS=$(1): $$(tail -n 1 $(2))"
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "make signoff: four beams on cores $(SIGNOFF_CPUS) into $(SIGNOFF_LOG), two beams on cores $(SIGNOFF_B2_CPUS) into $(SIGNOFF_B2_LOG)"
+	@$(call signoff_start,4,$(SIGNOFF_CPUS),$(SIGNOFF_LOG)) four=$$!; \
+	$(call signoff_start,2,$(SIGNOFF_B2_CPUS),$(SIGNOFF_B2_LOG)) two=$$!; \
+	trap 'kill -TERM -- -$$four -$$two 2>/dev/null; exit 130' INT TERM; \
+	failed=; \
+	wait $$four || failed="$$failed BEAMS=4"; \
+	wait $$two || failed="$$failed BEAMS=2"; \
+	$(call signoff_summary,4,$(SIGNOFF_LOG)); \
+	$(call signoff_summary,2,$(SIGNOFF_B2_LOG)); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level of both configurations and every own check passed"
+endif
+endif
