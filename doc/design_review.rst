@@ -545,6 +545,14 @@ counts, the macro coordinates, the channels, the keep-out clearance, the scan ba
 counts, the power goals and the latency held as written. Rows B2-1 to B2-7 come from the first
 reading and B2-8 to B2-14 from the second.
 
+The closure moved column 0's west macro, the clock pin and the configuration bus leaf's
+reference. A third reviewer, with no part in the closure, got the requirements, the changed
+sections of the plan and the floorplan notes, and the changed scripts, and checked the cases
+against the routed top and a sign-off timing run. Rows B2-15 to B2-18 come from that reading.
+The macro's place, the rows beside it, the strap and track arithmetic, the clock's route, the
+leaf's choice of net, hold and setup at the tile inputs that the leaf drives and the four-beam
+top's unchanged choice held as written.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 28 20
@@ -615,16 +623,19 @@ reading and B2-8 to B2-14 from the second.
      - ``clk`` enters on M7 at x = 108.944 um, under the core M7 strap centred at 108.972 um,
        so the clock cannot run north on M7 over the channel as the notes say.
      - medium
-     - The router took the clock off M7 at the pin with no violation, and LVS and DRC pass.
-       The pin moves one track off the strap in the derivative's closure.
-     - sign-off ``lvs`` and ``drc``; open for the closure
+     - The floorplan places ``clk`` once the grid stands, on the M7 track at the middle of the
+       channel's free part beside the strap (x = 108.432 um). The routed clock leaves its pin
+       on M7 and runs north over the channel to y = 108.24 um, in the spine.
+     - routed DEF of the closure, sign-off ``lvs`` and ``drc`` (Two-beam derivative closure)
    * - B2-10
      - 146 of the 300 ingress pins face the macro row, where 1.5 um of row beside column 0's
        macro holds one flop a row, so at least 43 edge registers must stand in the bands.
      - medium
-     - The edge registers are placed at their ports and legalized, which put them a median
-       7.7 um and at most 20.0 um from their ports. The ingress paths keep their budget.
-     - routed top: ingress class +33.9 ps in the flow, and sign-off setup
+     - Column 0's west macro stands 5.4 um farther in, which gives 5.94 um of row beside the
+       146 pins. The edge registers stand a median 3.1 um and at most 4.7 um from their ports
+       (8.2 and 20.6 um before, by the same measure).
+     - ``scripts/ingress_distance.tcl`` on the routed top, sign-off ``slack`` (Two-beam
+       derivative closure)
    * - B2-11
      - The plan gave the M7 straps 3.996 um into the core, where the rule gives 5.292 um.
      - low
@@ -650,3 +661,32 @@ reading and B2-8 to B2-14 from the second.
      - low
      - The plan says that the coordinates follow the tile's view.
      - the floorplan log
+   * - B2-15
+     - The two free parts of the clock's channel beside the strap are equal (0.484 um). The
+       script took the west one on a floating-point difference of 4e-14 um, so another order
+       of arithmetic could move the pin to 109.456 um.
+     - low
+     - Widths are compared in database units and the sort keeps the west part on a tie. The
+       notes say that the parts are equal.
+     - the floorplan log, the routed DEF
+   * - B2-16
+     - The notes sized the room beside column 0's macro for a register and a port buffer a
+       port (237 of 618 um). In the routed top each port also has two or three hold pads and,
+       for the data, the valid gate, and the cells take 474 of 641.5 um (74%).
+     - low
+     - The notes give the placed chain and the 74%, and list the 167 um left for later pads.
+     - the routed DEF
+   * - B2-17
+     - The pin table gave the first pass's ingress and egress ranges, not the routed pins'
+       (ingress 88.956 to 146.192 um, egress 109.328 to 126.992 um).
+     - low
+     - Taken from the routed DEF.
+     - the routed DEF
+   * - B2-18
+     - The notes said that the tiles' registers follow the tree's mean. In the routed top they
+       stand 9 ps ahead of it at SS, so the lead at the tile inputs is smaller than the
+       setting. The flow's own clock report files were older than the layout.
+     - low
+     - The notes give the 9 ps and the lead at the tile inputs (about 35 ps). ``make
+       check-clock-report`` prints the lead against the setting on the routed layout.
+     - ``make check-clock-report``

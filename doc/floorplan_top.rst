@@ -456,8 +456,11 @@ Column 0's west macro stands 5.4 um farther in (5.94 um inside the column, from 
 because 146 of the 300 ingress pins face it. At 0.54 um in, its halo left one 0.54 um strip of
 row beside the pins, and the edge registers were legalized a median 8.2 um and up to 20.6 um
 from their ports, around the macro and into the bands. The 5.4 um give 5.94 um of row between
-the core's edge and the halo. On the 104 rows beside the macro that is 618 um of row, of which
-the 146 edge registers (SDFHx1, 1.35 um) and their port buffers (BUFx2, 0.27 um) take 237 um. Column 0's delay-line logic keeps 11.144 um
+the core's edge and the halo, 108 row pieces and 641.5 um of row beside the macro in the routed
+top. With its register beside the port, each ingress path is short, so hold repair pads it. A
+port then takes its register (SDFHx1, 1.35 um), its port buffer, two or three hold pads and, for
+the data, the valid gate (AND2x2), about 2.5 um of row in all. The cells there take 474 um of
+the 641.5 um (74%), which leaves about 167 um for later pads and spare use. Column 0's delay-line logic keeps 11.144 um
 between the pin edges. The ingress room is a setting of the derivative (``ingress_room``). The macro's read data take the lowest 6 um of its pin
 edge at R0, so each macro's read data come out at the end of the row nearest its own tile, and
 its write data and addresses in the middle. The read pins then lie 22 to 24 um from the inputs
@@ -483,11 +486,11 @@ Pins
    * - ``ingress_data``, ``ingress_valid``
      - 300
      - west
-     - y from 89.36 to 146.94 um, on M4 and M6
+     - y from 88.956 to 146.192 um, on M4 and M6
    * - ``egress_data``, ``egress_valid``
      - 66
      - east
-     - within the spine's height (99.7 to 126.2 um), on M4 and M6
+     - within the spine's height (109.328 to 126.992 um), on M4 and M6
    * - APB, ``pclk``, ``presetn``, ``sym_strobe``, ``rst_n``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - 125
@@ -503,8 +506,9 @@ array, and runs north to the root at the spine's centre, as at the four-beam top
 strap stands over that channel (0.544 um wide, centred at x = 108.972 um), and with the pin
 under it the router took the clock off M7 at the pin. The floorplan therefore places the pin
 once the grid stands, on the M7 track at the middle of the widest part of the channel that the
-straps leave free (108.216 to 108.7 um). The clock then leaves its pin on M7 and runs north over
-the channel beside the strap to the spine.
+straps leave free. The grid centres the strap in the channel, so the two parts beside it are
+equal (0.484 um each), and on a tie the west part is taken (108.216 to 108.7 um). The clock then
+leaves its pin on M7 and runs north over the channel beside the strap to the spine.
 
 Clock tree, grid and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -518,9 +522,10 @@ Clock tree, grid and scan
   legalized into the nearest free rows.
 - Configuration bus leaf: the 15 address, data and write registers hang on the net of their
   column tree whose arrival, with the leaf's own buffer, comes nearest 40 ps at SS ahead of the
-  mean of the tree's registers, the mean that the tiles' registers and the port budgets follow.
-  The levels up the tree are about 21 ps apart, so the lead lands within about 10 ps of the
-  setting. In the first pass the lead was taken from the registers' own leaf, which stood about
+  mean of the tree's registers, which the port budgets follow. The levels up the tree are about
+  21 ps apart, so the lead lands within about 10 ps of the setting. The tiles' registers stand
+  9 ps ahead of that mean at SS in the routed top (387.4 against 396.4 ps), so the lead at the
+  tile inputs is about 35 ps. In the first pass the lead was taken from the registers' own leaf, which stood about
   10 ps later than the tree's mean, and the nearest level gave 21 ps there, which came to
   11.4 ps ahead of the tree's mean in the routed top. The clock report prints the lead against
   the setting.

@@ -167,6 +167,8 @@ source flow/dbf_top/grid.tcl
 # A core M7 strap stands over the clock's channel, and a pin under it sent the clock off M7 at
 # the pin. The pin moves to the M7 track at the middle of the widest part of the channel that
 # the straps leave free, so that the clock leaves it on M7 and runs north beside the strap.
+# The grid centres the strap in the channel, so the two parts beside it are equal. Widths are
+# compared in database units, and the sort keeps the west part on a tie.
 set m7 [[ord::get_db_tech] findLayer M7]
 set free [list [list [expr {$clock_x - $channel / 2}] [expr {$clock_x + $channel / 2}]]]
 foreach net {VDD VSS} {
@@ -186,16 +188,16 @@ foreach net {VDD VSS} {
         }
     }
 }
-set widest [lindex [lsort -real -decreasing -index 0 [lmap span $free {
-    list [expr {[lindex $span 1] - [lindex $span 0]}] {*}$span
+set widest [lindex [lsort -integer -decreasing -index 0 [lmap span [lsort -real -index 0 $free] {
+    list [expr {round(([lindex $span 1] - [lindex $span 0]) * $dbu)}] {*}$span
 }]] 0]
-if {![llength $widest] || [lindex $widest 0] < 0.2} { error "floorplan: no free M7 track for clk in its channel" }
+if {![llength $widest] || [lindex $widest 0] < 0.2 * $dbu} { error "floorplan: no free M7 track for clk in its channel" }
 lassign [[$block findTrackGrid $m7] getGridPatternX 0] track_origin track_count track_step
 set middle [expr {([lindex $widest 1] + [lindex $widest 2]) / 2 * $dbu}]
 set clock_x [expr {($track_origin + round(($middle - $track_origin) / $track_step) * $track_step) / double($dbu)}]
 place_pin -pin_name clk -layer M7 -location [list $clock_x 0] -force_to_die_boundary
 puts [format "floorplan: clk on M7 at x = %.3f um, in a free span of %.3f um from %.3f to %.3f um" \
-    $clock_x {*}$widest]
+    $clock_x [expr {[lindex $widest 0] / double($dbu)}] [lindex $widest 1] [lindex $widest 2]]
 
 write_bumps $build/bumps.toml [list $die_width $die_height] $keepout
 
