@@ -8,10 +8,10 @@ dbf_b2_tile,core_area_um2,2676.42
 dbf_b2_tile,die_area_um2,2948.78
 dbf_b2_tile,excepted_endpoints,0
 dbf_b2_tile,exceptions,2
-dbf_b2_tile,hold_slack_ns,0.008
+dbf_b2_tile,hold_slack_ns,0.011724
 dbf_b2_tile,period_ns,0.666
-dbf_b2_tile,power_mw,9.98874
-dbf_b2_tile,setup_slack_ns,0.020249
+dbf_b2_tile,power_mw,9.98346
+dbf_b2_tile,setup_slack_ns,0.020525
 dbf_b2_tile,synth_cells,10298
 dbf_b2_tile,timed_endpoints,7276
 dbf_b2_tile,wire_length_um,50471.4
@@ -19,19 +19,19 @@ dbf_b2_top,bench_latency_cycles,22
 dbf_b2_top,bench_samples_per_beam_cycle,2
 dbf_b2_top,bench_steered_from_ns,12092.2
 dbf_b2_top,bench_steered_to_ns,12758.2
-dbf_b2_top,cell_area_um2,4554.78
+dbf_b2_top,cell_area_um2,4563.96
 dbf_b2_top,core_area_um2,47711.6
 dbf_b2_top,die_area_um2,69004.2
 dbf_b2_top,excepted_endpoints,276
 dbf_b2_top,exceptions,18
-dbf_b2_top,hold_slack_ns,0.006543
+dbf_b2_top,hold_slack_ns,0.007898
 dbf_b2_top,max_delays_ns,0.666
 dbf_b2_top,period_ns,0.666
-dbf_b2_top,power_mw,265.817
-dbf_b2_top,setup_slack_ns,0.017064
-dbf_b2_top,synth_cells,21650
+dbf_b2_top,power_mw,266.128
+dbf_b2_top,setup_slack_ns,0.02295
+dbf_b2_top,synth_cells,21523
 dbf_b2_top,timed_endpoints,27944
-dbf_b2_top,wire_length_um,254404
+dbf_b2_top,wire_length_um,252935
 dbf_tile,bench_latency_cycles,22
 dbf_tile,bench_samples_per_beam_cycle,2
 dbf_tile,bench_steered_from_ns,22184.8
