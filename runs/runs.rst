@@ -662,3 +662,43 @@ router's. The record named in the last column has the paths and the reasons.
      - 0 judged
      - 1,800.9, 4,554.8
      - dbf_b2_first_pass.rst
+   * - ``dbf_b2_tile``
+     - derivative closure: flow at 0.666 ns, constraints read again on the global routes, 12 ps hold margin
+     - routed, GDS
+     - +15.8
+     - 0
+     - +12.3
+     - no edge short of tracks
+     - 0
+     - 1,823 (routed)
+     - dbf_b2_closure.rst
+   * - ``dbf_b2_tile``
+     - derivative closure: whole sign-off run, then slack and power recorded
+     - SIGNOFF PASS, 28 passed
+     - +20.5
+     - 0
+     - +11.7
+     -
+     - 0 judged
+     - 1,800.5 (sign-off)
+     - dbf_b2_closure.rst
+   * - ``dbf_b2_top``
+     - derivative closure: flow at 0.666 ns, ingress room, clock pin, early leaf, 8 ps in the last round
+     - ECO round, GDS
+     - +23.7
+     - 0
+     - +8.1
+     - 0 edges
+     - 0
+     - 4,564 (sign-off, top's own cells)
+     - dbf_b2_closure.rst
+   * - ``dbf_b2_top``
+     - derivative closure: whole sign-off run, recorded
+     - SIGNOFF PASS, 30 passed
+     - +22.95
+     - 0
+     - +7.9
+     -
+     - 0 judged
+     - 4,564.0 (sign-off, top's own cells)
+     - dbf_b2_closure.rst
