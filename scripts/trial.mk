@@ -44,7 +44,7 @@ trial-picture: $(TRIAL_OUT)/top_signoff_slow.endpoints.tsv
 CLOSURE_OUT  ?= build/closure
 CLOSURE_SPEF ?= build/signoff/dbf_top/parasitics
 
-.PHONY: closure-paths capture-distance
+.PHONY: closure-paths capture-distance ingress-distance
 
 closure-paths: TRIAL_OUT = $(CLOSURE_OUT)
 closure-paths:
@@ -59,3 +59,11 @@ capture-distance:
 	CAPTURE_DB=build/dbf_top/6_final.odb CAPTURE_LIMIT=30 taskset -c $(TRIAL_CPUS) $(PNR_RUN) \
 		scripts/capture_distance.tcl > $(CLOSURE_OUT)/capture_distance.log 2>&1
 	grep -E '^capture' $(CLOSURE_OUT)/capture_distance.log
+
+# The distance from each ingress edge register to its port, on the routed top of the
+# configuration.
+ingress-distance:
+	@mkdir -p $(CLOSURE_OUT)
+	INGRESS_DB=build/$(TOP_LEVEL)/6_final.odb taskset -c $(TRIAL_CPUS) $(PNR_RUN) \
+		scripts/ingress_distance.tcl > $(CLOSURE_OUT)/ingress_distance.$(TOP_LEVEL).log 2>&1
+	grep -E '^(ingress|FAIL)' $(CLOSURE_OUT)/ingress_distance.$(TOP_LEVEL).log
