@@ -460,13 +460,13 @@ the core's edge and the halo, 108 row pieces and 641.5 um of row beside the macr
 top. With its register beside the port, each ingress path is short, so hold repair pads it. A
 port then takes its register (SDFHx1, 1.35 um), its port buffer, two or three hold pads and, for
 the data, the valid gate (AND2x2), about 2.5 um of row in all. The cells there take 474 um of
-the 641.5 um (74%), which leaves about 167 um for later pads and spare use. Column 0's delay-line logic keeps 11.144 um
-between the pin edges. The ingress room is a setting of the derivative (``ingress_room``). The macro's read data take the lowest 6 um of its pin
-edge at R0, so each macro's read data come out at the end of the row nearest its own tile, and
-its write data and addresses in the middle. The read pins then lie 22 to 24 um from the inputs
-of the nearer beam of their tile and 34 to 40 um from the farther beam's, so the window
-registers can stand within the 30 um of the read pins that the read path allows and still face
-their tile.
+the 641.5 um (74%), which leaves about 167 um for later pads and spare use. Column 0's
+delay-line logic keeps 11.144 um between the pin edges. The ingress room is a setting of the
+derivative (``ingress_room``). The macro's read data take the lowest 6 um of its pin edge at R0,
+so each macro's read data come out at the end of the row nearest its own tile, and its write
+data and addresses in the middle. The read pins then lie 22 to 24 um from the inputs of the
+nearer beam of their tile and 34 to 40 um from the farther beam's, so the window registers can
+stand within the 30 um of the read pins that the read path allows and still face their tile.
 
 The backs of two columns' macros stand 2.592 um apart across each channel, so the row blocks
 M1 to M4 for 19.3 um at every channel. The spine's east-west wires pass in the bands on M2 and
@@ -513,36 +513,36 @@ leaves its pin on M7 and runs north over the channel beside the strap to the spi
 Clock tree, grid and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Clock tree: the four-beam top's structure, with the root above the clock pin, repeaters on
-  the spine's centre line with a tap for each column and one for the strip, pad buffers that
-  balance the taps, the macros' gates four levels up their column tree, gated branches hung
-  by trial and the configuration bus's early leaf (see below). The centre line is now the macro row, so
-  the trunk's buffers are legalized into the logic between the pin edges or into the nearest
-  band. The root's place above the clock pin falls where two macros' backs meet, so it is
-  legalized into the nearest free rows.
+- Clock tree: the four-beam top's structure, with the root above the clock pin, repeaters on the
+  spine's centre line with a tap for each column and one for the strip, pad buffers that balance
+  the taps, the macros' gates four levels up their column tree, gated branches hung by trial and
+  the configuration bus's early leaf (see below). The centre line is now the macro row, so the
+  trunk's buffers are legalized into the logic between the pin edges or into the nearest band.
+  The root's place above the clock pin falls where two macros' backs meet, so it is legalized
+  into the nearest free rows.
 - Configuration bus leaf: the 15 address, data and write registers hang on the net of their
   column tree whose arrival, with the leaf's own buffer, comes nearest 40 ps at SS ahead of the
   mean of the tree's registers, which the port budgets follow. The levels up the tree are about
-  21 ps apart, so the lead lands within about 10 ps of the setting. The tiles' registers stand
-  9 ps ahead of that mean at SS in the routed top (387.4 against 396.4 ps), so the lead at the
-  tile inputs is about 35 ps. In the first pass the lead was taken from the registers' own leaf, which stood about
-  10 ps later than the tree's mean, and the nearest level gave 21 ps there, which came to
-  11.4 ps ahead of the tree's mean in the routed top. The clock report prints the lead against
-  the setting.
-- Power grid: the four-beam top's layers, widths and pitches. The core's M7 straps stand
-  5.292 um into the core, 0.484 um clear of the tile edges, and the tiles' M6 straps cross
-  their M5 pins as at the four-beam top. The bumps keep their 50 um grids: 22 VDD and 23 VSS
-  bumps lie outside the keep-out, against 44 and 47, for a power goal of 294 mW against
-  588 mW. The floorplan writes them to ``build/dbf_b2_top/bumps.toml``, and
-  ``flow/dbf_b2_top/bumps.toml`` keeps the present copy.
-- Spare cells: release 2.1's rule of 4 spare registers and 20 spare gates within 40 um of
-  every cell. A cluster stands on the centre line at each column's centre, between the pin
-  edges (6), in each band at each channel's centre, between two tiles' pin edges (10), in each
-  band at the west end for the ingress, where the first macro blocks the centre line (2), and
-  on a grid of 4 by 5 in the strip, 18.1 by 32.8 um apart (20). The 38 clusters hold 86 um2.
-- Scan: 16 chains as at the four-beam top. The 48 tile chains of 442 flops are dealt out west
-  to east, three to twelve chains and four to three, the top's own core flops level the 15
-  core chains at about 1,810 stages each, and chain 15 holds the ``pclk`` domain.
+  21 ps apart, so the lead lands within about 10 ps of the setting. The tiles' registers stand 9
+  ps ahead of that mean at SS in the routed top (387.4 against 396.4 ps), so the lead at the
+  tile inputs is about 35 ps. In the first pass the lead was taken from the registers' own leaf,
+  which stood about 10 ps later than the tree's mean, and the nearest level gave 21 ps there,
+  which came to 11.4 ps ahead of the tree's mean in the routed top. The clock report prints the
+  lead against the setting.
+- Power grid: the four-beam top's layers, widths and pitches. The core's M7 straps stand 5.292
+  um into the core, 0.484 um clear of the tile edges, and the tiles' M6 straps cross their M5
+  pins as at the four-beam top. The bumps keep their 50 um grids: 22 VDD and 23 VSS bumps lie
+  outside the keep-out, against 44 and 47, for a power goal of 294 mW against 588 mW. The
+  floorplan writes them to ``build/dbf_b2_top/bumps.toml``, and ``flow/dbf_b2_top/bumps.toml``
+  keeps the present copy.
+- Spare cells: release 2.1's rule of 4 spare registers and 20 spare gates within 40 um of every
+  cell. A cluster stands on the centre line at each column's centre, between the pin edges (6),
+  in each band at each channel's centre, between two tiles' pin edges (10), in each band at the
+  west end for the ingress, where the first macro blocks the centre line (2), and on a grid of 4
+  by 5 in the strip, 18.1 by 32.8 um apart (20). The 38 clusters hold 86 um2.
+- Scan: 16 chains as at the four-beam top. The 48 tile chains of 442 flops are dealt out west to
+  east, three to twelve chains and four to three, the top's own core flops level the 15 core
+  chains at about 1,810 stages each, and chain 15 holds the ``pclk`` domain.
 
 ``scripts/check_floorplan.tcl`` holds the placed derivative to this plan. It takes the design's
 name from the layout, and checks the 12 macros in one row across the spine's centre line, each

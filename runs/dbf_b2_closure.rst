@@ -186,6 +186,28 @@ rose to 1.62% at a clock leaf by the west edge (``clkbuf_leaf_8_clk_column_0`` a
 where the ingress cells now stand together. Synthesis of the top gave 21,523 cells against
 21,650, because it reads the tile's new timing view.
 
+Release run
+-----------
+
+``make signoff`` with an empty build folder and an empty HOME, in a clean clone of e3037a5
+beside the working checkout, ran both configurations side by side and gave, in 124 minutes::
+
+    SIGNOFF PASS dbf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dbf_top: 31 passed; not applicable: frozen, antenna, faults
+    BEAMS=4: make signoff: every level and every own check passed
+    SIGNOFF PASS dbf_b2_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dbf_b2_top: 31 passed; not applicable: frozen, antenna, faults
+    BEAMS=2: make signoff: every level and every own check passed
+    make signoff: every level of both configurations and every own check passed
+
+``lock`` passed at all four levels and ``record`` at both tops and both tiles. The four DEFs
+were byte-identical to the working build's (derivative: tile 6d1f435f, top 68a9f07f) and to
+release 3.0's (tile 247fdc67, top b6670341), and the sign-off figures equal those above and
+release 3.0's (+23.4/+11.4 and +15.0/+3.7 ps, 22.91 and 562.6 mW). The derivative's
+configuration finished first, since its layout took the lock first. The run shared the machine
+with an 18-minute run of the derivative's own checks in the working build and, for its last
+21 minutes, with CI (``.ci/run`` from a clean clone of d7007d9, which passed in 20.8 minutes).
+
 Not done
 --------
 

@@ -702,3 +702,13 @@ router's. The record named in the last column has the paths and the reasons.
      - 0 judged
      - 4,564.0 (sign-off, top's own cells)
      - dbf_b2_closure.rst
+   * - all four levels
+     - release 3.1: ``make signoff`` from a clean clone of e3037a5, both configurations side by side
+     - SIGNOFF PASS at all four (28, 31, 28 and 31 passed), every own check of both configurations passed
+     - +23.4, +15.0, +20.5, +22.95
+     - 0
+     - +11.4, +3.7, +11.7, +7.9
+     -
+     - 0 judged
+     - as release 3.0 and the closure
+     - dbf_b2_closure.rst
