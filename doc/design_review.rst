@@ -141,7 +141,8 @@ not see.
        disagreed with a read served on the setting edge.
      - low
      - The order is free for a clip between the clear's setup phase and its
-       ``pready``. Before it the clip is cleared, after it the flag stays.
+       ``pready``. A clip before the end of the setup phase is cleared, and
+       after ``pready`` the flag stays.
        Reads on later edges see a new flag.
      - ``clip_clear_cycle`` (clip 2 and 1 edges before the clear's execute
        edge, on it and after it, the edge calibrated at the ports),

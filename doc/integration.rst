@@ -285,8 +285,9 @@ Where requests meet) give the detail. In short:
      - 20 ns
      - clears the datapath, the delay-line fill counters, every core-side setting, the
        commit, lock and swap counter, and the bridge's core side. Ingress samples and
-       ``sym_strobe`` are ignored. The APB side keeps answering, ends every access to a
-       core-side register with PSLVERR at once and shows STATUS.CORE_RESET high.
+       ``sym_strobe`` are ignored. The APB side keeps answering and, while it sees the core
+       in reset (Arborg-DBF interface, Errors), ends every access to a core-side register
+       with PSLVERR at once and shows STATUS.CORE_RESET high.
    * - ``presetn``
      - 30 ns
      - clears the APB side of the register file and the bridge. The datapath keeps running

@@ -67,7 +67,7 @@ Top ports
      - 1
      -
      - south
-     - APB clock, 10 ns
+     - APB clock, 10 ns, may stop between transfers
    * - ``presetn``
      - in
      - 1
@@ -106,7 +106,8 @@ Ingress samples are accepted on every edge from R + 4 on. There is no
 back-pressure. A sample whose valid is low is taken as zero. ``sym_strobe``
 is a level sampled on every edge, and is ignored while the core is in reset.
 Egress data and valid change only on ``clk`` edges, and data is zero while
-its valid is low.
+its valid is low. From the second ``clk`` edge after ``rst_n`` falls, at the
+latest, ``egress_valid`` is low and ``egress_data`` zero.
 
 Tile ports
 ----------
@@ -190,7 +191,10 @@ Registers
 The register file is an APB4 completer with a 12-bit byte address. Registers
 are 32 bits wide and word aligned. ID, STATUS and REVISION live on the APB side and
 answer with no wait state. Every other register lives on the core side and is
-reached through the bridge, so its access has wait states.
+reached through the bridge. A core-side access that the core side serves ends
+after four wait states at the rated clocks. An access that starts on one of
+the first two ``pclk`` edges after ``presetn`` rises can take up to two wait
+states more than given here.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +216,7 @@ reached through the bridge, so its access has wait states.
      - APB
      - RO
      - 0 CORE_RESET, high while the APB side sees the core in reset
-     - 0x00000000
+     - bit 0 follows the core reset, not ``presetn``
    * - 0x008
      - CTRL
      - core
@@ -363,16 +367,19 @@ cases:
   release 2.1
 - a write to ID, STATUS, REVISION or SWAP_COUNT
 - any access to a core-side register while the APB side sees the core in
-  reset, which ends without wait states. The APB side sees the core leave reset a few
-  ``pclk`` cycles after ``rst_n`` rises, so an access that starts in that
-  window may end either way, and STATUS.CORE_RESET tells which
+  reset, which ends without wait states. The APB side sees the core in reset
+  from the second ``pclk`` edge after ``rst_n`` falls, and out of reset from
+  the second ``pclk`` edge after edge R + 3, each one edge later where the
+  synchronizer resolves late. An access that starts near either of those
+  edges may end either way, and STATUS.CORE_RESET tells which
 - a write to SHIFT, DELAY_i, COEF or CTRL while LOCKED is set, including
   one with no byte enabled and one that would only clear STROBE
 - a write that would leave a delay above 240, a shift above 4, code 0x200
   in any coefficient, or a negative a2 or a4
 
 The APB side refuses the first two cases itself. They end in the first
-access cycle with no wait states, whether the core is in reset or not.
+access cycle with no wait states, whether the core is in reset or not, except
+just after ``presetn`` rises (Registers).
 
 A core reset that arrives while a core-side access is in flight ends it with
 PSLVERR, or with the core side's own response if the core side had already
@@ -405,8 +412,9 @@ Where requests meet
   cleared with it.
 - A clip that reaches egress while a clear of its flag is in flight, after
   the clear's setup phase and before its ``pready``, may or may not be
-  cleared, and the order is free. A clip that reaches egress before the setup
-  phase is cleared, and one after ``pready`` leaves the flag set.
+  cleared, and the order is free. A clip that reaches egress before the end
+  of the clear's setup phase is cleared, and one after ``pready`` leaves the
+  flag set.
 - A read while a flag is being set returns the flag either set or clear, and
   the order is free. A flag that the read misses stays set, and the next read
   returns it.

@@ -189,14 +189,14 @@ For group g0 and later, every setting is the new one. In detail:
 - The delay line reads group g0 at the new word offset and selects the new
   window. The lower half of that window is the word read before under the old
   offset.
-- In the tile, every product that feeds y[n] for n >= 4 g0 uses the new
-  coefficients, including R(-a u[n0-1]), R(a2 v[n0-2]) and R(a4 y[n0-4]),
-  where n0 = 4 g0. Every product that feeds an earlier output uses the old
-  ones. Each product stage therefore switches by the sample that it computes
-  for, not by the operand that it holds. The recursion's a4 multiplier first
-  uses the new value in the w sum cycle of the flagged pair, which is one
-  cycle before that pair's recursion sum. In that cycle it forms
-  a4 y[n0-4] and a4 y[n0-3].
+- In the tile, every product computed for a sample n >= 4 g0 (those in u[n],
+  v[n], w[n] and y[n]) uses the new coefficients, including R(-a u[n0-1]),
+  R(a2 v[n0-2]) and R(a4 y[n0-4]), where n0 = 4 g0, and every product computed
+  for an earlier sample uses the old ones. Each product stage therefore
+  switches by the sample that it computes for, not by the operand that it
+  holds. The recursion's a4 multiplier first uses the new value in the w sum
+  cycle of the flagged pair, which is one cycle before that pair's recursion
+  sum. In that cycle it forms a4 y[n0-4] and a4 y[n0-3].
 - The combiner uses the new shift from group g0.
 
 The delay line marks the older pair of group g0 with a swap flag that travels
@@ -323,11 +323,15 @@ it accepts one.
 
 Both resets assert asynchronously and release through their own two-flop
 synchronizers. The core reset is then retimed twice on its way to the units,
-so units leave reset on edge R + 3. During a core reset alone the APB side
-ends every access to a core-side register with PSLVERR at once. During an
-APB reset alone the datapath keeps running on its active settings. ``pready``
-is low while the APB side is in reset, so an access that starts in the first
-cycles after ``presetn`` rises waits and then completes normally.
+so units leave reset on edge R + 3. The APB side takes the control unit's
+reset through a two-flop synchronizer on ``pclk``, and while it sees the core
+in reset, on the edges that the interface gives (Arborg-DBF interface,
+Errors), it ends every access to a core-side register with PSLVERR at once.
+During an APB reset alone the datapath keeps running on its active settings.
+``pready`` is low while the APB side is in reset, so an access that starts on
+one of the first two ``pclk`` edges after ``presetn`` rises takes up to two
+wait states more (Arborg-DBF interface, Registers) and then completes
+normally.
 
 Core registers use synchronous reset, since the ASAP7 scan flop has no
 asynchronous reset. Clock gates sit on the configuration registers in the
