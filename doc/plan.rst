@@ -979,11 +979,11 @@ Cycle behaviour
 Release 3.0 moves no cycle at any port or register that the testbench
 reads. We weighed three changes that would:
 
-- A pipeline stage in the combiner (latency 22 to 23 edges, against 25). It
-  would cover the combiner, but the combiner already has 106 ps to spare
-  before its egress registers and the fixes above gain more than its 30 ps
-  gap, so a stage would add 41 to 110 registers a beam, by where it sits, for
-  nothing.
+- A pipeline stage in the combiner (latency 21 to 22 cycles port to port on
+  beams 1 and 3, against 25). It would cover the combiner, but the combiner
+  already has 106 ps to spare before its egress registers and the fixes above
+  gain more than its 30 ps gap, so a stage would add 41 to 110 registers a
+  beam, by where it sits, for nothing.
 - A register stage on the configuration bus, which would write the tile
   shadows one cycle later and return read data two cycles later, so that an
   APB access could end a ``pclk`` cycle later. The earlier leaf closes the
@@ -993,14 +993,14 @@ reads. We weighed three changes that would:
 
 The fixes change logic only inside a stage (the quarter-sum grouping and the
 adder's structure) or the layout (placement, clock, threshold, the scan
-order). The quarter sums and the total are exact
-integer sums, so grouping the tiles by column changes no egress sample.
-Every port, every register that the testbench or the four-state bench reads,
-the latency of 21 and 22 edges, the swap and the strobe keep their cycles,
-and the testbench and the model stay as they are. Only the first stage of
-each core scan chain changes. In function mode ``scan_out`` shows the last
-stage of its chain, which the layout's stitch order sets, so the interface
-leaves its value unspecified there and no bench reads it.
+order). The quarter sums and the total are exact integer sums, so grouping the
+tiles by column changes no egress sample. Every port, every register that the
+testbench or the four-state bench reads, the latency of 20 and 21 cycles port
+to port, the swap and the strobe keep their cycles, and the testbench and the
+model stay as they are. Only the first stage of each core scan chain changes.
+In function mode ``scan_out`` shows the last stage of its chain, which the
+layout's stitch order sets, so the interface leaves its value unspecified
+there and no bench reads it.
 
 Budgets of the closure
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1432,9 +1432,9 @@ synthesized cells at each level, 21,946 to 20,468 in the tile and 53,515 to
      - about 2.2%
      - 2.12% x 1.03 for the current a bump
    * - latency
-     - 25 edges
-     - 21 and 22 edges (beams 0 and 1)
-     - the pipeline table, unchanged
+     - 25 cycles port to port
+     - 20 and 21 cycles port to port (beams 0 and 1)
+     - Pipeline and latency, unchanged
    * - throughput
      - 2 samples per beam and cycle
      - 2

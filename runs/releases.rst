@@ -178,9 +178,9 @@ typical-only view and the drop are estimates.
      - at most 35%
      - ``make check-slvt BEAMS=2``
    * - latency, throughput
-     - 22 edges, 2 samples per beam and cycle
-     - 22 edges, 2
-     - at most 25, at least 2
+     - 20 and 21 cycles port to port, 2 samples per beam and cycle
+     - 20 and 21 cycles port to port, 2
+     - at most 25 cycles port to port, at least 2
      - testbench runs ``workload``, ``steered``
    * - mutants, all and control; lines and branches
      - 30/30, 20/20; 100%, 100%
@@ -296,12 +296,12 @@ layouts read at the specification's 0.714 ns give the 1.40 GHz grade its figures
      - 0.187%, 2.12% (top an estimate)
      -
      - at most 0.5%, 2.5%
-   * - latency
-     - 22 edges
-     - 22 edges
-     - 22 edges
+   * - latency, port to port
+     - 20 and 21 cycles
+     - 20 and 21 cycles
+     - 20 and 21 cycles
      -
-     - at most 25
+     - at most 25 cycles
 
 The 0.714 ns figures come from sign-off's slack check on the release layouts with
 ``CORE_PERIOD_PS=714`` (``build/signoff/rating_tile``, ``build/signoff/rating_top``), which the
@@ -356,9 +356,9 @@ on the SRAM macro's typical-only view are estimates.
      - 2 samples per beam and cycle
      - 2.000 (workload and steered runs)
      - testbench runs ``workload``, ``steered``
-   * - latency, ingress to egress
-     - 25 edges
-     - 22 edges (worst beam)
+   * - latency, port to port
+     - 25 cycles
+     - 20 and 21 cycles
      - testbench runs ``workload``, ``steered``
    * - power (steered run, TT)
      - tile at most 23.1 mW, top at most 588 mW (own goals)
